@@ -1,0 +1,499 @@
+Valencia-RAST plan and specification
+====================================
+
+Valencia-RAST is the area-coverage rasterizer core of a multi-beam mask
+writer's data-path ASIC. It takes trapezoids that have already been
+fractured and sorted into 32x32-pixel bins, computes the exact area that each
+figure covers in each pixel, merges overlapping figures, and sends every
+finished bin out as 4-bit gray pixels. The chip has one core, and the writer
+carries 32 chips, one per stripe group of the beam array.
+
+The core is eight identical hardened tiles (``rast_tile``) in one row under an
+ASAP7 top (``rast_core``), clocked at 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). Each tile rasterizes one bin at a time at one 8-pixel span per cycle,
+so the core sustains 64 pixels per cycle.
+
+This document is the specification. The port-level behaviour that a testbench
+checks is in the interface specification (``doc/interface.rst``). Where the
+two overlap, the interface specification gives the cycle-level rule and this
+document gives the reason.
+
+Levels, clocks and names
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``rast_core``
+     - feeder, collector, 34 macros, tiles ``u_tile0`` to ``u_tile7``
+   * - Hardened tile
+     - ``rast_tile``
+     - one design, hardened once, placed eight times in orientation R0
+   * - Core clock
+     - ``clk_core``
+     - 1.0 ns, also the tile's clock port
+   * - Fabric clock
+     - ``clk_fab``
+     - 1.25 ns, asynchronous to ``clk_core``, top only
+   * - Modes
+     - ``func``, ``shift``
+     - shift runs both clocks at 10 ns with ``scan_en`` = 1
+   * - Resets
+     - ``rst_core_n``, ``rst_fab_n`` (top), ``rst_n`` (tile)
+     - active low
+   * - Sizing parameter
+     - ``QUAD_EVALS``
+     - quadratic evaluators per edge, 3, range 2 to 4, set in ``rast_tile``
+
+Data flow
+---------
+
+A band is one row of eight bins across the stripe (256 x 32 pixels). Bin k of a
+band always goes to tile k, so the eight tiles work side by side and drain
+together.
+
+1. The fabric sends a band as AXI4-Stream beats on ``clk_fab``. A beat is a
+   128-bit trapezoid record, or a configuration packet when ``fab_tuser`` is
+   set. ``fab_tdest`` gives the record's bin. Records arrive sorted by bin, and
+   ``fab_tlast`` ends the band.
+2. The feeder crosses the beats into ``clk_core`` through an asynchronous FIFO
+   and writes records into one of two 256x128 single-port bin SRAMs (banks),
+   keeping each bin's start address and record count. Configuration packets
+   are held in a small table beside the bank.
+3. While one bank loads, the broadcaster reads the other bank once per cycle
+   and deals the records out in round-robin order over the bins, skipping
+   finished and disabled bins. A band of more than 256 records is split into
+   parts of up to 256 records that use the banks in turn.
+4. Each flit travels east on the 136-bit chain. A tile takes a flit whose hop
+   count is zero or that is marked broadcast, and passes every other flit on
+   with the hop count decremented. Tiles need no identity pins.
+5. In the tile, a record passes through setup, the edge stepper, the
+   evaluators, the prefix sum and the merge into the accumulating buffer. At
+   end of band the tile swaps buffers and drains the finished one in 128
+   cycles, one span (eight 4-bit gray pixels) per cycle on its south port,
+   clearing each word as it goes.
+6. The collector joins the eight lanes beat by beat into the 256-bit
+   serializer stream.
+
+Formats
+-------
+
+Coordinates
+~~~~~~~~~~~
+
+Record coordinates are unsigned 16-bit values in 1/64 pixel (a 1024-pixel
+window that wraps). A tile subtracts its origin from every coordinate modulo
+2^16 and reads the difference as a signed 16-bit value, so a local coordinate
+lies between -512 and +512 pixels of the bin corner. Pixel (i, j) of a bin
+covers local x from j to j+1 and local y from i to i+1 pixels, with row 0 at
+the top and y growing downwards.
+
+Trapezoid record
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 15:0
+     - ``y_top``
+     - unsigned, 1/64 pixel
+   * - 31:16
+     - ``y_bot``
+     - unsigned, 1/64 pixel
+   * - 47:32
+     - ``x_left``, left edge x at ``y_top``
+     - unsigned, 1/64 pixel
+   * - 63:48
+     - ``x_right``, right edge x at ``y_top``
+     - unsigned, 1/64 pixel
+   * - 83:64
+     - ``slope_left``, dx per pixel of y
+     - signed, 1/4096 pixel (range -128 to +128 pixels per row)
+   * - 103:84
+     - ``slope_right``
+     - signed, 1/4096 pixel
+   * - 115:104
+     - ``rslope_left``, 1/abs(``slope_left``)
+     - reciprocal-slope code, see below
+   * - 127:116
+     - ``rslope_right``
+     - reciprocal-slope code
+
+The reciprocal-slope code holds an exponent ``e`` in bits 11:8 and a mantissa
+``m`` in bits 7:0, for the value r = (256 + m) x 2^(e - 15). It covers r from
+1/128 to just under 512, which is slopes from 1/512 to 128 pixels per row,
+with a relative step of 1/256. The fracturer rounds 1/abs(slope) to the
+nearest code and clamps it to that range. The tile uses the code as given and
+never checks it against the slope.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+A beat with ``fab_tuser`` = 1 is a configuration packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - type: 0 no operation, 1 tile origin, 2 enable mask, others reserved and
+       treated as no operation
+   * - 15:8
+     - enable mask, bit k for tile k (type 2)
+   * - 31:16
+     - origin x, 1/64 pixel (type 1; the tile is ``fab_tdest``)
+   * - 47:32
+     - origin y, 1/64 pixel (type 1)
+
+Every other bit is reserved and must be zero. ``fab_tlast`` on any beat,
+record or packet, ends the band after that beat. A no-operation packet with
+``fab_tlast`` set is the flush: it ends a band without adding a record, so the
+fabric can close a band early or send a band with no records.
+
+Chain flit
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127:0
+     - payload
+   * - 129:128
+     - kind: 0 record, 1 end of band, 2 origin, 3 enable
+   * - 132:130
+     - hop count
+   * - 133
+     - broadcast
+   * - 135:134
+     - zero
+
+A record flit carries the record as its payload. An end-of-band flit is
+broadcast with a zero payload. An origin flit carries origin x in payload
+bits 15:0 and origin y in bits 31:16. An enable flit carries the enable bit
+in payload bit 0. Origin, enable and record flits are addressed by hop count
+and never broadcast.
+
+Area arithmetic
+---------------
+
+Every value below is an integer. Pixel areas are in units of 1/4096 pixel
+(``u``), x positions in 1/4096 pixel (Q.12), and y positions and heights in
+1/64 pixel.
+
+Rows and edges
+~~~~~~~~~~~~~~
+
+With local ``yt = y_top - oy`` and ``yb = y_bot - oy`` (signed 16-bit), row i
+(0 to 31) has the strip ``y0 = max(yt, 64 i)`` to ``y1 = min(yb, 64 i + 64)``.
+A row with ``y1 <= y0`` is skipped, so records with ``yb <= yt`` and rows
+outside the bin produce nothing. This is the row clip. The strip height is
+``h = y1 - y0`` (1 to 64).
+
+For each edge with local top ``X0 = (x - ox) x 64`` (Q.12, from the signed
+16-bit local x) and slope ``s`` (Q.12), the edge is stepped row by row, all
+values 24-bit signed and wrapping:
+
+- at the first row that is not skipped, ``xt = X0 + floor(s x (y0 - yt) / 64)``;
+- in every row, ``xb = xt + floor(s x h / 64)``;
+- the next row's ``xt`` is this row's ``xb``.
+
+Floor is an arithmetic right shift. In a row, ``xmin = min(xt, xb)`` and
+``xmax = max(xt, xb)``. A record is valid only if every ``xt`` and ``xb`` that the
+stepper forms stays within the 24-bit range without wrapping, that is within
+2048 pixels of the bin corner. Records fractured into their bin always are,
+and the coverage of an invalid record is not specified.
+
+Edge area terms
+~~~~~~~~~~~~~~~
+
+Let F(b) be the area of the strip that lies right of the edge and left of the
+vertical pixel boundary x = b (b an integer pixel index). Then:
+
+- F(b) = 0 when 4096 b <= xmin;
+- quadratic, when xmin < 4096 b < xmax: with ``d = 4096 b - xmin`` and the
+  edge's code (e, m), ``F(b) = round(d^2 x (256 + m) / 2^(28 - e))``;
+- linear, when 4096 b >= xmax: ``F(b) = round(h x (8192 b - xt - xb) / 128)``.
+
+Both terms are never negative, and round means to the nearest unit with ties
+away from zero (add half, then shift). The quadratic term is the triangle
+(b - xmin)^2 r / 2 and the linear one is h (b - xmid), both scaled to u.
+
+Second differences and prefix sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel in column j gets f(j) = F(j+1) - F(j) from each edge, and its
+coverage is ``c(j) = f_left(j) - f_right(j)``. The tile forms c by a prefix sum
+of second differences, which are zero except near the edges:
+
+- the span s holds columns 8s to 8s+7. Its lowest boundary ``lo`` is -1 for
+  s > 0 and 0 for s = 0. Boundary -1 of span 0 lies outside the bin, and the
+  column-0 weight of boundary 0 is -1 instead of -2, so column 0 takes
+  F(1) - F(0) and everything left of the bin counts into column 0;
+- each quadratic boundary b in [8s + lo, 8s + 8] adds +F(b) to column b-1,
+  w(b) F(b) to column b and +F(b) to column b+1, where w(0) = -1 and w = -2
+  otherwise;
+- the linear boundary ``bL``, the least b with 4096 b >= xmax, when it lies in
+  [8s + lo, 8s + 8], adds +F(bL) to column bL-1 and (w(bL) + 1) F(bL) + h x 64
+  to column bL. When s = 0 and bL < 0, column 0 gets h x 64;
+- contributions to columns outside the span are dropped. The right edge's
+  contributions are subtracted;
+- ``c(j) = carry + sum of the span's contributions to columns 8s..j``. The
+  carry is zero at the first span that the row visits, and is the previous
+  span's c(8s-1) before the clamp after that.
+
+All sums are taken modulo 2^16 as signed 16-bit values. The true c(j) lies
+within +-4097 u, so the wrapped sum is exact and the carry loop is one 16-bit
+add. Each c(j) is then clamped to 0..4096, which also covers records with the
+left edge right of the right edge.
+
+The edge stepper visits, in each row, the spans from
+``floor(min(xmin) / 32768)`` to ``floor(max(xmax) / 32768)`` (over both edges),
+clipped to 0..3. The spans that it skips have c = 0.
+
+Merge, gray and error bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A span's clamped coverage merges into the accumulating buffer by saturating
+add, ``min(4096, old + c)``. The drain turns each stored value into gray
+``min(15, floor((15 c + 2048) / 4096))`` and writes the word back as zero.
+
+Errors against exact geometry:
+
+- each F(b) carries at most 1/2 u of rounding, so each f(j) carries at most
+  1 u and each c(j) at most 2 u;
+- the reciprocal-slope code is within 1/512 of 1/abs(s) for slopes between
+  1/512 and 128 pixels per row. A quadratic f(j) is at most h, so the code
+  adds at most h/512, or 8 u, per edge and pixel. A steeper edge with r
+  clamped at 511.998 adds at most 1/1024 pixel, or 4 u;
+- edge x positions are floored to 1/4096 pixel per row, which moves f(j) by
+  less than 1 u per row stepped, and the edge's starting x is exact to
+  1/64 pixel as given.
+
+So one figure's coverage is within 2 + 2 x 8 = 18 u, under half a percent of
+a pixel and well under a gray step of 273 u.
+
+Tile
+----
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - chain port
+     - west skid buffer (two entries, since ``chain_in_ready`` is registered),
+       tap, east output register; no combinational path from west to east
+   * - record FIFO
+     - 8 flits between the tap and setup, in order; origin and enable flits
+       pass through it with the records
+   * - setup
+     - origin subtract, row clip, the first-row edge x (a 20 x 17-bit
+       multiply); prefetches the next record while the stepper works
+   * - edge stepper
+     - rows top to bottom, spans left to right, one pass a cycle. A span in
+       which an edge has more than ``QUAD_EVALS`` quadratic boundaries takes
+       ceil(n / ``QUAD_EVALS``) passes
+   * - evaluators
+     - per edge, ``QUAD_EVALS`` quadratic units and one linear unit,
+       pipelined over three stages
+   * - prefix
+     - sums the passes' second differences, then the 8-pixel prefix sum with
+       the carry, then the clamp
+   * - merge
+     - read request, read data capture, saturating add with forwarding,
+       write issue with a per-pixel mask
+   * - drain
+     - swap, read, quantize, clear, skid buffer to ``gray_*``
+   * - control
+     - reset clear sweep of both buffers, enable, end-of-band handling
+
+The stepper is the only unit that stalls. Everything after it is a fixed
+pipeline with no back-pressure, so the merge never waits.
+
+Read-merge-write window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The read address register launches at edge t0 and the macro samples it at
+t1. Read data reaches the tile pin at most 650 ps after t1 and is captured in
+the read-data register at t2. The merge runs from t2 to t3 and captures the
+result in the write-data register, which drives the macro's write pins, and
+the macro writes at t4. The request-to-write-issue distance is therefore 3
+cycles, within the 6 that the design allows.
+
+A read sampled at or before the write's edge sees stale data (or X, for the
+same edge), so a span at distance 1, 2 or 3 behind a write to the same word
+and buffer must take the in-flight value. The merge keeps the last three
+written words with their word address and buffer tag. The youngest match
+wins. Distance 1 is the loop from the write-data register through the 16-bit
+add, clamp and forward select back to itself. At distance 4 or more the
+macro already holds the value. A read and a write of one word on the same
+edge are never relied on.
+
+The per-pixel write mask is set for the pixels whose clamped c is not zero.
+The forwarded word is the whole merged word, which equals the stored word on
+the unmasked pixels.
+
+Memory map
+~~~~~~~~~~
+
+Buffer b (0, 1) is two ``fakeregfile_128x64`` macros. North port 2b holds
+pixels 0 to 3 of each span and port 2b+1 pixels 4 to 7, 16 bits a pixel with
+pixel 0 in the low bits. The word address is row x 4 + span. Port p uses
+bits [7p+6:7p] of the addresses, [64p+63:64p] of the data and [4p+3:4p] of the
+mask. The top's macro wrapper expands each mask bit to 16 macro mask bits.
+
+Buffer swap and drain
+~~~~~~~~~~~~~~~~~~~~~
+
+The end-of-band flit stays in the stepper until every span issued before it
+has been written and the previous drain has finished, including its last
+clear. The tile then swaps the accumulating and draining buffers and starts
+the drain. The drain reads words 0 to 127 of the finished buffer in order,
+quantizes them, and clears each through the same buffer's write port two
+cycles after its read, so accumulating and draining never share a macro
+port. ``gray_ready`` back-pressure stops the drain's reads, and a four-entry
+skid buffer holds what is in flight.
+
+Enable and origin
+~~~~~~~~~~~~~~~~~
+
+Origin and enable flits pass through the record FIFO in order, so each takes
+effect exactly between the bands that surround it in the stream. An origin
+applies to every later record. A disabled tile drops records and ignores
+end-of-band flits, so it neither swaps nor drains. Its chain port, FIFO and
+control stay clocked. The setup-to-merge clock gate closes only when the tile
+is disabled and the FIFO, stepper and pipeline are empty, so a disable that
+follows a busy band waits until that band has been merged and swapped. The
+drain's gate closes only when no drain runs. After reset every tile is
+enabled with origin (0, 0).
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate is an ICG cell behind a wrapper, with the test enable on
+``scan_en``. The synchronous reset is ORed into every gate's functional
+enable, so every gated flop sees clock edges while reset is asserted.
+``rst_n`` must be held low for at least two cycles. After ``rst_n`` rises the
+tile writes zero to all 128 words of both buffers (128 cycles, all four
+macros at once), because macro contents are never trusted after reset or
+power-up. ``chain_in_ready`` stays low during reset and the sweep.
+
+Top
+---
+
+Feeder
+~~~~~~
+
+The asynchronous FIFO (8 entries, Gray pointers, two-flop synchronizers
+behind a wrapper) carries each beat's data, ``tdest``, ``tuser`` and ``tlast``.
+The loader writes records into the loading bank and counts them per bin.
+
+Configuration packets apply to the band that follows them. A packet that
+arrives before the first record of a band, or in a band with no records,
+applies to that band. A packet that arrives after a record of a band applies
+to the next band. The loader keeps a pending set (eight origins and a mask,
+each with a valid bit) and binds it to a band at the band's first record or,
+in a band without records, at its ``fab_tlast``. The mask stays in force until
+a later packet changes it, and is 0xFF after reset.
+
+The broadcaster sends a band part by part. Before the first part's records it
+sends eight enable flits when the band's mask differs from the last mask
+sent, then one origin flit for each tile whose origin the band's set holds.
+It then deals the records in round-robin order over the enabled bins that
+have records left, one flit a cycle, and skips the records of disabled bins.
+After the last part it sends the end-of-band flit. At the start of each band
+it pushes the band's mask into the collector's mask FIFO (four entries) and
+waits while that FIFO is full.
+
+A band of more than 256 records is split. When the loading bank fills, its
+part is handed to the broadcaster and loading goes on in the other bank. A
+band that fits one bank runs at full rate.
+
+Collector
+~~~~~~~~~
+
+Each lane slice under its tile holds a small FIFO fed by ``gray_*``. Beats
+move to the join at the middle of the south edge over registered stages, and
+credits flow back, so no wire crosses half the row in one cycle. The join
+takes one beat from every enabled lane, puts zero in each disabled lane, and
+writes the 256-bit word (lane k in bits [32k+31:32k]) into the output register
+and a two-entry skid buffer next to the ``ser_*`` pins, which all sit together
+at the middle of the south edge. ``ser_tlast`` marks beat 127 of a band. A band
+in which every tile is disabled still gives 128 zero beats.
+
+Resets
+~~~~~~
+
+Each top reset pin goes through a two-flop synchronizer in its own domain and
+another in the other domain. After that every flop resets synchronously, and
+the core reset reaches the tiles as ``rst_n`` through a registered tree, held
+for at least two cycles at every group.
+
+- The asynchronous FIFO is reset as a whole by either pin. ``fab_tready`` falls
+  from a fab-domain synchronizer on either pin, so the port stops first. The
+  core side delays the assertion of its internal reset by four ``clk_core``
+  cycles after its synchronizer, so ``fab_tready`` is already low when the
+  logic behind it enters reset. The FIFO reset is stretched to at least three
+  fab cycles, and the core side leaves reset only after the fab side has
+  acknowledged, so the port opens last. No beat is accepted while either
+  side is in reset.
+- Minimum reset pulse: each pin must stay low for at least 8 ns (8
+  ``clk_core`` cycles and 6 ``clk_fab`` cycles).
+- A fabric reset alone empties the FIFO and ends the band that was being
+  loaded. A band of which any part has been broadcast is completed: the
+  records of the loading part are broadcast and followed by the end-of-band
+  flit, so no partial band stays in a tile's buffer. A band of which nothing
+  has been broadcast is dropped.
+- A core reset alone clears the feeder, collector and tiles, and the tiles
+  sweep their buffers again. The fab domain keeps a mid-band flag that a core
+  reset does not clear. If a band was partly received when the core reset
+  came, the feeder discards beats up to and including the next ``fab_tlast``,
+  so the source must finish that band and then send it again.
+
+Throughput
+----------
+
+The core sustains 64 pixels per cycle while:
+
+- no edge crosses more pixel columns within a row than ``QUAD_EVALS``;
+- each bin's records average at least 10 spans, because the chain carries one
+  flit per cycle shared by 8 tiles, and the fabric delivers 0.8 beats per core
+  cycle;
+- every enabled bin carries at least 128 spans of work per band, because a
+  tile swaps only after the previous 128-cycle drain;
+- a band holds at most 256 records, so it fits one bank (a larger band is
+  split and runs slower);
+- bins within a band carry similar work, and ``ser_tready`` stays high.
+
+Record FIFO depth. In steady state a tile receives one record every 8 cycles
+and spends at least 10 cycles on each, so the FIFO fills and the chain paces
+the tiles. Its depth covers the variation between records. A run of short
+records (one span each) drains 8 entries in 8 cycles, the time that the
+round robin needs to deliver the next one, and a tile whose FIFO is full
+stalls the chain for all tiles behind it, so a deeper FIFO buys nothing once
+the bins carry similar work. We use 8 entries.
+
+Floorplan and clocking
+----------------------
+
+The floorplan, power grid and clock plan are derived in the integration
+notes (``doc/integration.rst``) from the first synthesis, and the flow scripts
+hold them. The plan's starting points are a tile of about 24,000 cells at 58%
+utilization and 2:1 aspect ratio, with the chain crossing west to east, the
+north edge given to the four SRAM ports, and the south edge to the gray
+stream, clock and scan; and a top of one row of eight tiles with channels of
+at most 10 um, the macros as mirrored pairs north of each tile, the feeder
+and bin SRAMs at the west end and the collector strip to the south.
