@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviews that worked concrete cases through it and reported only faults
+that they could show. A second set of cases, found by reading the plan and
+the requirements without running anything, followed. Each fault below has its
+failing case, its severity, the fix now in the plan (Valencia-RAST plan and
+specification) or the interface specification, and the test or run that must
+show that the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Collector with valid and ready registered in each lane slice. Beat j is
+       taken at edge e, and slice 0, 450 um from the join, sees the registered
+       ready a cycle late. The beat is sent twice, or the band takes 256
+       cycles. Advancing early instead loses a beat when ready falls.
+     - high
+     - Lane FIFOs under each tile, registered stages with credits to a join
+       at the middle, and the 256-bit output register with a two-entry skid
+       next to the ``ser_*`` pins.
+     - bench: random ``ser_tready`` run, and the workload's throughput figure
+   * - R2
+     - Mask 0xF7 sent as one broadcast flit. Tiles have no identity, so tile 3
+       cannot find its bit. Gating tile 3's clock from the top stops its chain
+       port, so flits for tiles 4 to 7 stall, and its unfinished drain leaves
+       the collector waiting on lane 3.
+     - high
+     - Eight hop-addressed enable flits. A disabled tile gates its
+       setup-to-merge group only, and the drain gate closes only after the
+       last enabled band has drained.
+     - bench: mask-change run with traffic for the tiles east of a disabled
+       one
+   * - R3
+     - Core reset alone: the FIFO's write side keeps ``fab_tready`` high for two
+       fab cycles and takes beats that are then lost. A 1 ns core pulse can be
+       missed by the fab clock and leaves the pointers apart. A fab reset
+       alone leaves the read pointer where it was.
+     - high
+     - Either pin resets the whole FIFO through synchronizers in both
+       domains, stretched to three fab cycles. ``fab_tready`` falls first and
+       rises last, and the pins have a minimum pulse of 8 ns.
+     - bench: core reset alone and fab reset alone in mid-traffic, with a beat
+       offered in the first cycle after each
+   * - R4
+     - A band of 300 records: part 1 has been broadcast when the fabric is
+       reset in part 2. Dropping the band leaves part 1 in the tiles' buffers,
+       merged into the next band.
+     - medium
+     - A band with any part broadcast is completed with its end-of-band flit,
+       and only a band with nothing broadcast is dropped.
+     - bench: fab reset in the second part of a split band
+   * - R5
+     - Power-up or the last scan pattern leaves a drain valid flop at 1 behind
+       a closed clock gate. The synchronous reset never reaches it, so a
+       stray span leaves on ``gray_*`` and lane k is shifted for good.
+     - high
+     - The reset is ORed into every gate's functional enable and held at least
+       two cycles at each group.
+     - gate-level runs from random and all-ones starts, and the four-state
+       reset simulation
+   * - R6
+     - North-port budget taken from the tile's clock pin: 368 ps of insertion
+       and 75 ps clock-to-output miss the 320 ps by 133 ps, and the 150 ps
+       minimum on read data fails hold by 173 ps.
+     - medium
+     - Port budgets count from the mean register clock arrival, and the top
+       clocks the macros at that arrival within 30 ps.
+     - sign-off clocks and port checks at the tile, flat timing and the macro
+       alignment script at the top
+   * - R7
+     - A band of 320 records sorted by bin splits into bins 0 to 6 and then 6
+       and 7. Tile 7 idles in part 1 and tiles 0 to 5 in part 2, giving about
+       41 pixels per cycle.
+     - high, for such bands
+     - Throughput condition of at most 256 records per band. Larger bands are
+       split and run slower, with the same result.
+     - bench: oversize-band run checked for correct output
+   * - R8
+     - Bins of 80 spans per band: a tile swaps only after the previous
+       128-cycle drain, giving 40 pixels per cycle. Very unequal record sizes
+       leave tiles idle in the round robin.
+     - medium
+     - Throughput conditions of 128 spans per bin and 10 spans per record on
+       average. The record FIFO depth is derived in the plan.
+     - bench: workload throughput figure and the light-band run
+   * - R9
+     - Band N is broadcast and N+1 loads when an origin for tile 3 arrives,
+       followed by band N+2. Forwarded at once, the origin lands in N+1, which
+       tile 3 has not started. Sent after N+1's end of band, it lands in N+2 or
+       N+3 depending on load.
+     - high
+     - A configuration packet applies to the band that follows it in the
+       stream. The feeder sends it before that band's records, and the tile
+       passes it through its record FIFO in order.
+     - bench: mask and origin run with packets sent while the tile is busy
+   * - R10
+     - ``ser_tready`` at the middle of the south edge, lane 7's data pins 450 um
+       away under tile 7. After a stall the lanes show different beats, or the
+       rate drops.
+     - high
+     - All ``ser_*`` pins sit together at the middle of the south edge beside
+       the output register and skid buffer. The lane slices reach it over
+       credited stages.
+     - top floorplan check, and the random ``ser_tready`` run
+   * - R11
+     - Tile 5 enabled for band N and disabled for N+1 with records of N still
+       queued. The disable stops the setup-to-merge clocks, the queued records
+       are never merged, the swap never comes, and the collector waits for
+       lane 5 for ever.
+     - high
+     - The setup-to-merge gate closes only when the tile is disabled and its
+       FIFO, stepper and pipeline are empty. The enable flit passes through the
+       record FIFO behind the end-of-band flit.
+     - bench: mask-change run with a disable after a busy band
+   * - R12
+     - Core reset alone after 100 of a band's 200 records. The source goes on
+       with records 101 to 200, and a fresh feeder treats them as a whole band.
+     - medium
+     - A fab-domain mid-band flag survives a core reset. The feeder then drops
+       beats up to the next ``fab_tlast``, and the source must resend the band.
+     - bench: core reset in the middle of a band
+   * - R13
+     - ``rst_core_n`` falls just after a fab edge and just before a core edge.
+       The core logic enters reset 2 ns later, but ``fab_tready`` falls only
+       after 2.5 ns, so beats are taken into a FIFO side that is in reset.
+     - high
+     - The core side asserts its internal reset four core cycles after its
+       synchronizer, so ``fab_tready`` is already low.
+     - bench: core reset at random clock phases, with the ``fab_tready`` fall
+       time checked
