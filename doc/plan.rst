@@ -303,9 +303,11 @@ Pipeline
      - origin subtract, row clip, the first-row edge x (a 20 x 17-bit
        multiply); prefetches the next record while the stepper works
    * - edge stepper
-     - rows top to bottom, spans left to right, one pass a cycle. A span in
-       which an edge has more than ``QUAD_EVALS`` quadratic boundaries takes
-       ceil(n / ``QUAD_EVALS``) passes
+     - rows top to bottom, spans left to right, one pass a cycle. An edge's
+       quadratic boundaries in 8s+1 to 8s+8 (0 to 8 in span 0) are counted,
+       because boundary 8s and the one below it are carried from the previous
+       span of the row. A span whose larger count n exceeds ``QUAD_EVALS``
+       takes ceil(n / ``QUAD_EVALS``) passes
    * - evaluators
      - per edge, ``QUAD_EVALS`` quadratic units and one linear unit,
        pipelined over three stages
