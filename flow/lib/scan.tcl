@@ -1,0 +1,127 @@
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive flavor]} {
+    return SDF${edge}x${drive}_$flavor
+  }
+  return ""
+}
+
+proc swap_scan_flops {enable_name} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [$block findNet $enable_name]
+  if {$enable eq "NULL"} {
+    error "no net $enable_name for the scan enable"
+  }
+  set swapped 0
+  set refused {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set twin [scan_twin $master_name]
+    if {$twin eq ""} {
+      if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master_name]} {
+        lappend refused "[$inst getName] ($master_name)"
+      }
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach term {CLK D QN} {
+      lappend nets $term [[$inst findITerm $term] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    foreach {term net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $term] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $enable
+    incr swapped
+  }
+  if {[llength $refused]} {
+    error "[llength $refused] registers have no scan twin: [lrange $refused 0 9]"
+  }
+  return $swapped
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc add_scan_ports {chain_count} {
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach {base direction} {scan_in INPUT scan_out OUTPUT} {
+      set name "$base\[$chain\]"
+      set net [odb::dbNet_create $block $name]
+      set port [odb::dbBTerm_create $net $name]
+      $port setIoType $direction
+    }
+  }
+}
+
+# Rows of flops in bands of band_height, alternating in x, upwards or downwards.
+proc snake_order {flops band_height upwards} {
+  set keyed {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set band [expr {([$box yMin] + [$box yMax]) / 2 / $band_height}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$band % 2} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $band $x $flop]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 [expr {$upwards ? "-increasing" : "-decreasing"}] $keyed]
+  return [lmap entry $keyed { lindex $entry 2 }]
+}
+
+# Each chain takes an equal share of the flops sorted by x. It runs up the
+# left half of its share from scan_in and down the right half to scan_out, so
+# that both ends lie near the south edge.
+proc stitch_scan_chains {chain_count band_height order_file} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set flops {}
+  foreach flop [scan_flops] {
+    set box [$flop getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] $flop]
+  }
+  set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
+  set total [llength $flops]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+  set order_channel [open $order_file w]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set share [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    set half [expr {[llength $share] / 2}]
+    set order [concat \
+      [snake_order [lrange $share 0 [expr {$half - 1}]] $band_height 1] \
+      [snake_order [lrange $share $half end] $band_height 0]]
+    puts $order_channel "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+    set previous [$block findNet "scan_in\[$chain\]"]
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set output [$flop findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_link_[$flop getName]"]
+        $output connect $previous
+      }
+      puts $order_channel [string map {\\ {}} [$flop getName]]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect [$block findNet "scan_out\[$chain\]"]
+    set last [[lindex $order end] getBBox]
+    $buffer setLocation [$last xMin] [$last yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  close $order_channel
+}

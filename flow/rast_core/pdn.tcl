@@ -1,0 +1,78 @@
+source flow/rast_core/setup.tcl
+
+read_db $results/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# M8 and M9 carry no resistance in the kit's settings, which the drop
+# analysis refuses, so they get the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+set core [[ord::get_db_block] getCoreArea]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_y [expr {[$core yMin] / 1000.0}]
+set top_spacing [expr {$bump_pitch / 2 - $strap_top_width}]
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach layer {M5 M6 M7} strap [list $strap_m5 $strap_m6 $strap_m7] {
+  dict with strap {
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+}
+add_pdn_stripe -grid core -layer M8 -width $strap_top_width -spacing $top_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_pitch / 2 - $core_y}]
+add_pdn_stripe -grid core -layer M9 -width $strap_top_width -spacing $top_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_pitch / 2 - $core_x}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The cut pitches keep the via arrays to the deck's spacing, which the
+# default arrays break on V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRIDS
+# The tiles offer their supply on M6 straps, which the M7 straps cross. The
+# memories offer theirs on M4, which the M5 straps cross.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells rast_tile
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} -halo $halo
+add_pdn_connect -grid memories -layers {M4 M5}
+pdngen
+
+# BUMPS
+# VDD bumps sit on the grid points of the bump pitch that are offset by half
+# a pitch, VSS bumps on the others, each a square pad on its net's M9 strap.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set m9 [[[ord::get_db] getTech] findLayer M9]
+set half_pad [expr {round($bump_size * 500)}]
+set report [open $results/2_bumps.rpt w]
+foreach net {VDD VSS} shift {0.5 1.0} {
+  set port [$block findBTerm $net]
+  for {set x [expr {$shift * $bump_pitch}]} {$x * 1000 + $half_pad < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$shift * $bump_pitch}]} {$y * 1000 + $half_pad < [$die yMax]} {set y [expr {$y + $bump_pitch}]} {
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin $m9 [expr {round($x * 1000) - $half_pad}] [expr {round($y * 1000) - $half_pad}] \
+        [expr {round($x * 1000) + $half_pad}] [expr {round($y * 1000) + $half_pad}]
+      $pin setPlacementStatus FIRM
+      puts $report [format "%s %.3f %.3f" $net $x $y]
+    }
+  }
+}
+close $report
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/2_pdn.odb
+write_def $results/2_pdn.def

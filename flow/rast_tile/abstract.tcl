@@ -1,0 +1,5 @@
+source flow/rast_tile/setup.tcl
+
+read_db $results/$::env(ABSTRACT_STAGE).odb
+
+write_abstract_lef -bloat_occupied_layers $results/rast_tile.lef

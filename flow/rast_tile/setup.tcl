@@ -1,0 +1,85 @@
+set design rast_tile
+set results $::env(LAYOUT_RESULTS)
+file mkdir $results
+
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavor {L SL R} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+# LIBRARIES AT SS
+set lib_dir $platform/lib/NLDM
+set liberty_files {}
+foreach flavor {LVT SLVT RVT} {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+}
+foreach file $liberty_files {
+  read_liberty $file
+}
+
+# Hold is also repaired at FF, which the clock and route stages read.
+set fast_liberty_files [string map {_SS_ _FF_} $liberty_files]
+
+# Repair adds only LVT cells, so that the SLVT share stays as synthesis left it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.58
+set aspect_ratio 0.5
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# PINS
+set pin_layer_ns M5
+set pin_layer_ew M6
+set pin_step_ns 2
+set pin_step_ew 2
+set chain_lane_center 0.30
+set fanin_depth 3
+set north_channel_centers {0.25 0.75}
+set pin_keepout_depth 1.62
+
+# POWER GRID
+# The straps are twice as dense as the kit's grid, for the drop limit of 0.4%.
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+
+# SCAN
+set scan_max_length 800
+
+# PLACEMENT
+set placement_density 0.65
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_tree_skew 40
+set clock_max_insertion 350
+set clock_max_skew 80
+set hold_margin 10
+
+# ROUTE
+set routing_adjustment 0.25
+set fill_cells {}
+foreach flavor {L SL R} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+source flow/lib/checks.tcl
