@@ -47,7 +47,7 @@ Levels, clocks and names
      - active low
    * - Sizing parameter
      - ``QUAD_EVALS``
-     - quadratic evaluators per edge, 3, range 2 to 4, set in ``rast_tile``
+     - quadratic evaluators per edge, 2 (range 2 to 4), set in ``rast_tile``
 
 Data flow
 ---------
@@ -464,6 +464,32 @@ for at least two cycles at every group.
   reset does not clear. If a band was partly received when the core reset
   came, the feeder discards beats up to and including the next ``fab_tlast``,
   so the source must finish that band and then send it again.
+
+Sizing
+------
+
+``QUAD_EVALS`` was planned at 3 and may be 2 to 4. The first synthesis of the
+whole tile at 1.0 GHz (SS, LVT and SLVT) gave these counts, and we set it to
+2, the value nearest the planned 24,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUAD_EVALS``
+     - Tile cells
+     - Registers
+   * - 2
+     - 24,978
+     - 5,512
+   * - 3
+     - 25,525
+     - 5,557
+   * - 4
+     - 26,538
+     - 5,613
+
+With 2, an edge that crosses three columns within a row costs one extra
+pass, so the full rate needs edges no flatter than two columns per row.
 
 Throughput
 ----------

@@ -1,6 +1,6 @@
 // Hardened rasterizer tile: chain port, record FIFO, front datapath, merge, drain and control.
 module rast_tile #(
-  parameter int QUAD_EVALS = 3
+  parameter int QUAD_EVALS = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
