@@ -48,7 +48,7 @@ $(TILE_LAYOUT)/5_route.odb: $(TILE_FLOW)/route.tcl $(TILE_LAYOUT)/4_cts.odb
 $(TILE_LAYOUT)/6_final.odb: $(TILE_FLOW)/final.tcl $(TILE_LAYOUT)/5_route.odb
 	$(tile_stage)
 
-$(TILE_LAYOUT)/6_final.def $(TILE_LAYOUT)/6_final.v: $(TILE_LAYOUT)/6_final.odb
+$(TILE_LAYOUT)/6_final.def $(TILE_LAYOUT)/6_final.v $(TILE_LAYOUT)/6_final.spef: $(TILE_LAYOUT)/6_final.odb
 
 # The stream is merged from the DEF and the kit's cell layouts, by the
 # flow's own merge script, with a technology file whose LEF paths are
@@ -63,8 +63,9 @@ $(TILE_LAYOUT)/klayout.lyt:
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
 		--lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) --reference-dir $(@D)
 
-$(TILE_LAYOUT)/6_final.gds: $(TILE_LAYOUT)/6_final.def $(TILE_LAYOUT)/klayout.lyt
-	$(KLAYOUT) -zz -rd design_name=rast_tile -rd in_def=$< -rd in_files="$(KIT_CELL_GDS)" -rd seal_file= \
+# The DEF is written by the stage of the database, so the stream follows that.
+$(TILE_LAYOUT)/6_final.gds: $(TILE_LAYOUT)/6_final.odb $(TILE_LAYOUT)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=rast_tile -rd in_def=$(TILE_LAYOUT)/6_final.def -rd in_files="$(KIT_CELL_GDS)" -rd seal_file= \
 		-rd out_file=$@ -rd tech_file=$(TILE_LAYOUT)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TILE_LAYOUT)/6_merge.log 2>&1 || { tail -20 $(TILE_LAYOUT)/6_merge.log; exit 1; }
 
@@ -83,35 +84,109 @@ check-floorplan: $(TILE_LAYOUT)/3_place.odb scripts/check_floorplan.tcl
 		|| { grep -E '^(FAIL|Error)' $(TILE_LAYOUT)/check_floorplan.log; tail -1 $(TILE_LAYOUT)/check_floorplan.log; exit 1; }
 	tail -1 $(TILE_LAYOUT)/check_floorplan.log
 
-# TILE ABSTRACT
+# TILE VIEWS
 TILE_ABSTRACT_STAGE := 6_final
+TILE_VIEW_SDC := $(TILE_LAYOUT)/rast_tile.views.sdc
+TILE_LIBS := $(foreach view,slow typical fast,$(TILE_LAYOUT)/rast_tile_$(view).lib)
+
+.PHONY: tile-views
 
 $(TILE_LAYOUT)/rast_tile.lef: $(TILE_FLOW)/abstract.tcl $(TILE_LAYOUT)/$(TILE_ABSTRACT_STAGE).odb
 	$(call layout_stage,$<,$(TILE_LAYOUT),,,ABSTRACT_STAGE=$(TILE_ABSTRACT_STAGE))
 
+# The timing views are written from constraints without set_driving_cell,
+# which the model would count into every input arc, and each corner in a
+# session of its own, since a session with several hands the slow
+# clock-to-output to every view.
+$(TILE_VIEW_SDC): $(TILE_LAYOUT_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+tile_view = $(call layout_stage,$<,$(TILE_LAYOUT),,$(TILE_VIEW_SDC),LAYOUT_CORNER=$(1) VIEW_NAME=$(2) VIEW_STAGE=$(TILE_ABSTRACT_STAGE))
+
+$(TILE_LAYOUT)/rast_tile_slow.lib: $(TILE_FLOW)/views.tcl $(TILE_LAYOUT)/$(TILE_ABSTRACT_STAGE).odb $(TILE_VIEW_SDC)
+	$(call tile_view,SS,slow)
+
+$(TILE_LAYOUT)/rast_tile_typical.lib: $(TILE_FLOW)/views.tcl $(TILE_LAYOUT)/$(TILE_ABSTRACT_STAGE).odb $(TILE_VIEW_SDC)
+	$(call tile_view,TT,typical)
+
+$(TILE_LAYOUT)/rast_tile_fast.lib: $(TILE_FLOW)/views.tcl $(TILE_LAYOUT)/$(TILE_ABSTRACT_STAGE).odb $(TILE_VIEW_SDC)
+	$(call tile_view,FF,fast)
+
+tile-views: $(TILE_LAYOUT)/rast_tile.lef $(TILE_LAYOUT)/6_final.gds $(TILE_LIBS)
+
 # TOP
 CORE_LAYOUT := build/layout/rast_core
 CORE_LAYOUT_NETLIST := build/synth/rast_core/rast_core.v
+CORE_LAYOUT_SDC := constraints/rast_core.func.sdc
+CORE_LAYOUT_SHIFT_SDC := constraints/rast_core.shift.sdc
 CORE_FLOW := flow/rast_core
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CORE_MACRO_LEFS := $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram_256x128.lef $(TILE_LAYOUT)/rast_tile.lef
+TILE_VIEWS := $(TILE_LAYOUT)/rast_tile.lef $(TILE_LIBS)
 
-core_stage = $(call layout_stage,$<,$(CORE_LAYOUT),$(CORE_LAYOUT_NETLIST),,TILE_LEF=$(TILE_LAYOUT)/rast_tile.lef)
+core_stage = $(call layout_stage,$<,$(CORE_LAYOUT),$(CORE_LAYOUT_NETLIST),$(CORE_LAYOUT_SDC),TILE_LEF=$(TILE_LAYOUT)/rast_tile.lef LAYOUT_SHIFT_SDC=$(CORE_LAYOUT_SHIFT_SDC))
 
-.PHONY: floorplan-core
+.PHONY: floorplan-core place-core cts-core grt-core route-core final-core
 
-$(CORE_LAYOUT)/1_floorplan.odb: $(CORE_FLOW)/floorplan.tcl $(CORE_LAYOUT_NETLIST) $(TILE_LAYOUT)/rast_tile.lef $(CORE_FLOW)/setup.tcl $(LAYOUT_LIBRARY)
+$(CORE_LAYOUT)/1_floorplan.odb: $(CORE_FLOW)/floorplan.tcl $(CORE_LAYOUT_NETLIST) $(TILE_VIEWS) $(CORE_FLOW)/setup.tcl $(LAYOUT_LIBRARY)
 	$(core_stage)
 
 $(CORE_LAYOUT)/2_pdn.odb: $(CORE_FLOW)/pdn.tcl $(CORE_LAYOUT)/1_floorplan.odb
 	$(core_stage)
 
+$(CORE_LAYOUT)/2_2_scan.odb: $(CORE_FLOW)/scan.tcl $(CORE_LAYOUT)/2_pdn.odb
+	$(core_stage)
+
+$(CORE_LAYOUT)/3_place.odb: $(CORE_FLOW)/place.tcl $(CORE_LAYOUT)/2_2_scan.odb $(CORE_LAYOUT_SDC)
+	$(core_stage)
+	sed -n '1,3p' $(CORE_LAYOUT)/3_place.rpt
+
+$(CORE_LAYOUT)/4_cts.odb: $(CORE_FLOW)/clock.tcl $(CORE_LAYOUT)/3_place.odb $(CORE_LAYOUT_SHIFT_SDC)
+	$(core_stage)
+	sed -n '1,4p' $(CORE_LAYOUT)/4_cts.rpt
+
+$(CORE_LAYOUT)/5_1_grt.odb: $(CORE_FLOW)/global_route.tcl $(CORE_LAYOUT)/4_cts.odb
+	$(core_stage)
+	sed -n '1,4p' $(CORE_LAYOUT)/5_1_grt.rpt
+
+$(CORE_LAYOUT)/5_route.odb: $(CORE_FLOW)/route.tcl $(CORE_LAYOUT)/5_1_grt.odb
+	$(core_stage)
+	sed -n '1,4p' $(CORE_LAYOUT)/5_route.rpt
+
+$(CORE_LAYOUT)/6_final.odb: $(CORE_FLOW)/final.tcl $(CORE_LAYOUT)/5_route.odb
+	$(core_stage)
+
+$(CORE_LAYOUT)/6_final.def $(CORE_LAYOUT)/6_final.v $(CORE_LAYOUT)/6_final.spef: $(CORE_LAYOUT)/6_final.odb
+
+$(CORE_LAYOUT)/klayout.lyt:
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(CORE_MACRO_LEFS) --reference-dir $(@D)
+
+# The memories have an abstract and no layout, so their cells stay empty.
+$(CORE_LAYOUT)/6_final.gds: $(CORE_LAYOUT)/6_final.odb $(CORE_LAYOUT)/klayout.lyt $(TILE_LAYOUT)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeregfile_128x64|fakeram_256x128' $(KLAYOUT) -zz -rd design_name=rast_core -rd in_def=$(CORE_LAYOUT)/6_final.def \
+		-rd in_files="$(KIT_CELL_GDS) $(TILE_LAYOUT)/6_final.gds" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(CORE_LAYOUT)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(CORE_LAYOUT)/6_merge.log 2>&1 || { tail -20 $(CORE_LAYOUT)/6_merge.log; exit 1; }
+
 floorplan-core: $(CORE_LAYOUT)/2_pdn.odb
 
+place-core: $(CORE_LAYOUT)/3_place.odb
+
+cts-core: $(CORE_LAYOUT)/4_cts.odb
+
+grt-core: $(CORE_LAYOUT)/5_1_grt.odb
+
+route-core: $(CORE_LAYOUT)/5_route.odb
+
+final-core: $(CORE_LAYOUT)/6_final.gds
+
 # PICTURES
-# $(call layout_image,def,png,extra lefs,width in pixels)
+# $(call layout_image,def,png,extra lefs,width in pixels,area in microns)
 define layout_image
-QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_LEFS='$(3)' IMAGE_WIDTH=$(4) $(OPENROAD_RUN) scripts/layout_image.tcl > $(basename $(2)).log 2>&1 \
+QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_LEFS='$(3)' IMAGE_WIDTH=$(4) IMAGE_AREA='$(5)' $(OPENROAD_RUN) scripts/layout_image.tcl > $(basename $(2)).log 2>&1 \
 	|| { tail -20 $(basename $(2)).log; exit 1; }
 endef
 
@@ -121,4 +196,94 @@ build/layout/rast_tile_placed.png: $(TILE_LAYOUT)/3_place.def scripts/layout_ima
 build/layout/rast_core_floorplan.png: $(CORE_LAYOUT)/1_floorplan.odb scripts/layout_image.tcl
 	$(call layout_image,$(CORE_LAYOUT)/1_floorplan.def,$@,$(CORE_MACRO_LEFS),4800)
 
-layout-images: build/layout/rast_tile_placed.png build/layout/rast_core_floorplan.png
+build/layout/rast_tile_routed.png: $(TILE_LAYOUT)/6_final.odb scripts/layout_image.tcl
+	$(call layout_image,$(TILE_LAYOUT)/6_final.def,$@,,2400)
+
+# The top is drawn at the latest stage given, whole and around the west end
+# of the tiles' row, where the bank SRAMs, the first tile and its register
+# files meet.
+CORE_IMAGE_STAGE ?= 6_final
+CORE_ZOOM_AREA := 0 0 260 116
+
+build/layout/rast_core_$(CORE_IMAGE_STAGE).png: $(CORE_LAYOUT)/$(CORE_IMAGE_STAGE).odb scripts/layout_image.tcl
+	$(call layout_image,$(CORE_LAYOUT)/$(CORE_IMAGE_STAGE).def,$@,$(CORE_MACRO_LEFS),4800)
+
+build/layout/rast_core_$(CORE_IMAGE_STAGE)_zoom.png: $(CORE_LAYOUT)/$(CORE_IMAGE_STAGE).odb scripts/layout_image.tcl
+	$(call layout_image,$(CORE_LAYOUT)/$(CORE_IMAGE_STAGE).def,$@,$(CORE_MACRO_LEFS),2400,$(CORE_ZOOM_AREA))
+
+layout-images: build/layout/rast_tile_placed.png build/layout/rast_core_floorplan.png build/layout/rast_tile_routed.png \
+	build/layout/rast_core_$(CORE_IMAGE_STAGE).png build/layout/rast_core_$(CORE_IMAGE_STAGE)_zoom.png
+
+# LAYOUT TARGETS
+# Clock, channel and flat timing figures, which the sign-off command does not
+# measure.
+TILE_MAX_INSERTION := 350
+TILE_MAX_SKEW := 80
+CORE_MAX_INSERTION := 595
+CORE_MAX_SKEW := 100
+MACRO_CLOCK_WINDOW := 30
+CHANNEL_LIMIT := 10
+MODEL_LIMIT := 10
+LIBERTY_LIMIT := 5
+CORE_TIMING_STAGE ?= 6_final
+CHECKS := build/layout/checks
+SCRIPT_RUN = $(PNR_RUN)
+
+.PHONY: check-clocks check-channels flat-timing
+
+# $(call run_check,script,log,environment)
+define run_check
+$(3) $(SCRIPT_RUN) $(1) > $(2) 2>&1 || status=1; grep -E '^(PASS|FAIL|Error)' $(2) | sed "s|^|$$(basename $(2) .log): |"
+endef
+
+check-clocks: $(TILE_LAYOUT)/6_final.odb $(CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/check_clocks.tcl
+	@mkdir -p $(CHECKS); status=0; \
+	for corner in SS FF; do \
+	  $(call run_check,scripts/check_clocks.tcl,$(CHECKS)/clocks_tile_$$corner.log,CHECK_PART=tile CHECK_CORNER=$$corner \
+	    CHECK_TILE=$(TILE_LAYOUT) CHECK_CORE=$(CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_TILE_SDC=$(TILE_LAYOUT_SDC) \
+	    CHECK_TILE_INSERTION=$(TILE_MAX_INSERTION) CHECK_TILE_SKEW=$(TILE_MAX_SKEW)); \
+	  $(call run_check,scripts/check_clocks.tcl,$(CHECKS)/clocks_flat_$$corner.log,CHECK_PART=flat CHECK_CORNER=$$corner \
+	    CHECK_TILE=$(TILE_LAYOUT) CHECK_CORE=$(CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_CORE_SDC=$(CORE_LAYOUT_SDC) \
+	    CHECK_CORE_INSERTION=$(CORE_MAX_INSERTION) CHECK_CORE_SKEW=$(CORE_MAX_SKEW) CHECK_MACRO_WINDOW=$(MACRO_CLOCK_WINDOW)); \
+	done; exit $$status
+
+check-channels: $(CORE_LAYOUT)/1_floorplan.odb scripts/check_channels.tcl
+	@mkdir -p $(CHECKS); status=0; \
+	$(call run_check,scripts/check_channels.tcl,$(CHECKS)/channels.log,CHECK_LAYOUT=$< CHECK_CHANNEL_LIMIT=$(CHANNEL_LIMIT)); \
+	exit $$status
+
+# The flat design and the top on the tile's views are timed in sessions of
+# their own, one for each corner and mode, and the tile's own arcs against
+# its view at each corner. Each session leaves its exit status beside its
+# log, and a missing status fails.
+flat_env = FLAT_TILE=$(TILE_LAYOUT) FLAT_CORE=$(CORE_LAYOUT) FLAT_CORE_STAGE=$(CORE_TIMING_STAGE) FLAT_RESULTS=$(CHECKS) \
+	FLAT_MODEL_LIMIT=$(MODEL_LIMIT) FLAT_LIBERTY_LIMIT=$(LIBERTY_LIMIT)
+
+# $(call flat_session,log stem,environment)
+define flat_session
+{ rm -f $(CHECKS)/$(1).status; $(flat_env) $(2) $(SCRIPT_RUN) scripts/flat_timing.tcl > $(CHECKS)/$(1).log 2>&1; \
+  echo $$? > $(CHECKS)/$(1).status; } &
+endef
+
+flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/timing_*; \
+	for part in flat model; do \
+	  for corner in SS FF; do \
+	    for mode in func shift; do \
+	      $(call flat_session,timing_$${part}_$${corner}_$$mode,FLAT_PART=$$part FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	        FLAT_SDC=constraints/rast_core.$$mode.sdc) \
+	    done; \
+	  done; wait; \
+	done; \
+	for part in tile liberty; do \
+	  for corner in SS TT FF; do \
+	    $(call flat_session,timing_$${part}_$$corner,FLAT_PART=$$part FLAT_CORNER=$$corner) \
+	  done; wait; \
+	done; \
+	status=0; \
+	for log in $(CHECKS)/timing_*.log; do \
+	  grep -E '^(PASS|FAIL|Error)|WNS|largest' $$log | sed "s|^|$$(basename $$log .log): |"; \
+	  test "$$(cat $${log%.log}.status 2>/dev/null)" = 0 || status=1; \
+	done; \
+	test $$(ls $(CHECKS)/timing_*.status | wc -l) -eq 14 || status=1; \
+	exit $$status

@@ -22,6 +22,10 @@ proc draw_layout {} {
   gui::set_display_controls "Misc/Instances/Names" visible [expr {[llength [[ord::get_db_block] getInsts]] < 200}]
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+    save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  } else {
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  }
 }
 gui::show draw_layout false

@@ -1,5 +1,29 @@
-proc check_constrained {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay]} {
+# Ports and endpoints that match a pattern of exempt may stay untimed, such
+# as an asynchronous input and its synchronizer's first stage, which only a
+# set_max_delay bounds.
+proc check_constrained {{exempt {}}} {
+  with_output_to_variable report {
+    set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay]
+  }
+  if {$clean} return
+  set faults {}
+  set section ""
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
+    if {$line eq ""} continue
+    set allowed 0
+    foreach pattern $exempt {
+      if {[string match $pattern $line]} {
+        set allowed 1
+      }
+    }
+    if {!$allowed} {
+      lappend faults "$section: $line"
+    }
+  }
+  if {[llength $faults]} {
+    puts [join $faults \n]
     error "the constraints leave ports, registers or endpoints untimed"
   }
 }
@@ -55,17 +79,30 @@ proc check_macros {} {
   }
 }
 
-# Insertion is the latest arrival at a register clock pin. Skew is the spread
+# Early and late clock arrival at each flop's clock pin. With several scenes
+# the early one is the fastest scene's. Clock gates and blocks are no sinks.
+proc register_clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} continue
+    dict set arrivals [get_full_name $pin] [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Insertion is the latest arrival at a flop's clock pin. Skew is the spread
 # of the arrivals taken midway between early and late, so that the derates
-# do not count as skew. Clock gates are no sinks.
+# do not count as skew.
 proc check_clock_tree {clock max_insertion max_skew} {
   set insertion 0.0
   set earliest inf
   set latest -inf
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
+  dict for {pin times} [register_clock_arrivals $clock] {
+    lassign $times early late
     set insertion [expr {max($insertion, $late)}]
     set middle [expr {($late + $early) / 2}]
     set earliest [expr {min($earliest, $middle)}]

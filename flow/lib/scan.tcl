@@ -54,9 +54,9 @@ proc scan_flops {} {
   return $flops
 }
 
-proc add_scan_ports {chain_count} {
+proc add_scan_ports {chain_count {first_chain 0}} {
   set block [ord::get_db_block]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
     foreach {base direction} {scan_in INPUT scan_out OUTPUT} {
       set name "$base\[$chain\]"
       set net [odb::dbNet_create $block $name]
@@ -84,26 +84,36 @@ proc snake_order {flops band_height upwards} {
 }
 
 # Each chain takes an equal share of the flops sorted by x. It runs up the
-# left half of its share from scan_in and down the right half to scan_out, so
-# that both ends lie near the south edge.
-proc stitch_scan_chains {chain_count band_height order_file} {
+# left half of its share from its scan input and down the right half to its
+# scan output, so that both ends lie near the south edge. Chains are numbered
+# from first_chain. No flop whose name matches avoid_last ends a chain.
+proc stitch_flops {flops first_chain chain_count band_height order_channel {avoid_last {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set flops {}
-  foreach flop [scan_flops] {
+  set keyed {}
+  foreach flop $flops {
     set box [$flop getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] $flop]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] $flop]
   }
-  set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
+  set flops [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
   set total [llength $flops]
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-  set order_channel [open $order_file w]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set share [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [expr {$first_chain + $index}]
+    set share [lrange $flops [expr {$index * $total / $chain_count}] [expr {($index + 1) * $total / $chain_count - 1}]]
     set half [expr {[llength $share] / 2}]
     set order [concat \
       [snake_order [lrange $share 0 [expr {$half - 1}]] $band_height 1] \
       [snake_order [lrange $share $half end] $band_height 0]]
+    if {$avoid_last ne ""} {
+      for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        if {![string match $avoid_last [string map {\\ {}} [[lindex $order $last] getName]]]} break
+      }
+      if {$last < 0} {
+        error "chain $chain holds only flops that may not end it"
+      }
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
     puts $order_channel "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
     set previous [$block findNet "scan_in\[$chain\]"]
     foreach flop $order {
@@ -123,5 +133,10 @@ proc stitch_scan_chains {chain_count band_height order_file} {
     $buffer setLocation [$last xMin] [$last yMin]
     $buffer setPlacementStatus PLACED
   }
+}
+
+proc stitch_scan_chains {chain_count band_height order_file} {
+  set order_channel [open $order_file w]
+  stitch_flops [scan_flops] 0 $chain_count $band_height $order_channel
   close $order_channel
 }

@@ -55,7 +55,9 @@ proc read_constraints {files {mode ""}} {
 # constraint files, the corners by their Liberty files.
 proc read_scenes {modes slow_files fast_files} {
   foreach file $fast_files {
-    read_liberty $file
+    if {$file ni $slow_files} {
+      read_liberty $file
+    }
   }
   dict for {mode files} $modes {
     read_constraints $files $mode
@@ -63,5 +65,20 @@ proc read_scenes {modes slow_files fast_files} {
   dict for {mode files} $modes {
     define_scene ${mode}_slow -mode $mode -liberty $slow_files
     define_scene ${mode}_fast -mode $mode -liberty $fast_files
+  }
+}
+
+# Port delays that the constraints add with -add_delay pile up when they are
+# read again, so each mode's port delays are dropped first.
+proc read_scenes_again {modes} {
+  dict for {mode files} $modes {
+    set_mode $mode
+    with_output_to_variable dropped {
+      foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+      }
+    }
+    read_constraints $files $mode
   }
 }

@@ -51,24 +51,48 @@ pdngen
 # BUMPS
 # VDD bumps sit on the grid points of the bump pitch that are offset by half
 # a pitch, VSS bumps on the others, each a square pad on its net's M9 strap.
+# The pin is the strap's length under the pad, where there is metal.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set half_pad [expr {round($bump_size * 500)}]
+set half_strap [expr {round($strap_top_width * 500)}]
 set report [open $results/2_bumps.rpt w]
 foreach net {VDD VSS} shift {0.5 1.0} {
   set port [$block findBTerm $net]
   for {set x [expr {$shift * $bump_pitch}]} {$x * 1000 + $half_pad < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$shift * $bump_pitch}]} {$y * 1000 + $half_pad < [$die yMax]} {set y [expr {$y + $bump_pitch}]} {
       set pin [odb::dbBPin_create $port]
-      odb::dbBox_create $pin $m9 [expr {round($x * 1000) - $half_pad}] [expr {round($y * 1000) - $half_pad}] \
-        [expr {round($x * 1000) + $half_pad}] [expr {round($y * 1000) + $half_pad}]
+      odb::dbBox_create $pin $m9 [expr {round($x * 1000) - $half_strap}] [expr {round($y * 1000) - $half_pad}] \
+        [expr {round($x * 1000) + $half_strap}] [expr {round($y * 1000) + $half_pad}]
       $pin setPlacementStatus FIRM
       puts $report [format "%s %.3f %.3f" $net $x $y]
     }
   }
 }
 close $report
+
+# FEED POINTS
+# The drop analysis takes each net's current in at points on the M9 strap
+# under each pad, one a strap's width apart, as the sign-off configuration's
+# power.sources.
+set channel [open $results/2_power_sources.toml w]
+puts $channel "\[power\]"
+foreach net {VDD VSS} {
+  set points {}
+  set channel_in [open $results/2_bumps.rpt]
+  while {[gets $channel_in line] >= 0} {
+    lassign $line bump_net x y
+    if {$bump_net ne $net} continue
+    set count [expr {round($bump_size / $strap_top_width)}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y - $bump_size / 2 + ($index + 0.5) * $strap_top_width}]]
+    }
+  }
+  close $channel_in
+  puts $channel "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+}
+close $channel
 
 # CHECKS
 check_power_grid -net VDD

@@ -3,7 +3,7 @@ set results $::env(LAYOUT_RESULTS)
 file mkdir $results
 
 # KIT
-set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/lib/libraries.tcl
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 foreach flavor {L SL R} {
@@ -11,17 +11,14 @@ foreach flavor {L SL R} {
 }
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram_256x128.lef $::env(TILE_LEF)]
 
-# LIBRARIES AT SS
-set lib_dir $platform/lib/NLDM
-foreach flavor {LVT SLVT RVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+# LIBRARIES
+# The stages read SS, and the tile by its slow view. Hold is also repaired at FF.
+set tile_lib_dir [file dirname $::env(TILE_LEF)]
+set liberty_files [concat [kit_libraries SS] $memory_libraries $tile_lib_dir/rast_tile_slow.lib]
+foreach file $liberty_files {
+  read_liberty $file
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+set fast_liberty_files [concat [kit_libraries FF] $memory_libraries $tile_lib_dir/rast_tile_fast.lib]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
 
@@ -63,5 +60,58 @@ set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
 set bump_pitch 50.0
 set bump_size 16.0
 set strap_top_width 1.6
+
+# CONSTRAINTS
+# The reset pins have no input delay, only a set_max_delay to the first
+# stages of their synchronizers, which check_setup counts as untimed.
+set bounded_endpoints {rst_core_n rst_fab_n *u_sync_pins_*.meta*/D}
+
+# SCAN
+# A chain that ends on a synchronizer's first stage would time that stage's
+# output to a port.
+set scan_max_length 800
+set synchronizer_first_stage {*u_sync*.meta\[*}
+set enable_buffer {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set enable_fanout {16 8}
+set enable_upper_layers M5-M7
+set enable_trunk_y 6.0
+
+# PLACEMENT
+# The top's nets run long and are routed on M4 and above, where the
+# platform's blend prices them as if on M2 and M3.
+set placement_density 0.60
+set estimate_layers {M4 M5}
+set max_wire_length 100
+
+# TRUNKS
+# The core clock and scan_en reach across the core on trunks of their own,
+# routed on the upper layers, with a buffer at least every step.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+set trunk_step 150.0
+
+# CLOCK TREES
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_tree_skew 40
+set trunk_depth 2.0
+set delay_buffer BUFx4f_ASAP7_75t_L
+set clock_max_insertion 595
+set clock_max_skew 100
+set macro_clock_window 30
+set macro_clock_tolerance 8
+# The memories' inputs need 50 ps of hold, so their clock pins are hung this
+# much ahead of their registers' mean arrival, well inside the window.
+set macro_clock_offset -15
+set hold_margin 10
+
+# ROUTE
+set routing_adjustment 0.25
+set fill_cells {}
+foreach flavor {L SL R} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 
 source flow/lib/checks.tcl

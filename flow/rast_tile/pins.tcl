@@ -32,7 +32,7 @@ foreach pair {0 1} centre $north_channel_centers {
     lappend names {*}[bus_bits mem_wdata [expr {64 * $port}] [expr {64 * $port + 63}]]
     lappend names {*}[bus_bits mem_rdata [expr {64 * $port}] [expr {64 * $port + 63}]]
   }
-  set slots [edge_slots north $pin_layer_ns [llength $names] $pin_step_ns [expr {$centre * $width}] $bands_ns]
+  set slots [edge_slots north $pin_layer_ns [llength $names] $pin_step_memory [expr {$centre * $width}] $bands_ns]
   place_edge_pins $names north $pin_layer_ns $slots
 
   # A soft keep-out under each group leaves its pins' fan-out a free strip.

@@ -2,6 +2,7 @@ source flow/rast_tile/setup.tcl
 source flow/lib/sdc.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 
 read_db $results/2_2_scan.odb
 read_constraints $::env(LAYOUT_SDC)
@@ -9,6 +10,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
+# scan_en is held out of the placer's buffering, since it gets a tree of its
+# own once the loads stand.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $placement_density
 set block [ord::get_db_block]
 
@@ -31,6 +35,31 @@ if {[llength $lifted]} {
 # SCAN STITCH
 set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 stitch_scan_chains [llength [port_names scan_in*]] $band_height $results/scan_chains.txt
+
+# SCAN ENABLE
+# scan_en reaches every scan flop and clock gate over a tree of its own, with
+# each buffer at the middle of the loads it drives, so that the top keeps
+# most of the budget for its own distribution. The clock gates, which the
+# clock reaches first, get a shallower tree of their own. Repair leaves the
+# trees as they are.
+set enable [[$block findBTerm scan_en] getNet]
+unset_dont_touch [get_nets scan_en]
+set loads [dict create flops {} gates {}]
+foreach iterm [$enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "flops"}]
+    dict lappend loads $kind [concat [iterm_location $iterm] [list $iterm]]
+  }
+}
+set enable_buffers {}
+dict for {kind items} $loads {
+  foreach item $items {
+    [lindex $item 2] disconnect
+  }
+  lappend enable_buffers {*}[fanout_tree $enable_buffer_cells $enable $items $enable_fanout scan_enable_$kind]
+}
+hold_tree $enable_buffers
+puts "scan_en: [llength [dict get $loads flops]] flops, [llength [dict get $loads gates]] clock gates, [llength $enable_buffers] buffers"
 
 # REPAIR
 estimate_parasitics -placement

@@ -10,23 +10,28 @@ foreach flavor {L SL R} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 
-# LIBRARIES AT SS
+# LIBRARIES
+# The stages read SS. A timing view reads only the corner that it describes.
+set corner SS
+if {[info exists ::env(LAYOUT_CORNER)]} {
+  set corner $::env(LAYOUT_CORNER)
+}
 set lib_dir $platform/lib/NLDM
 set liberty_files {}
 foreach flavor {LVT SLVT RVT} {
   lappend liberty_files \
-    $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+    $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
 }
 foreach file $liberty_files {
   read_liberty $file
 }
 
 # Hold is also repaired at FF, which the clock and route stages read.
-set fast_liberty_files [string map {_SS_ _FF_} $liberty_files]
+set fast_liberty_files [string map [list _${corner}_ _FF_] $liberty_files]
 
 # Repair adds only LVT cells, so that the SLVT share stays as synthesis left it.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7_75t_R}
@@ -48,19 +53,25 @@ set pin_layer_ns M5
 set pin_layer_ew M6
 set pin_step_ns 2
 set pin_step_ew 2
+# The memory ports take every free track, so that each pair of register
+# files at the top, with its channel, fits over half of the tile.
+set pin_step_memory 1
 set chain_lane_center 0.30
 set fanin_depth 3
 set north_channel_centers {0.25 0.75}
 set pin_keepout_depth 1.62
 
 # POWER GRID
-# The straps are twice as dense as the kit's grid, for the drop limit of 0.4%.
+# The M5 straps are four times as dense as the kit's grid and the M6 straps twice, for
+# the drop limit of 0.4%. Most of the drop is in the rails between strap vias.
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
+set strap_m5 {width 0.12 spacing 0.072 pitch 1.35 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 
 # SCAN
 set scan_max_length 800
+set enable_buffer_cells BUFx6f_ASAP7_75t_L
+set enable_fanout 16
 
 # PLACEMENT
 set placement_density 0.65

@@ -1,0 +1,205 @@
+source flow/rast_core/setup.tcl
+source flow/lib/sdc.tcl
+source flow/lib/pins.tcl
+source flow/lib/trees.tcl
+source flow/rast_core/clocks.tcl
+
+read_db $results/3_place.odb
+
+# TIMING
+# Hold is repaired in both modes and at both corners.
+set modes [dict create func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)]
+read_scenes $modes $liberty_files $fast_liberty_files
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -signal -layers $estimate_layers
+set_wire_rc -clock -layer M5
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# BLOCK CLOCK PINS
+# The tiles and the memories leave the core clock while the register trees
+# are built. The tiles then get a trunk of their own, and the memories are
+# hung on the trees where the arrival matches their registers'.
+set clock_net [[$block findBTerm clk_core] getNet]
+set tile_pins {}
+set regfile_pins {}
+set bank_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  switch [[$inst getMaster] getName] {
+    rast_tile {
+      lappend tile_pins $iterm
+    }
+    fakeregfile_128x64 {
+      regexp {u_tile_mem(\d)} [$inst getName] -> tile
+      dict lappend regfile_pins $tile $iterm
+    }
+    fakeram_256x128 {
+      lappend bank_pins $iterm
+    }
+  }
+}
+if {[llength $tile_pins] != 8 || [dict size $regfile_pins] != 8 || [llength $bank_pins] != 2} {
+  error "clk_core reaches [llength $tile_pins] tiles, the register files of [dict size $regfile_pins] tiles and [llength $bank_pins] bank SRAMs"
+}
+foreach iterm [concat $tile_pins {*}[dict values $regfile_pins] $bank_pins] {
+  $iterm disconnect
+}
+
+# REGISTER TREES
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_tree_skew
+
+# TILE TRUNK
+# A binary tree of equal branches along the collector strip, from the middle
+# of the tiles' row to their clock pins, with a buffer at least every
+# trunk_step, so that every tile sees the same wire and the same cells. It is
+# routed on the upper layers.
+set clock_net [[$block findBTerm clk_core] getNet]
+set pins {}
+foreach iterm $tile_pins {
+  lassign [iterm_location $iterm] x pin_y
+  lappend pins [list $x $iterm]
+}
+set pins [lsort -real -index 0 $pins]
+set trunk_y [expr {$pin_y - $trunk_depth}]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set centre [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
+set entry [tree_buffer $trunk_buffer $clock_net $port_x $trunk_y trunk_entry]
+set root [tree_run $trunk_buffer $entry $port_x $centre $trunk_y $trunk_step trunk_root]
+set trunk_leaves {}
+dict for {tile net} [tree_branches $trunk_buffer $root $centre $pins $trunk_y $trunk_step trunk_] {
+  dict set trunk_leaves [string map {\\ {}} $tile] $net
+}
+foreach inst [$block getInsts] {
+  if {[string match trunk_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    $net setSigType CLOCK
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+  }
+}
+
+# BALANCE
+# The top's registers are brought to the mean arrival of the tiles'
+# registers, which is the arrival at a tile's pin and the tile's own mean
+# insertion, by delay cells ahead of the trunk or of the register trees.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_step [expr {$clock_tree_skew / 2}]
+for {set round 0} {$round < 40} {incr round} {
+  set tiles [mean [lmap name [dict keys $trunk_leaves] { tile_register_arrival $name }]]
+  set top [top_register_arrival]
+  puts [format "balance %d: tiles' registers %.1f, top registers %.1f" $round $tiles $top]
+  if {abs($tiles - $top) < $delay_step} break
+  if {$tiles > $top} {
+    set loads [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "trunk_entry"} { set iterm } else continue }]
+    set location [list $port_x [expr {$trunk_y - 2.0}]]
+  } else {
+    set loads [list [[$block findInst trunk_entry] findITerm A]]
+    set location [list $port_x $trunk_y]
+  }
+  delay_ahead $loads $location clock_delay_$round
+  estimate_parasitics -placement
+}
+
+# MEMORY CLOCK PINS
+# Each pair of register files gets a driver in its channel, fed from its
+# tile's trunk leaf, and the bank SRAMs one fed from the nearest register
+# tree buffer that is early enough. Delay cells go in ahead of a driver until
+# the pins' arrival is within macro_clock_tolerance of the target.
+# Each driver sits where its pins face each other, and is fed from its tile's
+# trunk leaf, or for the bank SRAMs from the nearest register tree buffer
+# that is early enough.
+proc hang_pins {source pins location name} {
+  set driver [tree_buffer $::clock_root_buffer $source {*}$location $name]
+  $driver setSigType CLOCK
+  foreach iterm $pins {
+    $iterm connect $driver
+  }
+}
+
+dict for {tile iterms} $regfile_pins {
+  set pairs {}
+  foreach iterm $iterms {
+    regexp {u_port(\d)} [[$iterm getInst] getName] -> port
+    dict lappend pairs [expr {$port / 2}] $iterm
+  }
+  dict for {pair members} $pairs {
+    set xs [lmap iterm $members { lindex [iterm_location $iterm] 0 }]
+    set ys [lmap iterm $members { lindex [iterm_location $iterm] 1 }]
+    set location [list [mean $xs] [expr {[tcl::mathfunc::min {*}$ys] - 1.0}]]
+    hang_pins [dict get $trunk_leaves u_tile$tile] $members $location regfile_clock_${tile}_$pair
+  }
+}
+
+set feeders [feeder_clock_pins]
+set target [macro_target feeder_arrival]
+set xs [lmap iterm $bank_pins { lindex [iterm_location $iterm] 0 }]
+set tops [lmap iterm $bank_pins { microns [[[$iterm getInst] getBBox] yMax] }]
+set location [list [mean $xs] [expr {[tcl::mathfunc::max {*}$tops] + $halo + 1.0}]]
+set source $clock_net
+set nearest inf
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst getFirstOutput]
+  set arrival [get_property [sta_pin $output] arrival_max_rise]
+  lassign [iterm_location $output] x y
+  set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+  if {$arrival < $target - 2 * $delay_step && $distance < $nearest} {
+    set nearest $distance
+    set source [$output getNet]
+  }
+}
+hang_pins $source $bank_pins $location bank_clock
+
+set alignment {}
+dict for {name target} [memory_clock_drivers] {
+  dict set alignment $name [tune_memory_clock $name $target {estimate_parasitics -placement}]
+}
+
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again once the trees exist.
+set ::clock_tree_built 1
+read_scenes_again $modes
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+
+# CHECKS
+estimate_parasitics -placement
+check_constrained $bounded_endpoints
+check_supplies {VDD VSS}
+check_clock_tree clk_core $clock_max_insertion $clock_max_skew
+check_clock_tree clk_fab $clock_max_insertion $clock_max_skew
+
+# REPORTS
+set report $results/4_cts.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+set channel [open $report a]
+foreach name [dict keys $trunk_leaves] {
+  puts $channel [format "%s registers at %.1f" $name [tile_register_arrival $name]]
+}
+puts $channel [format "top registers at %.1f" [top_register_arrival]]
+dict for {name figures} $alignment {
+  lassign $figures arrival target
+  puts $channel [format "%s pins clocked at %.1f for %.1f" $name $arrival $target]
+}
+close $channel
+report_clock_latency -digits 1 >> $report
+report_design_area >> $report
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def

@@ -1,0 +1,164 @@
+source flow/rast_core/setup.tcl
+source flow/lib/sdc.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+source flow/lib/trees.tcl
+
+read_db $results/2_2_scan.odb
+read_constraints $::env(LAYOUT_SDC)
+source $platform/setRC.tcl
+set_wire_rc -signal -layers $estimate_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# scan_en is held out of the placer's buffering, since it gets a tree of its
+# own once the loads stand.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density $placement_density
+set block [ord::get_db_block]
+
+# SCAN STITCH
+# The top's flops form chains of their own clock, after the tiles' chains.
+# Each chain's ports sit on the south edge below the middle of its halves.
+set core [$block getCoreArea]
+set bands_ns [strap_bands $strap_m5 [microns [$core xMin]] [microns [$core dx]] 0.048]
+set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set chain [llength [port_names scan_in*]]
+set order_channel [open $results/scan_chains.txt w]
+foreach clock {clk_core clk_fab} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops [list [lindex [$inst getLocation] 0] $inst]
+    }
+  }
+  set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
+  set total [llength $flops]
+  set count [expr {($total + $scan_max_length - 1) / $scan_max_length}]
+  puts "scan: $total flops of $clock in $count chains"
+  add_scan_ports $count $chain
+  for {set index 0} {$index < $count} {incr index} {
+    set low [expr {$index * $total / $count}]
+    set high [expr {($index + 1) * $total / $count - 1}]
+    foreach base {scan_in scan_out} share {0.25 0.75} {
+      set flop [lindex $flops [expr {round($low + $share * ($high - $low))}]]
+      set slot [edge_slots south $pin_layer_ns 1 $pin_step [microns [lindex [$flop getLocation] 0]] $bands_ns]
+      place_edge_pins [list "$base\[[expr {$chain + $index}]\]"] south $pin_layer_ns $slot
+    }
+  }
+  stitch_flops $flops $chain $count $band_height $order_channel $synchronizer_first_stage
+  incr chain $count
+}
+close $order_channel
+
+# The new scan ports take their budgets once the constraints are read again.
+read_constraints $::env(LAYOUT_SDC)
+
+# SCAN ENABLE
+# scan_en reaches every scan flop, clock gate and tile within its budget only
+# over a tree of its own: a spine each way from the port along the collector
+# strip, with a buffer under each tile's pin. That buffer drives the tile,
+# the next stretch of the spine and two tap buffers: one for the clock gates
+# nearest to it, which the clock reaches first, and one for a tree of
+# buffers over the flops nearest to it. Repair leaves the tree as it is, and
+# the spine and the trees' upper levels are routed on the upper layers.
+set enable [[$block findBTerm scan_en] getNet]
+unset_dont_touch [get_nets scan_en]
+set taps {}
+set tile_loads {}
+set other_loads {}
+foreach iterm [$enable getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [iterm_location $iterm] x y
+  if {[[[$iterm getInst] getMaster] getName] eq "rast_tile"} {
+    lappend taps $x
+    lappend tile_loads [list $x $iterm]
+  } else {
+    lappend other_loads [list $x $y $iterm]
+  }
+}
+foreach load [concat $tile_loads $other_loads] {
+  [lindex $load end] disconnect
+}
+set taps [lsort -real $taps]
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set tap_nets {}
+foreach side {west east} spine [list [lsort -real -decreasing $taps] $taps] {
+  set net $enable
+  set x $port_x
+  foreach tap $spine {
+    if {($side eq "west") != ($tap < $port_x)} continue
+    set net [tree_run $trunk_buffer $net $x $tap $enable_trunk_y $trunk_step scan_enable_spine_[dict size $tap_nets]]
+    dict set tap_nets $tap $net
+    set x $tap
+  }
+}
+proc nearest_tap {x} {
+  set best ""
+  foreach tap [dict keys $::tap_nets] {
+    if {$best eq "" || abs($tap - $x) < abs($best - $x)} {
+      set best $tap
+    }
+  }
+  return $best
+}
+foreach load $tile_loads {
+  [lindex $load 1] connect [dict get $tap_nets [nearest_tap [lindex $load 0]]]
+}
+set tap_loads {}
+foreach load $other_loads {
+  set kind [expr {[string match ICG* [[[[lindex $load 2] getInst] getMaster] getName]] ? "gates" : "flops"}]
+  dict lappend tap_loads [list [nearest_tap [lindex $load 0]] $kind] $load
+}
+set enable_cells {}
+set index 0
+dict for {key items} $tap_loads {
+  lassign $key tap kind
+  set name scan_enable_[incr index]_$kind
+  set tap_net [tree_buffer $trunk_buffer [dict get $tap_nets $tap] $tap [expr {$enable_trunk_y + 1.0}] ${name}_tap]
+  lappend enable_cells [$block findInst ${name}_tap]
+  lappend enable_cells {*}[fanout_tree $enable_buffer $tap_net $items $enable_fanout $name]
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_spine_* [$inst getName]]} {
+    lappend enable_cells $inst
+    set_net_routing -layers $trunk_layers [get_nets [[[$inst findITerm A] getNet] getName]]
+  }
+}
+foreach inst $enable_cells {
+  if {[regexp {_(up|tap)} [$inst getName]]} {
+    set_net_routing -layers $enable_upper_layers [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+hold_tree $enable_cells
+puts "scan_en: [llength $tile_loads] tiles and [llength $other_loads] other loads on [dict size $tap_nets] taps, [llength $enable_cells] buffers"
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+
+# CHECKS
+check_constrained $bounded_endpoints
+check_supplies {VDD VSS}
+check_macros
+
+# REPORTS
+estimate_parasitics -placement
+set report $results/3_place.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_design_area >> $report
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v

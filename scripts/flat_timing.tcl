@@ -1,0 +1,220 @@
+source flow/lib/libraries.tcl
+source flow/lib/sdc.tcl
+source flow/lib/flat.tcl
+source flow/lib/checks.tcl
+
+set part $::env(FLAT_PART)
+set corner $::env(FLAT_CORNER)
+set tile_folder $::env(FLAT_TILE)
+set core_folder $::env(FLAT_CORE)
+set core_stage $::env(FLAT_CORE_STAGE)
+set results $::env(FLAT_RESULTS)
+file mkdir $results
+
+set passed 0
+set failed 0
+proc verdict {name faults} {
+  if {[llength $faults]} {
+    puts "FAIL $name: [llength $faults] faults, [join [lrange $faults 0 4] {; }]"
+    incr ::failed
+  } else {
+    puts "PASS $name"
+    incr ::passed
+  }
+}
+
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+proc slacks {pin} {
+  list [get_property $pin slack_max] [get_property $pin slack_min]
+}
+
+proc write_slacks {file slacks} {
+  set channel [open $file w]
+  dict for {name figures} $slacks {
+    puts $channel [list $name {*}$figures]
+  }
+  close $channel
+}
+
+proc read_slacks {file} {
+  if {![file exists $file]} {
+    error "$file is missing; run the other part first"
+  }
+  set slacks {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    dict set slacks [lindex $line 0] [lrange $line 1 2]
+  }
+  close $channel
+  return $slacks
+}
+
+# Each figure of one side against the other's, within limit ps. A figure
+# that only one side has is a fault.
+proc compare {name ours theirs limit} {
+  set faults {}
+  set worst 0.0
+  set compared 0
+  dict for {pin figures} $ours {
+    if {![dict exists $theirs $pin]} {
+      lappend faults "$pin has no counterpart"
+      continue
+    }
+    foreach check {setup hold} mine $figures other [dict get $theirs $pin] {
+      if {[finite $mine] != [finite $other]} {
+        lappend faults "$pin is timed for $check on one side only"
+        continue
+      }
+      if {![finite $mine]} continue
+      incr compared
+      set difference [expr {$mine - $other}]
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+        set worst_pin "$pin $check"
+      }
+      if {abs($difference) > $limit} {
+        lappend faults [format "%s %s off by %.1f ps" $pin $check $difference]
+      }
+    }
+  }
+  foreach pin [dict keys $theirs] {
+    if {![dict exists $ours $pin]} {
+      lappend faults "$pin is missing here"
+    }
+  }
+  if {!$compared} {
+    lappend faults "no figure to compare"
+  } else {
+    puts [format "%s: %d figures, largest difference %.1f ps (%s)" $name $compared $worst $worst_pin]
+  }
+  verdict $name $faults
+}
+
+proc report_slack {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup $total $hold]
+  list $setup $hold
+}
+
+switch $part {
+  flat - model {
+    # HIERARCHY
+    # The top on the tiles' netlists, or on their timing view. Each tile pin
+    # gets the worst slack of the paths through it: in the flat design the
+    # slack of the pins inside that the pin joins, in the modelled one the
+    # slack of the view's pin.
+    set mode $::env(FLAT_MODE)
+    if {$part eq "flat"} {
+      read_flat $corner $core_folder $core_stage $tile_folder
+    } else {
+      read_modelled $corner $core_folder $core_stage $tile_folder
+    }
+    set ::clock_tree_built 1
+    read_constraints $::env(FLAT_SDC)
+    set_propagated_clock [all_clocks]
+    lassign [report_slack "$part $mode $corner"] setup hold
+
+    set boundary {}
+    foreach tile [tile_instances] {
+      foreach pin [get_pins $tile/*] {
+        set name [get_full_name $pin]
+        if {[string match */clk_core $name]} continue
+        if {$part eq "model"} {
+          set figures [slacks $pin]
+        } else {
+          set side [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+          set figures {inf inf}
+          foreach leaf [get_pins -of_objects [get_nets [list $name]]] {
+            if {[get_property $leaf direction] eq $side} {
+              lassign [slacks $leaf] leaf_setup leaf_hold
+              set figures [list [expr {min([lindex $figures 0], $leaf_setup)}] [expr {min([lindex $figures 1], $leaf_hold)}]]
+            }
+          }
+        }
+        dict set boundary $name $figures
+      }
+    }
+    write_slacks $results/boundary_${part}_${corner}_$mode.txt $boundary
+    puts "[dict size $boundary] tile pins"
+
+    if {$part eq "flat"} {
+      set faults {}
+      if {$setup < 0} { lappend faults [format "setup %.1f ps" $setup] }
+      if {$hold < 0} { lappend faults [format "hold %.1f ps" $hold] }
+      verdict flat_timing_$mode $faults
+    } else {
+      compare model_against_flat_$mode $boundary [read_slacks $results/boundary_flat_${corner}_$mode.txt] $::env(FLAT_MODEL_LIMIT)
+    }
+  }
+
+  tile - liberty {
+    # TILE VIEW
+    # The tile's own arcs against its view, under constraints that both can
+    # take: each input launched and each output captured at the clock pin.
+    # Both sessions take the constraints' derates, as the top does: the view
+    # holds them in its checks, and its delays take them from the session.
+    if {$part eq "tile"} {
+      foreach file [kit_libraries $corner] {
+        read_liberty $file
+      }
+      read_verilog $tile_folder/6_final.v
+      link_design rast_tile
+      read_spef [level_parasitics rast_tile $tile_folder 6_final $corner]
+    } else {
+      foreach file [concat [kit_libraries $corner] $tile_folder/rast_tile_[dict get $tile_views $corner].lib] {
+        read_liberty $file
+      }
+      set channel [open $tile_folder/6_final.v]
+      set text [read $channel]
+      close $channel
+      set ports {}
+      set declarations {}
+      foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $text] {
+        lappend ports $name
+        lappend declarations "  $direction $range$name;"
+      }
+      if {![llength $ports]} {
+        error "no ports found in $tile_folder/6_final.v"
+      }
+      set wrapper $results/rast_tile_harness.v
+      set channel [open $wrapper w]
+      puts $channel "module rast_tile_harness ([join $ports {, }]);"
+      puts $channel [join $declarations \n]
+      puts $channel "  rast_tile u_tile ([join [lmap port $ports { string cat .$port ($port) }] {, }]);"
+      puts $channel "endmodule"
+      close $channel
+      read_verilog $wrapper
+      link_design rast_tile_harness
+    }
+    create_clock -name clk_core -period 1000 [get_ports clk_core]
+    set_propagated_clock [all_clocks]
+    set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
+    set_input_delay 0 -clock clk_core $inputs
+    set_output_delay 0 -clock clk_core [all_outputs]
+    set_load 10 [all_outputs]
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+    report_slack "$part $corner"
+
+    set ports {}
+    foreach port [concat $inputs [all_outputs]] {
+      dict set ports [get_full_name $port] [slacks $port]
+    }
+    write_slacks $results/ports_${part}_$corner.txt $ports
+    if {$part eq "liberty"} {
+      compare liberty_against_arcs_$corner $ports [read_slacks $results/ports_tile_$corner.txt] $::env(FLAT_LIBERTY_LIMIT)
+    }
+  }
+
+  default {
+    error "unknown part $part"
+  }
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
