@@ -1,0 +1,102 @@
+include tools/tools.mk
+-include flow/layout.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+# SOURCES
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
+TILE_RTL := $(call design_list,rast_tile,["files"])
+CORE_RTL := $(call design_list,rast_core,["files"])
+BENCH_FILES := $(call design_list,rast_core,["bench"]["files"])
+MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
+
+# OUTPUTS
+SYNTH_DIR := build/synth
+TILE_NETLIST := $(SYNTH_DIR)/rast_tile/rast_tile.v
+CORE_NETLIST := $(SYNTH_DIR)/rast_core/rast_core.v
+TILE_PLACED_DEF ?= build/layout/rast_tile/3_place.def
+TILE_PLACED_NETLIST ?= build/layout/rast_tile/3_place.v
+
+# Add coverage and mutants here once the testbench passes.
+BENCH_CHECKS := lock,design,bench
+
+# Share of SLVT cells in a synthesized netlist, in percent.
+SLVT_LIMIT := 25
+
+.PHONY: ci tools synth-tile synth-core lint bench sim equiv-tile early-tile early-core check-vt signoff clean
+
+# SYNTHESIS
+synth-tile: $(TILE_NETLIST)
+synth-core: $(CORE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) constraints/rast_tile.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,rast_tile,$(@D),constraints/rast_tile.func.sdc,$(TILE_RTL),,rst_n,)
+
+# The tile is hardened apart, so the top is built around it as a black box.
+$(CORE_NETLIST): $(CORE_RTL) constraints/rast_core.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,rast_core,$(@D),constraints/rast_core.func.sdc,$(CORE_RTL),rast_tile,,$(MACRO_LIBS))
+
+# VT MIX
+check-vt: $(TILE_NETLIST) $(CORE_NETLIST)
+	@for netlist in $^; do \
+	  awk -v limit=$(SLVT_LIMIT) -v name=$$netlist ' \
+	    $$1 ~ /_ASAP7_75t_[A-Z]+$$/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	    END { if (!cells) { print name ": no kit cells found"; exit 1 } \
+	          share = 100 * slvt / cells; printf "%s: %d cells, %d SLVT (%.1f%%, limit %d%%)\n", name, cells, slvt, share, limit; \
+	          exit share > limit }' $$netlist || exit 1; \
+	done
+
+# LINT
+lint:
+	$(call lint,rast_tile,build/lint/rast_tile,$(TILE_RTL),)
+	$(call lint,rast_core,build/lint/rast_core,$(CORE_RTL),$(MODELS))
+
+# TESTBENCH
+bench:
+	$(SIGNOFF) run signoff/rast_tile.toml --only $(BENCH_CHECKS)
+	$(SIGNOFF) run signoff/rast_core.toml --only $(BENCH_CHECKS)
+
+TEST ?= workload
+sim:
+	$(call simulate,build/sim/$(TEST),$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=$(TEST))
+
+# EQUIVALENCE
+equiv-tile: place-tile
+	$(call prove,rast_tile,build/equiv/rast_tile,$(TILE_PLACED_NETLIST),$(TILE_RTL),clk_core,$(SYNTH_DIR)/rast_tile/stages)
+
+# CONSTRAINTS BEFORE ROUTING
+early-tile: place-tile
+	$(SIGNOFF) run signoff/rast_tile.toml --early $(TILE_PLACED_DEF)
+
+# The top is judged with the tile's timing views, so that its paths into the tiles count too.
+early-core: $(CORE_NETLIST) tile-views
+	$(SIGNOFF) run signoff/rast_core.toml --early $(CORE_NETLIST)
+
+# CONTINUOUS INTEGRATION
+# Every step runs, so that one failure does not hide the next, and any failure fails the whole.
+CI_STEPS := tools lint synth-tile synth-core check-vt place-tile equiv-tile check-floorplan early-tile early-core bench
+
+tools:
+	@$(check_tools)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# FULL SIGN-OFF
+# The tile is judged whole before the top, which reads its views.
+signoff:
+	$(MAKE) final-tile tile-views
+	$(SIGNOFF) run signoff/rast_tile.toml
+	$(SIGNOFF) run signoff/rast_core.toml
+
+clean:
+	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout

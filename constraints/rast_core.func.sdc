@@ -1,0 +1,61 @@
+# CLOCKS
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_fab -period 1250 [get_ports clk_fab]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_fab}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macros have a typical view only, so their delays carry twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set fabric_clock [at_mean_arrival clk_fab]
+
+# FABRIC STREAM
+set fabric_inputs [get_ports {fab_tdata[*] fab_tdest[*] fab_tuser fab_tlast fab_tvalid}]
+set_input_delay {*}$fabric_clock -max 500 $fabric_inputs
+set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
+set_output_delay {*}$fabric_clock -max 500 [get_ports fab_tready]
+set_output_delay {*}$fabric_clock -min 0 [get_ports fab_tready]
+
+# SERIALIZER STREAM
+set serial_outputs [get_ports {ser_tdata[*] ser_tlast ser_tvalid}]
+set_output_delay {*}$core_clock -max 450 $serial_outputs
+set_output_delay {*}$core_clock -min 0 $serial_outputs
+set_input_delay {*}$core_clock -max 450 [get_ports ser_tready]
+set_input_delay {*}$core_clock -min 0 [get_ports ser_tready]
+
+# SCAN PORTS
+# scan_en and the chains reach registers of both clocks, so each port carries a budget against each.
+set scan_inputs [get_ports -quiet {scan_en scan_in*}]
+set scan_outputs [get_ports -quiet {scan_out*}]
+foreach clock [list $core_clock $fabric_clock] {
+  set_input_delay {*}$clock -max 500 -add_delay $scan_inputs
+  set_input_delay {*}$clock -min 0 -add_delay $scan_inputs
+  if {[llength $scan_outputs]} {
+    set_output_delay {*}$clock -max 500 -add_delay $scan_outputs
+    set_output_delay {*}$clock -min 0 -add_delay $scan_outputs
+  }
+}
+
+# RESET PINS
+# rst_core_n and rst_fab_n are asynchronous and enter two-flop synchronizers in both domains, so they are bounded and carry no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
+# CLOCK CROSSINGS
+# clk_core and clk_fab have no phase relation. Every path between them ends at a synchronizer's first stage or reads the
+# asynchronous FIFO's storage behind a synchronized pointer, so each is bounded to one core period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

@@ -1,0 +1,60 @@
+# CLOCK
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports {chain_in_ready chain_out_data[*] chain_out_valid}]
+set_load 10 [get_ports {mem_ren[*] mem_raddr[*] mem_wen[*] mem_waddr[*] mem_wmask[*] mem_wdata[*]}]
+set_load 10 [get_ports {gray_data[*] gray_valid}]
+
+# The layout flow adds scan_in and scan_out when it stitches the chains, so they are constrained only where the netlist has them.
+set scan_inputs [get_ports -quiet {scan_in*}]
+set scan_outputs [get_ports -quiet {scan_out*}]
+if {[llength $scan_outputs]} {
+  set_load 10 $scan_outputs
+}
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+
+# CHAIN
+set chain_inputs [get_ports {chain_in_data[*] chain_in_valid chain_out_ready}]
+set chain_outputs [get_ports {chain_in_ready chain_out_data[*] chain_out_valid}]
+set_input_delay {*}$core_clock -max 350 $chain_inputs
+set_input_delay {*}$core_clock -min 0 $chain_inputs
+set_output_delay {*}$core_clock -max 350 $chain_outputs
+set_output_delay {*}$core_clock -min 0 $chain_outputs
+
+# NORTH MEMORY PORTS
+set memory_outputs [get_ports {mem_ren[*] mem_raddr[*] mem_wen[*] mem_waddr[*] mem_wmask[*] mem_wdata[*]}]
+set_output_delay {*}$core_clock -max 650 $memory_outputs
+set_output_delay {*}$core_clock -min 0 $memory_outputs
+set_input_delay {*}$core_clock -max 650 [get_ports {mem_rdata[*]}]
+set_input_delay {*}$core_clock -min 150 [get_ports {mem_rdata[*]}]
+
+# GRAY PORT
+set_output_delay {*}$core_clock -max 450 [get_ports {gray_data[*] gray_valid}]
+set_output_delay {*}$core_clock -min 0 [get_ports {gray_data[*] gray_valid}]
+set_input_delay {*}$core_clock -max 450 [get_ports gray_ready]
+set_input_delay {*}$core_clock -min 0 [get_ports gray_ready]
+
+# RESET AND SCAN ENABLE
+set_input_delay {*}$core_clock -max 500 [get_ports {rst_n scan_en}]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n scan_en}]
+
+# SCAN PORTS
+if {[llength $scan_inputs]} {
+  set_input_delay {*}$core_clock -max 500 $scan_inputs
+  set_input_delay {*}$core_clock -min 0 $scan_inputs
+}
+if {[llength $scan_outputs]} {
+  set_output_delay {*}$core_clock -max 500 $scan_outputs
+  set_output_delay {*}$core_clock -min 0 $scan_outputs
+}

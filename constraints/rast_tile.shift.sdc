@@ -1,0 +1,41 @@
+# CLOCK
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SHIFT MODE
+# scan_en is held high so that the timer follows the scan inputs of the flops and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+
+# PORTS
+set inputs [get_ports {rst_n chain_in_data[*] chain_in_valid chain_out_ready mem_rdata[*] gray_ready}]
+set outputs [get_ports {chain_in_ready chain_out_data[*] chain_out_valid mem_ren[*] mem_raddr[*] mem_wen[*] mem_waddr[*] mem_wmask[*] mem_wdata[*] gray_data[*] gray_valid}]
+set_input_delay {*}$core_clock -max 2000 $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
+set_output_delay {*}$core_clock -max 2000 $outputs
+set_output_delay {*}$core_clock -min 0 $outputs
+
+# SCAN PORTS
+# The layout flow adds scan_in and scan_out when it stitches the chains, so they are constrained only where the netlist has them.
+set scan_inputs [get_ports -quiet {scan_in*}]
+set scan_outputs [get_ports -quiet {scan_out*}]
+if {[llength $scan_inputs]} {
+  set_input_delay {*}$core_clock -max 2000 $scan_inputs
+  set_input_delay {*}$core_clock -min 0 $scan_inputs
+}
+if {[llength $scan_outputs]} {
+  set_output_delay {*}$core_clock -max 2000 $scan_outputs
+  set_output_delay {*}$core_clock -min 0 $scan_outputs
+}
