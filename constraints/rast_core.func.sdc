@@ -11,6 +11,10 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 
+# FUNCTIONAL MODE
+# Functional mode is the mode with scan_en low. Holding it there also closes the scan inputs of every flop.
+set_case_analysis 0 [get_ports scan_en]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -35,16 +39,21 @@ set_input_delay {*}$core_clock -max 450 [get_ports ser_tready]
 set_input_delay {*}$core_clock -min 0 [get_ports ser_tready]
 
 # SCAN PORTS
-# scan_en and the chains reach registers of both clocks, so each port carries a budget against each.
-set scan_inputs [get_ports -quiet {scan_en scan_in*}]
+set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# Every chain stays within one clock, and the layout flow numbers the two clk_fab chains last, so each scan port
+# carries the budget of its own chain's clock.
+set scan_inputs [get_ports -quiet {scan_in*}]
 set scan_outputs [get_ports -quiet {scan_out*}]
-foreach clock [list $core_clock $fabric_clock] {
-  set_input_delay {*}$clock -max 500 -add_delay $scan_inputs
-  set_input_delay {*}$clock -min 0 -add_delay $scan_inputs
-  if {[llength $scan_outputs]} {
-    set_output_delay {*}$clock -max 500 -add_delay $scan_outputs
-    set_output_delay {*}$clock -min 0 -add_delay $scan_outputs
-  }
+set fabric_chains 2
+set core_chains [expr {[llength $scan_inputs] - $fabric_chains}]
+for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
+  set clock [expr {$chain < $core_chains ? $core_clock : $fabric_clock}]
+  set_input_delay {*}$clock -max 500 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clock -max 500 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # RESET PINS

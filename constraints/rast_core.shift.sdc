@@ -39,18 +39,17 @@ set_input_delay {*}$core_clock -max 2000 [get_ports ser_tready]
 set_input_delay {*}$core_clock -min 0 [get_ports ser_tready]
 
 # SCAN PORTS
-# The chains reach registers of both clocks, so each port carries a budget against each.
+# Every chain stays within one clock, and the layout flow numbers the two clk_fab chains last, so each scan port
+# carries the budget of its own chain's clock.
 set scan_inputs [get_ports -quiet {scan_in*}]
-set scan_outputs [get_ports -quiet {scan_out*}]
-foreach clock [list $core_clock $fabric_clock] {
-  if {[llength $scan_inputs]} {
-    set_input_delay {*}$clock -max 2000 -add_delay $scan_inputs
-    set_input_delay {*}$clock -min 0 -add_delay $scan_inputs
-  }
-  if {[llength $scan_outputs]} {
-    set_output_delay {*}$clock -max 2000 -add_delay $scan_outputs
-    set_output_delay {*}$clock -min 0 -add_delay $scan_outputs
-  }
+set fabric_chains 2
+set core_chains [expr {[llength $scan_inputs] - $fabric_chains}]
+for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
+  set clock [expr {$chain < $core_chains ? $core_clock : $fabric_clock}]
+  set_input_delay {*}$clock -max 2000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$clock -max 2000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # RESET PINS

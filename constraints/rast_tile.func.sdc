@@ -7,6 +7,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# FUNCTIONAL MODE
+# Functional mode is the mode with scan_en low. Holding it there also closes the scan inputs of every flop.
+set_case_analysis 0 [get_ports scan_en]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports {chain_in_ready chain_out_data[*] chain_out_valid}]
@@ -35,7 +39,10 @@ set_output_delay {*}$core_clock -min 0 $chain_outputs
 # NORTH MEMORY PORTS
 set memory_outputs [get_ports {mem_ren[*] mem_raddr[*] mem_wen[*] mem_waddr[*] mem_wmask[*] mem_wdata[*]}]
 set_output_delay {*}$core_clock -max 650 $memory_outputs
-set_output_delay {*}$core_clock -min 0 $memory_outputs
+# The register files need 50 ps of hold on every input. The tile holds its outputs that long after its mean clock
+# arrival, which the top gives the macro clock pins, so that the hold buffers sit in the tile and not in the top's
+# macro channels.
+set_output_delay {*}$core_clock -min -50 $memory_outputs
 set_input_delay {*}$core_clock -max 650 [get_ports {mem_rdata[*]}]
 set_input_delay {*}$core_clock -min 150 [get_ports {mem_rdata[*]}]
 
