@@ -272,15 +272,21 @@ Errors against exact geometry:
 - each F(b) carries at most 1/2 u of rounding, so each f(j) carries at most
   1 u and each c(j) at most 2 u;
 - the reciprocal-slope code is within 1/512 of 1/abs(s) for slopes between
-  1/512 and 128 pixels per row. A quadratic f(j) is at most h, so the code
-  adds at most h/512, or 8 u, per edge and pixel. A steeper edge with r
-  clamped at 511.998 adds at most 1/1024 pixel, or 4 u;
+  1/512 and 128 pixels per row, and scales the whole quadratic term. Where
+  the quadratic part of an edge ends, in the column of its linear boundary,
+  f(j) takes the code's error on every quadratic term before it, so an edge
+  that crosses n columns within a row adds up to 8 (n + 1) u to a pixel. A
+  steeper edge with r clamped at 511.998 adds at most 1/1024 pixel, or 4 u;
 - edge x positions are floored to 1/4096 pixel per row, which moves f(j) by
   less than 1 u per row stepped, and the edge's starting x is exact to
   1/64 pixel as given.
 
-So one figure's coverage is within 2 + 2 x 8 = 18 u, under half a percent of
-a pixel and well under a gray step of 273 u.
+So one figure's coverage is within 2 + 8 (n + 1) u of the exact area, where n
+is the most columns that one of its edges crosses within a row. At the full
+rate (n of 2 or less) that is 26 u, under 1% of a pixel and a tenth of a gray
+step of 273 u. A flat edge that crosses 32 columns per row can be off by
+266 u, so the fracturer must carry its reciprocal slope exactly where such
+edges matter.
 
 Tile
 ----

@@ -10,6 +10,13 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
+  // POWER-UP CONTENTS
+  initial begin
+    for (int word = 0; word < 256; word++) begin
+      memory[word] = {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;

@@ -13,10 +13,20 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // POWER-UP CONTENTS
+  // The design must never trust the contents after power-up, so the model starts from random words.
+  initial begin
+    for (int word = 0; word < 128; word++) begin
+      memory[word] = {$urandom, $urandom};
+    end
+  end
+
   // WRITE PORT
+  // Every write is reported to the testbench, which counts merges and clears per tile.
   always @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      rast_sim_pkg::note_write($sformatf("%m"), waddr_in, wmask_in, wdata_in);
     end
   end
 

@@ -1,0 +1,1498 @@
+module rast_tb;
+
+  import rast_model_pkg::*;
+
+  localparam int TILES = 8;
+  localparam int PART = 256;
+
+  // PORTS
+
+  logic clk_core;
+  logic clk_fab;
+  logic rst_core_n;
+  logic rst_fab_n;
+  logic scan_en;
+  logic [127:0] fab_tdata;
+  logic [2:0] fab_tdest;
+  logic fab_tuser;
+  logic fab_tlast;
+  logic fab_tvalid;
+  logic fab_tready;
+  logic [255:0] ser_tdata;
+  logic ser_tlast;
+  logic ser_tvalid;
+  logic ser_tready;
+
+  rast_core dut (
+    .clk_core   (clk_core),
+    .clk_fab    (clk_fab),
+    .rst_core_n (rst_core_n),
+    .rst_fab_n  (rst_fab_n),
+    .scan_en    (scan_en),
+    .fab_tdata  (fab_tdata),
+    .fab_tdest  (fab_tdest),
+    .fab_tuser  (fab_tuser),
+    .fab_tlast  (fab_tlast),
+    .fab_tvalid (fab_tvalid),
+    .fab_tready (fab_tready),
+    .ser_tdata  (ser_tdata),
+    .ser_tlast  (ser_tlast),
+    .ser_tvalid (ser_tvalid),
+    .ser_tready (ser_tready)
+  );
+
+  // RUN SETTINGS
+
+  string test_name;
+  int seed;
+  int errors;
+  realtime core_period;
+  realtime fab_period;
+  realtime fab_phase;
+  int watchdog_cycles;
+
+  // STIMULUS GENERATION
+
+  // Static methods, so that simulators compile each once rather than at every call.
+  class stimulus;
+
+    static longint unsigned random_state;
+    static longint unsigned timing_state;  // gaps and stalls, apart from the records
+    static logic [15:0] plan_origin_x [TILES];
+    static logic [15:0] plan_origin_y [TILES];
+
+    // xorshift generator, so that every simulator draws the same stimulus
+    static function int unsigned next_random();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[47:16];
+    endfunction
+
+    // Draws for the port timing, so that the records do not depend on the design's latency.
+    static function int timing_pick(int low, int high);
+      int unsigned width;
+      timing_state ^= timing_state << 13;
+      timing_state ^= timing_state >> 7;
+      timing_state ^= timing_state << 17;
+      width = int'(high - low) + 1;
+      return low + int'(timing_state[47:16] % width);
+    endfunction
+
+    static function int pick(int low, int high);
+      int unsigned width;
+      width = int'(high - low) + 1;
+      return low + int'(next_random() % width);
+    endfunction
+
+    static function bit chance(int percent);
+      return pick(0, 99) < percent;
+    endfunction
+
+    static function real pick_real(real low, real high);
+      return low + (high - low) * (real'(next_random()) / 4294967296.0);
+    endfunction
+
+    // Record from local coordinates: y in 1/64 pixel, x in 1/64 pixel, slopes in 1/4096 pixel per row.
+    static function record_t local_record(int bin, int y_top, int y_bot, int x_left, int x_right,
+                                          int slope_left, int slope_right);
+      if (slope_left > 524287) slope_left = 524287;
+      if (slope_left < -524288) slope_left = -524288;
+      if (slope_right > 524287) slope_right = 524287;
+      if (slope_right < -524288) slope_right = -524288;
+      return rast_model::make_record(16'(y_top) + plan_origin_y[bin], 16'(y_bot) + plan_origin_y[bin],
+                                     16'(x_left) + plan_origin_x[bin], 16'(x_right) + plan_origin_x[bin],
+                                     slope_left, slope_right);
+    endfunction
+
+    static function record_stats_t stats_of(int bin, record_t record);
+      image_t coverage;
+      record_stats_t stats;
+      rast_model::rasterize(record, plan_origin_x[bin], plan_origin_y[bin], coverage, stats);
+      return stats;
+    endfunction
+
+    // GEOMETRY
+
+    // Trapezoid over rows and spans whose every visited span is covered, one pass a span.
+    static function record_t full_rate_record(int bin, int rows, int span_first, int span_last);
+      int row_first;
+      int y_top;
+      int y_bot;
+      int left;
+      int right;
+      int slope_left;
+      int slope_right;
+      int reach;
+      row_first = pick(0, ROWS - rows);
+      y_top = 64 * row_first + pick(0, 32);
+      y_bot = 64 * (row_first + rows) - pick(0, 31);
+      reach = 96 * 64 / rows;
+      left = 512 * span_first + pick(128, 224);
+      right = 512 * span_last + pick(288, 384);
+      slope_left = pick(-reach, reach);
+      slope_right = pick(-reach, reach);
+      return local_record(bin, y_top, y_bot, left, right, slope_left, slope_right);
+    endfunction
+
+    static function record_t random_geometry(int bin, int style);
+      int y_top;
+      int y_bot;
+      int left;
+      int right;
+      int slope_left;
+      int slope_right;
+      record_t record;
+      y_top = pick(-256, 2047);
+      y_bot = y_top + pick(1, 700);
+      left = pick(-256, 2047);
+      right = left + pick(0, 800);
+      slope_left = pick(-8192, 8192);
+      slope_right = pick(-8192, 8192);
+      case (style)
+        0: ;
+        1: y_top = pick(-32768, -1);
+        2: y_bot = pick(2048, 32767);
+        3: left = pick(-32768, -1);
+        4: right = pick(2048, 32767);
+        5: y_bot = y_top - pick(0, 200);
+        6: begin
+          right = left - pick(1, 600);
+        end
+        7: begin
+          slope_left = 0;
+          slope_right = 0;
+          if (chance(50)) left = 64 * pick(-2, 33);
+          if (chance(50)) right = 64 * pick(-2, 33);
+        end
+        8: begin
+          slope_left = chance(50) ? 524287 : -524288;
+          slope_right = chance(50) ? pick(-524288, 524287) : -slope_left;
+          y_bot = y_top + pick(1, 48);
+        end
+        9: begin
+          y_top = pick(-32768, 32767);
+          y_bot = y_top + pick(1, 4000);
+          left = pick(-32768, 32767);
+          right = left + pick(0, 4000);
+          slope_left = pick(-524288, 524287);
+          slope_left = slope_left >>> pick(0, 12);
+          slope_right = pick(-524288, 524287);
+          slope_right = slope_right >>> pick(0, 12);
+        end
+        10: begin
+          y_top = 64 * pick(-1, 31);
+          y_bot = y_top + 64 * pick(0, 6);
+          left = 64 * pick(-1, 31);
+          right = left + 64 * pick(0, 8);
+          slope_left = 4096 * pick(-1, 1);
+          slope_right = 4096 * pick(-1, 1);
+        end
+        11: begin
+          y_bot = y_top + pick(1, 3);
+          right = left + pick(0, 3);
+        end
+        default: ;
+      endcase
+      record = local_record(bin, y_top, y_bot, left, right, slope_left, slope_right);
+      if (style == 12) begin
+        record.rslope_left = 12'(next_random());
+        record.rslope_right = 12'(next_random());
+      end
+      return record;
+    endfunction
+
+    // Edges that cross three or more columns a row.
+    static function record_t wide_record(int bin);
+      int y_top;
+      int y_bot;
+      int left;
+      int right;
+      int slope_left;
+      int slope_right;
+      int magnitude;
+      magnitude = 4096 * pick(2, 12);
+      magnitude += pick(0, 4095);
+      if (chance(25)) magnitude = pick(16 * 4096, 524287);
+      y_top = pick(-64, 1900);
+      y_bot = y_top + pick(4, 64 * 5);
+      left = pick(-512, 1800);
+      right = left + pick(0, 1200);
+      slope_left = chance(50) ? magnitude : -magnitude;
+      slope_right = chance(60) ? pick(-2048, 2048) : (chance(50) ? magnitude : -magnitude);
+      if (chance(30)) slope_right = -slope_left;
+      return local_record(bin, y_top, y_bot, left, right, slope_left, slope_right);
+    endfunction
+
+    // Record that covers one word, or part of it, in row `row` and span `span`.
+    static function record_t word_record(int bin, int row, int span, int first_pixel, int last_pixel,
+                                         int height);
+      int y_top;
+      int left;
+      int right;
+      y_top = 64 * row + pick(0, 64 - height);
+      left = 512 * span + 64 * first_pixel + pick(0, 8);
+      right = 512 * span + 64 * last_pixel + 64 - pick(0, 8);
+      return local_record(bin, y_top, y_top + height, left, right, 0, 0);
+    endfunction
+
+    // Record on a random word, from a random pixel to pixel 7.
+    static function record_t random_word_record(int bin, int min_height);
+      int row;
+      int span;
+      int first_pixel;
+      int height;
+      row = pick(0, ROWS - 1);
+      span = pick(0, SPANS - 1);
+      first_pixel = pick(0, 7);
+      height = pick(min_height, 64);
+      return word_record(bin, row, span, first_pixel, 7, height);
+    endfunction
+
+    // Valid records only, with a bound on stepper passes.
+    static function record_t valid_geometry(int bin, int style, int max_passes);
+      record_t record;
+      record_stats_t stats;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        record = (style < 0) ? wide_record(bin) : random_geometry(bin, style);
+        stats = stats_of(bin, record);
+        if (stats.valid && stats.passes <= max_passes) return record;
+      end
+      return local_record(bin, 0, 64, 0, 64, 0, 0);
+    endfunction
+
+  endclass
+
+  function automatic int pick(int low, int high);
+    return stimulus::pick(low, high);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return stimulus::chance(percent);
+  endfunction
+
+  function automatic real pick_real(real low, real high);
+    return stimulus::pick_real(low, high);
+  endfunction
+
+  function automatic int unsigned next_random();
+    return stimulus::next_random();
+  endfunction
+
+  // FAILURE REPORTING
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0t] BENCH FAIL %s", $realtime, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic string record_text(record_t record);
+    return $sformatf("%032h y_top=%0d y_bot=%0d x_left=%0d x_right=%0d slope_left=%0d slope_right=%0d rslope=%03h/%03h",
+                     record, record.y_top, record.y_bot, record.x_left, record.x_right,
+                     $signed(record.slope_left), $signed(record.slope_right),
+                     record.rslope_left, record.rslope_right);
+  endfunction
+
+  // CLOCKS
+
+  initial begin
+    clk_core = 1'b0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    #(fab_phase + 0.001);
+    forever #(fab_period / 2.0) clk_fab = ~clk_fab;
+  end
+
+  longint core_cycle;
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // BEATS AND EXPECTED BANDS
+
+  typedef struct {
+    logic [127:0] data;
+    logic [2:0] dest;
+    logic user;
+    logic last;
+  } beat_t;
+
+  class band_image;
+    int number;
+    logic [255:0] beats [BEATS];
+    record_t records [TILES][$];
+    logic [15:0] origin_x [TILES];
+    logic [15:0] origin_y [TILES];
+    logic [7:0] mask;
+    band_image alternatives [$];   // other acceptable results, fabric reset in a split band
+
+    // Expected beats of a band from its first `limit` records (all when negative).
+    static function band_image build(int number, const ref record_t records [TILES][$],
+                                     input logic [15:0] origin_x [TILES], input logic [15:0] origin_y [TILES],
+                                     input logic [7:0] mask, input int limit);
+      band_image band;
+      int taken;
+      band = new();
+      band.number = number;
+      band.mask = mask;
+      band.origin_x = origin_x;
+      band.origin_y = origin_y;
+      foreach (band.beats[beat]) band.beats[beat] = '0;
+      taken = 0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        image_t accumulated;
+        foreach (accumulated[i, j]) accumulated[i][j] = 0;
+        foreach (records[tile][k]) begin
+          if (limit >= 0 && taken >= limit) break;
+          taken++;
+          band.records[tile].push_back(records[tile][k]);
+          if (mask[tile]) rast_model::merge_record(accumulated, records[tile][k], origin_x[tile], origin_y[tile]);
+        end
+        if (mask[tile])
+          for (int beat = 0; beat < BEATS; beat++)
+            band.beats[beat][32 * tile +: 32] = rast_model::lane_word(accumulated, beat);
+      end
+      return band;
+    endfunction
+  endclass
+
+  // SOURCE DRIVER (clk_fab)
+
+  beat_t source_queue [$];
+  int source_band [$];             // band number of each queued beat
+  int gap_percent;                 // idle cycles between beats
+  int gap_burst;                   // longest idle burst
+  int idle_left;
+  int presented_band;
+  longint fab_accepted;
+
+  always @(posedge clk_fab) begin
+    bit taken;
+    taken = (fab_tvalid === 1'b1 && fab_tready === 1'b1);
+    if (taken) begin
+      fab_accepted++;
+      accept_beat('{data: fab_tdata, dest: fab_tdest, user: fab_tuser, last: fab_tlast});
+    end
+    if (!rst_fab_n) begin
+      // The source drops its valid in reset, and offers the beat again afterwards.
+      if (fab_tvalid === 1'b1 && !taken) begin
+        source_queue.push_front('{data: fab_tdata, dest: fab_tdest, user: fab_tuser, last: fab_tlast});
+        source_band.push_front(presented_band);
+      end
+      fab_tvalid <= 1'b0;
+      idle_left = 0;
+    end else begin
+      if (!fab_tvalid || taken) begin
+        if (idle_left == 0 && gap_percent > 0 && stimulus::timing_pick(0, 99) < gap_percent)
+          idle_left = stimulus::timing_pick(1, gap_burst);
+        if (idle_left > 0) begin
+          idle_left--;
+          fab_tvalid <= 1'b0;
+        end else if (source_queue.size() > 0) begin
+          beat_t beat;
+          beat = source_queue.pop_front();
+          presented_band = source_band.pop_front();
+          fab_tvalid <= 1'b1;
+          fab_tdata <= beat.data;
+          fab_tdest <= beat.dest;
+          fab_tuser <= beat.user;
+          fab_tlast <= beat.last;
+        end else begin
+          fab_tvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // FEEDER MODEL (beats as the port takes them)
+
+  logic [15:0] force_origin_x [TILES];
+  logic [15:0] force_origin_y [TILES];
+  logic [7:0] force_mask;
+  bit pending_origin [TILES];
+  logic [15:0] pending_origin_x [TILES];
+  logic [15:0] pending_origin_y [TILES];
+  bit pending_mask;
+  logic [7:0] pending_mask_value;
+  record_t band_records [TILES][$];
+  logic [15:0] band_origin_x [TILES];
+  logic [15:0] band_origin_y [TILES];
+  logic [7:0] band_mask;
+  bit band_bound;
+  int band_record_count;
+  int band_beat_count;
+  int band_number;
+  bit mid_band;
+  bit discarding;
+  bit config_uncertain;
+  bit core_in_reset;
+  band_image expected [$];
+
+  function automatic void clear_band();
+    for (int tile = 0; tile < TILES; tile++) band_records[tile].delete();
+    band_bound = 1'b0;
+    band_record_count = 0;
+    band_beat_count = 0;
+  endfunction
+
+  function automatic void default_config();
+    for (int tile = 0; tile < TILES; tile++) begin
+      force_origin_x[tile] = '0;
+      force_origin_y[tile] = '0;
+      pending_origin[tile] = 1'b0;
+    end
+    force_mask = 8'hFF;
+    pending_mask = 1'b0;
+    config_uncertain = 1'b0;
+  endfunction
+
+  function automatic void bind_config();
+    if (config_uncertain) begin
+      bit complete;
+      complete = pending_mask;
+      for (int tile = 0; tile < TILES; tile++) complete &= pending_origin[tile];
+      if (!complete) fail("stimulus: band after a fabric reset without a full configuration");
+      config_uncertain = 1'b0;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (pending_origin[tile]) begin
+        force_origin_x[tile] = pending_origin_x[tile];
+        force_origin_y[tile] = pending_origin_y[tile];
+      end
+      pending_origin[tile] = 1'b0;
+    end
+    if (pending_mask) force_mask = pending_mask_value;
+    pending_mask = 1'b0;
+    band_origin_x = force_origin_x;
+    band_origin_y = force_origin_y;
+    band_mask = force_mask;
+    band_bound = 1'b1;
+  endfunction
+
+  function automatic void accept_beat(beat_t beat);
+    mid_band = !beat.last;
+    if (core_in_reset) return;
+    if (discarding) begin
+      if (beat.last) discarding = 1'b0;
+      return;
+    end
+    band_beat_count++;
+    if (beat.user) begin
+      case (beat.data[3:0])
+        4'd1: begin
+          pending_origin[beat.dest] = 1'b1;
+          pending_origin_x[beat.dest] = beat.data[31:16];
+          pending_origin_y[beat.dest] = beat.data[47:32];
+        end
+        4'd2: begin
+          pending_mask = 1'b1;
+          pending_mask_value = beat.data[15:8];
+        end
+        default: ;
+      endcase
+    end else begin
+      if (!band_bound) bind_config();
+      band_records[beat.dest].push_back(record_t'(beat.data));
+      band_record_count++;
+    end
+    if (beat.last) begin
+      if (!band_bound) bind_config();
+      expected.push_back(band_image::build(band_number, band_records, band_origin_x, band_origin_y, band_mask, -1));
+      band_number++;
+      clear_band();
+    end
+  endfunction
+
+  // Fabric reset: the band being loaded is dropped, or completed with what its second part holds.
+  function automatic void fabric_reset_model();
+    if (band_record_count > PART + 24) begin
+      band_image band;
+      int loaded;
+      loaded = band_record_count;
+      band = band_image::build(band_number, band_records, band_origin_x, band_origin_y, band_mask, loaded);
+      for (int taken = loaded - 1; taken >= loaded - 16; taken--)
+        band.alternatives.push_back(band_image::build(band_number, band_records, band_origin_x, band_origin_y,
+                                               band_mask, taken));
+      expected.push_back(band);
+      $display("[%0t] fabric reset completes band %0d with %0d to %0d records", $realtime, band_number,
+               loaded - 16, loaded);
+      band_number++;
+    end else if (band_beat_count > 0) begin
+      $display("[%0t] fabric reset drops band %0d after %0d beats", $realtime, band_number, band_beat_count);
+    end
+    clear_band();
+    mid_band = 1'b0;
+    discarding = 1'b0;
+    config_uncertain = 1'b1;
+  endfunction
+
+  // SERIALIZER MONITOR (clk_core)
+
+  band_image live [$];             // candidates still matching the band on the port
+  int beat_index;
+  int bands_received;
+  longint beats_received;
+  bit previous_valid;
+  bit previous_ready;
+  logic [255:0] previous_data;
+  logic previous_last;
+  int core_low_cycles;
+  longint last_beat_cycle;
+  bit ready_random;
+  int ready_percent;
+  int ready_hold;
+
+  always @(posedge clk_core) begin
+    core_low_cycles = rst_core_n ? 0 : core_low_cycles + 1;
+
+    if (rst_core_n && previous_valid && !previous_ready) begin
+      if (ser_tvalid !== 1'b1 || ser_tdata !== previous_data || ser_tlast !== previous_last)
+        fail($sformatf("ser beat %0d of band %0d changed while stalled", beat_index, bands_received));
+    end
+    if (core_low_cycles > 12 && ser_tvalid !== 1'b0) fail("ser_tvalid is not 0 during core reset");
+    if (rst_core_n && beat_index > 0 && ser_tvalid !== 1'b1)
+      fail($sformatf("gap after beat %0d of band %0d", beat_index - 1, bands_received));
+
+    if (ser_tvalid === 1'b1 && ser_tready === 1'b1) check_beat();
+
+    previous_valid = (ser_tvalid === 1'b1);
+    previous_ready = (ser_tready === 1'b1);
+    previous_data = ser_tdata;
+    previous_last = ser_tlast;
+
+    if (ready_random) begin
+      if (ready_hold > 0) ready_hold--;
+      else begin
+        ser_tready <= (stimulus::timing_pick(0, 99) < ready_percent);
+        if (stimulus::timing_pick(0, 99) < 2) ready_hold = stimulus::timing_pick(20, 400);
+      end
+    end
+  end
+
+  function automatic void check_beat();
+    band_image still [$];
+    beats_received++;
+    last_beat_cycle = core_cycle;
+    if (beat_index == 0) begin
+      if (expected.size() == 0) begin
+        fail($sformatf("beat with no band expected, ser_tdata=%064h", ser_tdata));
+        return;
+      end
+      live.delete();
+      live.push_back(expected[0]);
+      foreach (expected[0].alternatives[k]) live.push_back(expected[0].alternatives[k]);
+    end
+    foreach (live[k]) if (live[k].beats[beat_index] === ser_tdata) still.push_back(live[k]);
+    if (still.size() == 0) report_mismatch(live[0]);
+    else live = still;
+    if (ser_tlast !== (beat_index == BEATS - 1))
+      fail($sformatf("ser_tlast=%b on beat %0d of band %0d", ser_tlast, beat_index, live[0].number));
+    beat_index++;
+    if (beat_index == BEATS) begin
+      void'(expected.pop_front());
+      bands_received++;
+      beat_index = 0;
+    end
+  endfunction
+
+  function automatic void report_mismatch(band_image band);
+    int shown;
+    shown = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        logic [3:0] want;
+        logic [3:0] got;
+        want = band.beats[beat_index][32 * tile + 4 * pixel +: 4];
+        got = ser_tdata[32 * tile + 4 * pixel +: 4];
+        if (want !== got && shown < 4) begin
+          shown++;
+          $display("  band %0d tile %0d beat %0d pixel row %0d column %0d: expected gray %0d, got %0d",
+                   band.number, tile, beat_index, beat_index / 4, 8 * (beat_index % 4) + pixel, want, got);
+          $display("  tile %0d origin (%0d, %0d) enabled %b, %0d records:", tile, band.origin_x[tile],
+                   band.origin_y[tile], band.mask[tile], band.records[tile].size());
+          foreach (band.records[tile][k]) if (k < 12) $display("    %s", record_text(band.records[tile][k]));
+        end
+      end
+    end
+    fail($sformatf("ser_tdata mismatch on beat %0d of band %0d: expected %064h got %064h",
+                   beat_index, band.number, band.beats[beat_index], ser_tdata));
+  endfunction
+
+  // RESET CHECKS
+
+  int fab_edges_in_reset;
+  realtime core_release_time;
+  bit early_ready_seen;           // reported once per release
+
+  always @(posedge clk_fab) begin
+    if (!rst_core_n || !rst_fab_n) fab_edges_in_reset++;
+    else fab_edges_in_reset = 0;
+    if (fab_edges_in_reset > 4 && fab_tready !== 1'b0)
+      fail($sformatf("fab_tready=%b more than 4 clk_fab cycles into a reset", fab_tready));
+    if (rst_core_n && $realtime < core_release_time + 128.0 * core_period && fab_tready === 1'b1 &&
+        !early_ready_seen) begin
+      early_ready_seen = 1'b1;
+      fail($sformatf("fab_tready rose %.1f ns after rst_core_n, before the 128-cycle buffer sweep could finish",
+                     $realtime - core_release_time));
+    end
+  end
+
+  task automatic pulse_core_reset(int cycles);
+    #(pick_real(0.1, 0.9) * core_period);
+    $display("[%0t] rst_core_n low for %0d cycles, band %0d mid-band %b", $realtime, cycles, band_number, mid_band);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    #(real'(cycles) * core_period + pick_real(0.0, 0.9));
+    core_in_reset = 1'b0;
+    discarding = mid_band;
+    default_config();
+    clear_band();
+    expected.delete();
+    live.delete();
+    beat_index = 0;
+    core_release_time = $realtime;
+    early_ready_seen = 1'b0;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_fab_reset(int cycles);
+    #(pick_real(0.1, 0.9) * fab_period);
+    $display("[%0t] rst_fab_n low for %0d cycles", $realtime, cycles);
+    rst_fab_n = 1'b0;
+    @(posedge clk_fab);
+    #0.01;
+    skip_source_band();
+    fabric_reset_model();
+    #(real'(cycles) * fab_period + pick_real(0.0, 0.9));
+    rst_fab_n = 1'b1;
+  endtask
+
+  // The source abandons the band it was sending when its own domain resets.
+  function automatic void skip_source_band();
+    if (!mid_band) return;
+    while (source_queue.size() > 0 && source_band[0] == presented_band) begin
+      void'(source_queue.pop_front());
+      void'(source_band.pop_front());
+    end
+  endfunction
+
+  // STIMULUS BUILDING
+
+  beat_t band_beats [$];
+  beat_t sent_bands [int][$];
+  int next_band_id;
+
+  function automatic void put_record(int bin, record_t record);
+    band_beats.push_back('{data: record, dest: 3'(bin), user: 1'b0, last: 1'b0});
+  endfunction
+
+  function automatic void put_origin(int tile, logic [15:0] x, logic [15:0] y);
+    band_beats.push_back('{data: {80'b0, y, x, 12'b0, 4'd1}, dest: 3'(tile), user: 1'b1, last: 1'b0});
+    stimulus::plan_origin_x[tile] = x;
+    stimulus::plan_origin_y[tile] = y;
+  endfunction
+
+  function automatic void put_mask(logic [7:0] mask);
+    band_beats.push_back('{data: {112'b0, mask, 4'b0, 4'd2}, dest: 3'(pick(0, 7)), user: 1'b1, last: 1'b0});
+  endfunction
+
+  function automatic void put_noop(logic [3:0] kind, bit last);
+    band_beats.push_back('{data: {124'b0, kind}, dest: 3'(pick(0, 7)), user: 1'b1, last: last});
+  endfunction
+
+  function automatic void put_random_origin(int tile);
+    logic [15:0] x;
+    logic [15:0] y;
+    x = 16'(next_random());
+    y = 16'(next_random());
+    put_origin(tile, x, y);
+  endfunction
+
+  function automatic void put_all_origins();
+    for (int tile = 0; tile < TILES; tile++) put_random_origin(tile);
+  endfunction
+
+  // Ends the band on its last beat, or with a flush when it is empty.
+  function automatic int send_band();
+    int id;
+    if (band_beats.size() == 0) put_noop(4'd0, 1'b1);
+    band_beats[$].last = 1'b1;
+    id = next_band_id++;
+    sent_bands[id] = band_beats;
+    foreach (band_beats[k]) begin
+      source_queue.push_back(band_beats[k]);
+      source_band.push_back(id);
+    end
+    band_beats.delete();
+    return id;
+  endfunction
+
+  function automatic void resend_band(int id);
+    foreach (sent_bands[id][k]) begin
+      source_queue.push_back(sent_bands[id][k]);
+      source_band.push_back(next_band_id);
+    end
+    sent_bands[next_band_id] = sent_bands[id];
+    next_band_id++;
+  endfunction
+
+  // WAITING
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_source_empty();
+    while (source_queue.size() > 0 || fab_tvalid === 1'b1) @(posedge clk_fab);
+  endtask
+
+  task automatic wait_drained(int limit);
+    longint start;
+    wait_source_empty();
+    start = core_cycle;
+    while ((expected.size() > 0 || beat_index > 0) && core_cycle - start < limit) @(posedge clk_core);
+    if (expected.size() > 0 || beat_index > 0)
+      fail($sformatf("%0d bands still expected after %0d cycles (beat %0d of band %0d)", expected.size(),
+                     limit, beat_index, bands_received));
+  endtask
+
+  task automatic wait_accepted(longint count);
+    while (fab_accepted < count) @(posedge clk_fab);
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    int bands;
+    int shape_rows [8] = '{5, 7, 10, 4, 6, 6, 9, 11};
+    int shape_spans [8] = '{4, 3, 2, 4, 4, 3, 2, 2};
+    longint spans_expected [TILES];
+    longint start_cycle;
+    bands = 6;
+    foreach (spans_expected[tile]) spans_expected[tile] = 0;
+    rast_sim_pkg::clear_counts();
+    for (int band = 0; band < bands; band++) begin
+      record_t shapes [$];
+      for (int tile = 0; tile < TILES; tile++) begin
+        int shift_x;
+        int shift_y;
+        shift_x = 16 * pick(0, 3);
+        shift_y = pick(0, 7);
+        put_origin(tile, 16'(2048 * (tile + 8 * band) + shift_x), 16'(2048 * band + shift_y));
+      end
+      for (int k = 0; k < PART / TILES; k++) begin
+        int shape;
+        int span_first;
+        shape = pick(0, 7);
+        span_first = pick(0, 4 - shape_spans[shape]);
+        for (int attempt = 0; attempt < 50; attempt++) begin
+          record_t record;
+          record_stats_t stats;
+          record = stimulus::full_rate_record(0, shape_rows[shape], span_first, span_first + shape_spans[shape] - 1);
+          stats = stimulus::stats_of(0, record);
+          if (stats.valid && stats.empty == 0 && stats.passes == stats.visited) begin
+            shapes.push_back(record);
+            break;
+          end
+        end
+      end
+      // Same local shapes in every bin, so the tiles carry equal work
+      for (int tile = 0; tile < TILES; tile++)
+        foreach (shapes[k]) begin
+          record_t record;
+          record = shapes[k];
+          record.y_top += stimulus::plan_origin_y[tile] - stimulus::plan_origin_y[0];
+          record.y_bot += stimulus::plan_origin_y[tile] - stimulus::plan_origin_y[0];
+          record.x_left += stimulus::plan_origin_x[tile] - stimulus::plan_origin_x[0];
+          record.x_right += stimulus::plan_origin_x[tile] - stimulus::plan_origin_x[0];
+          spans_expected[tile] += stimulus::stats_of(tile, record).visited;
+          put_record(tile, record);
+        end
+      void'(send_band());
+    end
+    start_cycle = core_cycle;
+    wait_drained(30000);
+    $display("FIGURE cycles %0d", last_beat_cycle - start_cycle);
+    report_throughput(spans_expected);
+  endtask
+
+  function automatic void report_throughput(longint spans_expected [TILES]);
+    realtime first_all;
+    realtime last_any;
+    longint spans;
+    longint cycles;
+    first_all = 0.0;
+    last_any = 1.0e18;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (rast_sim_pkg::macros_of(tile) != 4)
+        fail($sformatf("tile %0d: %0d buffer macros reported writes, 4 expected", tile, rast_sim_pkg::macros_of(tile)));
+      if (rast_sim_pkg::merge_times[tile].size() == 0) begin
+        fail($sformatf("tile %0d: no merge writes reported by the buffer macros", tile));
+        return;
+      end
+      if (rast_sim_pkg::merges[tile] != spans_expected[tile])
+        fail($sformatf("tile %0d merged %0d spans, the records visit %0d", tile, rast_sim_pkg::merges[tile],
+                       spans_expected[tile]));
+      if (rast_sim_pkg::merge_times[tile][0] > first_all) first_all = rast_sim_pkg::merge_times[tile][0];
+      if (rast_sim_pkg::merge_times[tile][$] < last_any) last_any = rast_sim_pkg::merge_times[tile][$];
+    end
+    foreach (rast_sim_pkg::macro_tile[path])
+      if (rast_sim_pkg::macro_tile[path] == 0) $display("buffer macro of tile 0: %s", path);
+    if (rast_sim_pkg::stray_writes != 0)
+      fail($sformatf("%0d buffer writes from macros with no tile number in their path", rast_sim_pkg::stray_writes));
+    spans = 0;
+    for (int tile = 0; tile < TILES; tile++)
+      foreach (rast_sim_pkg::merge_times[tile][k])
+        if (rast_sim_pkg::merge_times[tile][k] >= first_all && rast_sim_pkg::merge_times[tile][k] <= last_any)
+          spans++;
+    cycles = longint'((last_any - first_all) / core_period) + 1;
+    $display("throughput window %0t to %0t: %0d spans in %0d cycles", first_all, last_any, spans, cycles);
+    $display("FIGURE pixels_per_cycle %.2f", 8.0 * real'(spans) / real'(cycles));
+  endfunction
+
+  task automatic test_geometry();
+    for (int band = 0; band < 20; band++) begin
+      put_all_origins();
+      for (int tile = 0; tile < TILES; tile++) begin
+        int count;
+        count = pick(0, 10);
+        for (int k = 0; k < count; k++) put_record(tile, stimulus::valid_geometry(tile, pick(0, 12), 160));
+      end
+      void'(send_band());
+    end
+    wait_drained(30000);
+  endtask
+
+  task automatic test_wide();
+    for (int band = 0; band < 10; band++) begin
+      put_all_origins();
+      for (int tile = 0; tile < TILES; tile++) begin
+        int count;
+        count = pick(1, 6);
+        for (int k = 0; k < count; k++) put_record(tile, stimulus::valid_geometry(tile, -1, 200));
+      end
+      void'(send_band());
+    end
+    wait_drained(30000);
+  endtask
+
+  // Same words merged back to back, at every distance in the span stream.
+  task automatic test_overlap();
+    int gaps [int];
+    string histogram;
+    rast_sim_pkg::clear_counts();
+    gap_percent = 5;
+    gap_burst = 3;
+    for (int band = 0; band < 14; band++) begin
+      int busy;
+      busy = (band < 8) ? pick(0, 7) : -1;
+      put_all_origins();
+      for (int tile = 0; tile < TILES; tile++) begin
+        int row;
+        int count;
+        if (busy >= 0 && tile != busy && (band % 2 == 1 || tile != (busy + 3) % TILES)) continue;
+        row = pick(0, 30);
+        count = (busy >= 0) ? 30 : 6;
+        for (int k = 0; k < count; k++) begin
+          int distance;
+          int span;
+          int first;
+          int last;
+          int height;
+          distance = pick(1, 5);
+          span = pick(0, 3);
+          first = pick(0, 3);
+          last = pick(4, 7);
+          height = pick(8, 40);
+          put_record(tile, stimulus::word_record(tile, row, span, first, last, height));
+          // filler of distance-1 spans on other words, then the same word again
+          if (distance > 1)
+            put_record(tile, stimulus::local_record(tile, 64 * (row + 1) + 8, 64 * (row + 1) + 40,
+                                          512 * (4 - (distance - 1)) + 16, 2048 - 16, 0, 0));
+          first = pick(0, 7);
+          height = pick(16, 64);
+          put_record(tile, stimulus::word_record(tile, row, span, first, 7, height));
+          if (chance(20)) put_record(tile, stimulus::word_record(tile, row, span, 0, 7, 64));
+          // A multi-span record, then words of its last spans, so the stepper does not pause between them
+          if (chance(40)) begin
+            int first_span;
+            first_span = pick(0, 2);
+            put_record(tile, stimulus::local_record(tile, 64 * row + 4, 64 * row + 60, 512 * first_span + 16,
+                                                    2048 - 16, 0, 0));
+            first = pick(0, 7);
+            height = pick(4, 64);
+            put_record(tile, stimulus::word_record(tile, row, 3, first, 7, height));
+            span = pick(first_span, 3);
+            first = pick(0, 7);
+            height = pick(4, 64);
+            put_record(tile, stimulus::word_record(tile, row, span, first, 7, height));
+          end
+          if (chance(30)) row = pick(0, 30);
+        end
+      end
+      void'(send_band());
+    end
+    wait_drained(30000);
+    foreach (rast_sim_pkg::repeat_gaps[k]) gaps[int'(rast_sim_pkg::repeat_gaps[k] / core_period)]++;
+    histogram = "";
+    foreach (gaps[cycles]) histogram = {histogram, $sformatf(" %0d:%0d", cycles, gaps[cycles])};
+    $display("same word merged again, by cycles:%s", histogram);
+    for (int cycles = 1; cycles <= 5; cycles++)
+      if (!gaps.exists(cycles)) fail($sformatf("no word merged twice %0d cycles apart", cycles));
+    for (int distance = 1; distance <= 5; distance++) begin
+      $display("same word merged again at span distance %0d: %0d times", distance, rast_sim_pkg::repeats[distance]);
+      if (rast_sim_pkg::repeats[distance] == 0)
+        fail($sformatf("no word merged twice at span distance %0d", distance));
+    end
+  endtask
+
+  task automatic test_oversize();
+    int sizes [4] = '{700, 257, 512, 256};
+    foreach (sizes[band]) begin
+      put_all_origins();
+      for (int k = 0; k < sizes[band]; k++) begin
+        int tile;
+        tile = (k * TILES) / sizes[band];
+        put_record(tile, stimulus::random_word_record(tile, 1));
+      end
+      void'(send_band());
+    end
+    // Light bands: few spans per bin, some bins empty
+    for (int band = 0; band < 3; band++) begin
+      put_all_origins();
+      for (int tile = 0; tile < TILES; tile++)
+        if (chance(60)) put_record(tile, stimulus::random_word_record(tile, 1));
+      void'(send_band());
+    end
+    put_noop(4'd0, 1'b1);
+    void'(send_band());
+    wait_drained(30000);
+  endtask
+
+  task automatic test_stalls();
+    ready_random = 1'b1;
+    gap_percent = 20;
+    gap_burst = 12;
+    for (int band = 0; band < 10; band++) begin
+      ready_percent = (band % 3 == 0) ? 90 : (band % 3 == 1) ? 50 : 10;
+      put_all_origins();
+      for (int tile = 0; tile < TILES; tile++) begin
+        int count;
+        count = pick(0, 12);
+        for (int k = 0; k < count; k++) put_record(tile, stimulus::valid_geometry(tile, pick(0, 11), 40));
+      end
+      void'(send_band());
+    end
+    // A long stall with every lane full
+    wait_accepted(fab_accepted + 200);
+    ready_random = 1'b0;
+    ser_tready <= 1'b0;
+    wait_core(3000);
+    ready_random = 1'b1;
+    wait_drained(30000);
+  endtask
+
+  task automatic test_config();
+    gap_percent = 10;
+    gap_burst = 4;
+    // Busy band, then a disable of tiles 2 and 5 in the band that follows
+    put_all_origins();
+    for (int tile = 0; tile < TILES; tile++)
+      for (int k = 0; k < 12; k++) put_record(tile, stimulus::full_rate_record(tile, 6, 0, 3));
+    void'(send_band());
+    put_mask(8'b1101_1011);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int k = 0; k < 3; k++) put_record(tile, stimulus::valid_geometry(tile, 0, 40));
+    // After a record: applies to the next band
+    put_random_origin(3);
+    put_mask(8'b1101_1111);
+    void'(send_band());
+
+    // Tile 5 gets a new origin while disabled
+    put_origin(5, 16'h1234, 16'h4321);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int k = 0; k < 3; k++) put_record(tile, stimulus::valid_geometry(tile, 0, 40));
+    void'(send_band());
+
+    // All tiles disabled, records dropped
+    put_mask(8'h00);
+    put_noop(4'd0, 1'b0);
+    for (int tile = 0; tile < TILES; tile++) put_record(tile, stimulus::full_rate_record(tile, 4, 0, 3));
+    void'(send_band());
+
+    // Overridden packets, reserved types, then everything enabled
+    put_mask(8'h0F);
+    put_random_origin(6);
+    put_noop(4'd7, 1'b0);
+    put_mask(8'hFF);
+    put_random_origin(6);
+    put_noop(4'd15, 1'b0);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int k = 0; k < 4; k++) put_record(tile, stimulus::valid_geometry(tile, pick(0, 11), 40));
+    void'(send_band());
+
+    // Packets in an empty band apply to that band and stay in force
+    put_mask(8'b0011_1100);
+    put_random_origin(2);
+    void'(send_band());
+    for (int tile = 0; tile < TILES; tile++) put_record(tile, stimulus::valid_geometry(tile, 0, 40));
+    void'(send_band());
+
+    // West tiles disabled, traffic east of them only
+    put_mask(8'b1100_0000);
+    for (int tile = 6; tile < TILES; tile++)
+      for (int k = 0; k < 6; k++) put_record(tile, stimulus::valid_geometry(tile, 0, 40));
+    void'(send_band());
+
+    // Origin packets while each tile is still busy with the band before
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0) put_mask(8'hFF);
+      put_all_origins();
+      for (int tile = 0; tile < TILES; tile++)
+        for (int k = 0; k < 10; k++) put_record(tile, stimulus::full_rate_record(tile, 8, 0, 3));
+      void'(send_band());
+    end
+
+    // A disable that follows a busy band, then enabled again
+    put_mask(8'hFF);
+    for (int k = 0; k < 20; k++) put_record(6, stimulus::full_rate_record(6, 8, 0, 3));
+    void'(send_band());
+    put_mask(8'b1011_1111);
+    for (int tile = 0; tile < TILES; tile++) put_record(tile, stimulus::valid_geometry(tile, 0, 40));
+    void'(send_band());
+    put_mask(8'hFF);
+    for (int tile = 0; tile < TILES; tile++) put_record(tile, stimulus::valid_geometry(tile, 0, 40));
+    void'(send_band());
+    wait_drained(30000);
+  endtask
+
+  function automatic void put_config_band(int records_per_bin, int rows);
+    put_all_origins();
+    put_mask(8'hFF);
+    for (int tile = 0; tile < TILES; tile++)
+      for (int k = 0; k < records_per_bin; k++) put_record(tile, stimulus::full_rate_record(tile, rows, 0, 3));
+  endfunction
+
+  task automatic test_core_reset();
+    int id;
+    // Mid-band reset: the source finishes the band, then sends it again
+    for (int band = 0; band < 4; band++) begin
+      put_config_band(6, 3);
+      void'(send_band());
+    end
+    while (!(band_number == 2 && band_beat_count > 20)) @(posedge clk_fab);
+    id = presented_band;
+    pulse_core_reset(pick(20, 60));
+    resend_band(id);
+    wait_drained(30000);
+
+    // Reset between bands while output streams
+    for (int band = 0; band < 3; band++) begin
+      put_config_band(4, 2);
+      void'(send_band());
+    end
+    wait_source_empty();
+    while (beat_index == 0) @(posedge clk_core);
+    wait_core(pick(0, 100));
+    pulse_core_reset(pick(8, 40));
+    put_config_band(4, 2);
+    void'(send_band());
+    wait_drained(30000);
+
+    // Reset with the serializer stalled, defaults in force afterwards
+    for (int band = 0; band < 2; band++) begin
+      put_config_band(3, 2);
+      void'(send_band());
+    end
+    ser_tready <= 1'b0;
+    wait_source_empty();
+    wait_core(600);
+    pulse_core_reset(pick(10, 30));
+    ser_tready <= 1'b1;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int k = 0; k < 4; k++) begin
+        int top;
+        int bottom;
+        int left;
+        int right;
+        top = pick(0, 1800);
+        bottom = pick(1800, 2100);
+        left = pick(0, 900);
+        right = pick(1000, 2000);
+        put_record(tile, rast_model::make_record(16'(top), 16'(bottom), 16'(left), 16'(right), 0, 0));
+      end
+    void'(send_band());
+    wait_drained(30000);
+  endtask
+
+  task automatic test_fab_reset();
+    int target;
+    // Single-part band cut short: dropped
+    for (int band = 0; band < 4; band++) begin
+      put_config_band(6, 3);
+      void'(send_band());
+    end
+    while (!(band_number == 2 && band_beat_count > 30)) @(posedge clk_fab);
+    pulse_fab_reset(pick(8, 30));
+    wait_drained(30000);
+
+    // Reset while earlier bands drain
+    target = band_number + 2;
+    for (int band = 0; band < 3; band++) begin
+      put_config_band(5, 2);
+      void'(send_band());
+    end
+    while (!(band_number == target && band_beat_count > 40)) @(posedge clk_fab);
+    pulse_fab_reset(pick(6, 12));
+    put_config_band(2, 2);
+    void'(send_band());
+    wait_drained(30000);
+
+    // Split band cut in its second part: completed with what was loaded
+    put_all_origins();
+    put_mask(8'hFF);
+    for (int k = 0; k < 420; k++) begin
+      int tile;
+      tile = (k * TILES) / 420;
+      put_record(tile, stimulus::random_word_record(tile, 4));
+    end
+    void'(send_band());
+    begin
+      int cut;
+      cut = PART + 30 + pick(0, 60);
+      while (band_record_count < cut) @(posedge clk_fab);
+    end
+    pulse_fab_reset(pick(6, 20));
+    put_config_band(3, 2);
+    void'(send_band());
+    wait_drained(30000);
+  endtask
+
+  // MODEL ACCURACY
+
+  task automatic test_accuracy();
+    int failures;
+    failures = accuracy::check_cases("tests/cases/trapezoids.txt");
+    failures += accuracy::check_random();
+    if (failures != 0) fail($sformatf("model accuracy: %0d failures", failures));
+  endtask
+
+  // Static methods, so that simulators compile each once rather than at every call.
+  class accuracy;
+
+    static function int check_cases(string path);
+      int file;
+      int failures;
+      int cases;
+      string line;
+      string word;
+      string name;
+      record_t record;
+      logic [15:0] origin_x;
+      logic [15:0] origin_y;
+      area_t typed;
+      bit open;
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        $display("BENCH FAIL cannot read %s", path);
+        return 1;
+      end
+      failures = 0;
+      cases = 0;
+      open = 1'b0;
+      while ($fgets(line, file) > 0) begin
+        int fields;
+        if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
+        fields = $sscanf(line, "%s", word);
+        if (word == "record") begin
+          int values [8];
+          if (open) failures += check_case(name, record, origin_x, origin_y, typed);
+          fields = $sscanf(line, "record %s %d %d %d %d %d %d %d %d", name, values[0], values[1], values[2],
+                           values[3], values[4], values[5], values[6], values[7]);
+          if (fields != 9) begin
+            $display("BENCH FAIL unreadable line in %s: %s", path, line);
+            failures++;
+          end
+          origin_x = 16'(values[0]);
+          origin_y = 16'(values[1]);
+          record = rast_model::make_record(16'(values[2]), 16'(values[3]), 16'(values[4]), 16'(values[5]),
+                                           values[6], values[7]);
+          foreach (typed[i, j]) typed[i][j] = 0.0;
+          open = 1'b1;
+          cases++;
+        end else if (word == "area" && open) begin
+          int row;
+          int column;
+          real value;
+          fields = $sscanf(line, "area %d %d %f", row, column, value);
+          if (fields == 3 && row >= 0 && row < ROWS && column >= 0 && column < COLUMNS) begin
+            typed[row][column] = value;
+          end else begin
+            $display("BENCH FAIL unreadable line in %s: %s", path, line);
+            failures++;
+          end
+        end else if (word == "fill" && open) begin
+          int row_first;
+          int row_last;
+          int column_first;
+          int column_last;
+          real value;
+          fields = $sscanf(line, "fill %d %d %d %d %f", row_first, row_last, column_first, column_last, value);
+          if (fields == 5 && row_first >= 0 && row_last < ROWS && column_first >= 0 && column_last < COLUMNS) begin
+            for (int i = row_first; i <= row_last; i++)
+              for (int j = column_first; j <= column_last; j++) typed[i][j] = value;
+          end else begin
+            $display("BENCH FAIL unreadable line in %s: %s", path, line);
+            failures++;
+          end
+        end else begin
+          $display("BENCH FAIL unreadable line in %s: %s", path, line);
+          failures++;
+        end
+      end
+      if (open) failures += check_case(name, record, origin_x, origin_y, typed);
+      $fclose(file);
+      if (cases < 10) begin
+        $display("BENCH FAIL only %0d cases in %s", cases, path);
+        failures++;
+      end
+      $display("accuracy: %0d hand-computed cases", cases);
+      return failures;
+    endfunction
+
+    // Typed areas against exact geometry (to 1e-9 pixel) and against the model (to 18 u).
+    static function int check_case(string name, record_t record, logic [15:0] origin_x, logic [15:0] origin_y,
+                                   const ref area_t typed);
+      image_t coverage;
+      record_stats_t stats;
+      area_t exact;
+      real worst;
+      int failures;
+      rast_model::rasterize(record, origin_x, origin_y, coverage, stats);
+      rast_model::exact_area(record, origin_x, origin_y, exact);
+      worst = 0.0;
+      failures = 0;
+      foreach (typed[i, j]) begin
+        real geometry_error;
+        real model_error;
+        geometry_error = exact[i][j] - typed[i][j];
+        if (geometry_error < 0.0) geometry_error = -geometry_error;
+        model_error = real'(coverage[i][j]) - 4096.0 * typed[i][j];
+        if (model_error < 0.0) model_error = -model_error;
+        if (geometry_error > 1.0e-9) begin
+          $display("BENCH FAIL case %s pixel (%0d, %0d): exact geometry %f, typed %f", name, i, j, exact[i][j],
+                   typed[i][j]);
+          failures++;
+        end
+        if (model_error > 18.0) begin
+          $display("BENCH FAIL case %s pixel (%0d, %0d): model %0d u, typed %f u", name, i, j, coverage[i][j],
+                   4096.0 * typed[i][j]);
+          failures++;
+        end
+        if (model_error > worst) worst = model_error;
+      end
+      $display("accuracy: case %s, worst error %.2f u", name, worst);
+      return failures;
+    endfunction
+
+    // Random trapezoids whose edges do not cross. The plan's 18 u holds where its derivation does (edges
+    // crossing at most two columns a row, or exact reciprocal-slope codes). A shallower edge with a rounded
+    // code errs by up to 1/512 of the quadratic term where it meets the linear one, so that group is held
+    // to 2 u plus 8 u per column that the shallowest edge crosses in a full row.
+    static function int check_random();
+      real worst [3];
+      int count [3];
+      int failures;
+      failures = 0;
+      foreach (worst[k]) begin
+        worst[k] = 0.0;
+        count[k] = 0;
+      end
+      for (int trial = 0; trial < 2400; trial++) begin
+        int group;
+        int y_top;
+        int y_bot;
+        int left;
+        int right;
+        int slope_left;
+        int slope_right;
+        real height;
+        real widest;
+        real bound;
+        real error;
+        record_t record;
+        image_t coverage;
+        record_stats_t stats;
+        area_t exact;
+        logic [15:0] origin_x;
+        logic [15:0] origin_y;
+        group = trial % 3;
+        origin_x = 16'(stimulus::next_random());
+        origin_y = 16'(stimulus::next_random());
+        y_top = stimulus::pick(-128, 2047);
+        y_bot = y_top + stimulus::pick(1, 800);
+        left = stimulus::pick(-128, 1900);
+        right = left + stimulus::pick(0, 900);
+        case (group)
+          0: begin
+            slope_left = stimulus::pick(-8192, 8192);
+            slope_right = stimulus::pick(-8192, 8192);
+          end
+          1: begin
+            slope_left = 1 << stimulus::pick(0, 19);
+            if (stimulus::chance(50)) slope_left = -slope_left;
+            slope_right = 1 << stimulus::pick(0, 19);
+            if (stimulus::chance(50)) slope_right = -slope_right;
+            if (stimulus::chance(20)) slope_left = 0;
+            if (slope_left == 524288) slope_left = -524288;
+            if (slope_right == 524288) slope_right = -524288;
+          end
+          default: begin
+            slope_left = stimulus::pick(-524288, 524287);
+            slope_left = slope_left >>> stimulus::pick(0, 7);
+            slope_right = stimulus::pick(-524288, 524287);
+            slope_right = slope_right >>> stimulus::pick(0, 7);
+          end
+        endcase
+        height = real'(y_bot - y_top) / 64.0;
+        if (real'(right) / 64.0 + real'(slope_right) / 4096.0 * height <
+            real'(left) / 64.0 + real'(slope_left) / 4096.0 * height) continue;
+        record = rast_model::make_record(16'(y_top) + origin_y, 16'(y_bot) + origin_y, 16'(left) + origin_x,
+                                         16'(right) + origin_x, slope_left, slope_right);
+        rast_model::rasterize(record, origin_x, origin_y, coverage, stats);
+        if (!stats.valid) continue;
+        rast_model::exact_area(record, origin_x, origin_y, exact);
+        widest = real'((slope_left < 0) ? -slope_left : slope_left);
+        if (real'((slope_right < 0) ? -slope_right : slope_right) > widest)
+          widest = real'((slope_right < 0) ? -slope_right : slope_right);
+        widest = widest / 4096.0;
+        bound = (group == 2 && widest > 2.0) ? 2.0 + 8.0 * (widest + 1.0) : 18.0;
+        error = 0.0;
+        foreach (coverage[i, j]) begin
+          real difference;
+          difference = real'(coverage[i][j]) - 4096.0 * exact[i][j];
+          if (difference < 0.0) difference = -difference;
+          if (difference > error) error = difference;
+        end
+        if (error > bound) begin
+          $display("BENCH FAIL model error %.2f u over %.2f u: record %032h origin (%0d, %0d)", error, bound,
+                   record, origin_x, origin_y);
+          failures++;
+        end
+        if (error > worst[group]) worst[group] = error;
+        count[group]++;
+      end
+      $display("accuracy: %0d trapezoids, edges up to 2 columns a row: worst error %.2f u (bound 18 u)",
+               count[0], worst[0]);
+      $display("accuracy: %0d trapezoids, exact reciprocal-slope codes: worst error %.2f u (bound 18 u)",
+               count[1], worst[1]);
+      $display("accuracy: %0d trapezoids, slopes up to 128 pixels a row: worst error %.2f u", count[2], worst[2]);
+      if (count[0] < 300 || count[1] < 300 || count[2] < 300) begin
+        $display("BENCH FAIL too few valid random trapezoids");
+        failures++;
+      end
+      return failures;
+    endfunction
+
+  endclass
+
+  // MAIN SEQUENCE
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      foreach (test_name[k]) seed = seed * 31 + test_name[k];
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    fab_period = 1.25 * core_period;
+    stimulus::random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+    stimulus::timing_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
+    void'(next_random());
+    fab_phase = pick_real(0.0, 1.0) * fab_period;
+    watchdog_cycles = 60000;
+    errors = 0;
+    core_cycle = 0;
+    fab_accepted = 0;
+    gap_percent = 0;
+    gap_burst = 1;
+    idle_left = 0;
+    ready_random = 1'b0;
+    ready_hold = 0;
+    beat_index = 0;
+    bands_received = 0;
+    beats_received = 0;
+    band_number = 0;
+    next_band_id = 0;
+    mid_band = 1'b0;
+    discarding = 1'b0;
+    core_in_reset = 1'b0;
+    previous_valid = 1'b0;
+    previous_ready = 1'b0;
+    core_low_cycles = 0;
+    fab_edges_in_reset = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      stimulus::plan_origin_x[tile] = '0;
+      stimulus::plan_origin_y[tile] = '0;
+    end
+    default_config();
+    clear_band();
+    $display("test %s seed %0d clk_fab phase %.3f ns", test_name, seed, fab_phase);
+
+    scan_en = 1'b0;
+    ser_tready = 1'b1;
+    fab_tvalid = 1'b0;
+    fab_tdata = '0;
+    fab_tdest = '0;
+    fab_tuser = 1'b0;
+    fab_tlast = 1'b0;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_release_time = 0.0;
+    #(20.0 * core_period + pick_real(0.0, 3.0));
+    rst_fab_n = 1'b1;
+    #(pick_real(0.0, 3.0));
+    core_in_reset = 1'b0;
+    core_release_time = $realtime;
+    early_ready_seen = 1'b0;
+    rst_core_n = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "geometry": test_geometry();
+      "wide": test_wide();
+      "overlap": test_overlap();
+      "oversize": test_oversize();
+      "stalls": test_stalls();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "fab_reset": test_fab_reset();
+      "accuracy": test_accuracy();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (test_name != "accuracy") begin
+      wait_core(400);
+      if (expected.size() != 0 || beat_index != 0) fail("bands left over at the end");
+      $display("%0d bands, %0d beats received", bands_received, beats_received);
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  initial begin
+    #1;
+    wait_core(watchdog_cycles);
+    fail($sformatf("watchdog: %0d core cycles", watchdog_cycles));
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
