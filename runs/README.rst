@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run that decided something. Slack and hold are worst slack at
+SS (setup) and at SS or FF (hold) with 5% OCV and the specification's
+uncertainty, as the flow's own timer reports them after each stage. Overflow
+is global-route overflow in gcell edges, and DRC is the router's violation
+count. Area is the cell area from the stage's report. A record of each run is
+in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile synthesis, three evaluator counts
+     - 983bce3
+     - synthesis
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 3,668
+     - ``synth-quad-evals.rst``
+   * - tile layout 1
+     - working tree before 983bce3
+     - route
+     - -21.6
+     - -38.3
+     - +8.9
+     - 0
+     - 0
+     -
+     - ``tile-layout-prefix.rst``
+   * - tile layout 2
+     - 878272d
+     - route
+     - +47.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,544
+     - ``tile-layout-prefix.rst``
+   * - tile layout 3
+     - 5ce05e1
+     - route, views
+     - +30.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 4,544
+     - ``tile-signoff-partial.rst``
+   * - tile sign-off, timing, layout, decks, logic
+     - 5ce05e1
+     - sign-off groups
+     - see record
+     -
+     -
+     -
+     - 0
+     -
+     - ``tile-signoff-partial.rst``
+   * - top layout 1
+     - 878272d
+     - global route
+     - -1556.4
+     - -1,304,317
+     - -39.9
+     - 2
+     - 4,636 (trial route)
+     - 75,748
+     - ``top-layout-first.rst``
+   * - testbench, ten runs
+     - e40a96a
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-throughput.rst``
