@@ -45,6 +45,9 @@ $(SYNTH) lint --top $(1) --rules chip --gate ICGx2_ASAP7_75t_L --empty-blackboxe
 endef
 
 # SIMULATION
+# The scan shift and reset simulations fill in the file list and the top.
+DFT_SIM := $(SIM) sim -nospecify -f {files} --top {top}
+
 # The kit models its clock gate only in RVT, so a run-time copy renamed to LVT stands in for the wrapper's cell.
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
