@@ -20,8 +20,7 @@ CORE_NETLIST := $(SYNTH_DIR)/rast_core/rast_core.v
 TILE_PLACED_DEF ?= build/layout/rast_tile/3_place.def
 TILE_PLACED_NETLIST ?= build/layout/rast_tile/3_place.v
 
-# Add coverage and mutants here once the testbench passes.
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 # Share of SLVT cells in a synthesized netlist, in percent.
 SLVT_LIMIT := 25

@@ -287,3 +287,24 @@ flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMIN
 	done; \
 	test $$(ls $(CHECKS)/timing_*.status | wc -l) -eq 14 || status=1; \
 	exit $$status
+
+# DFT SIMULATION
+DFT_DIR := build/dftsim
+CORE_SCAN_STAGE ?= 5_1_grt
+.PHONY: scan-sim-tile scan-sim-core reset-sim
+
+scan-sim-tile: $(TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
+	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(TILE_LAYOUT)/6_final.v --chains $(TILE_LAYOUT)/scan_chains.txt --out $(DFT_DIR)/scan_tile
+
+# The tiles run as their routed netlist inside the top.
+scan-sim-core: $(CORE_LAYOUT)/$(CORE_SCAN_STAGE).odb $(TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
+	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(CORE_LAYOUT)/$(CORE_SCAN_STAGE).v --chains $(CORE_LAYOUT)/scan_chains.txt \
+		--tile-chains $(CORE_LAYOUT)/tile_chains.txt --tile-netlist $(TILE_LAYOUT)/6_final.v --tile-order $(TILE_LAYOUT)/scan_chains.txt \
+		$(addprefix --extra ,tb/rast_sim_pkg.sv $(MODELS)) --out $(DFT_DIR)/scan_core
+
+reset-sim: $(TILE_LAYOUT)/6_final.odb scripts/reset_sim.py scripts/reset_sim_tb.sv.in
+	@status=0; \
+	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design core --out $(DFT_DIR)/reset_core || status=1; \
+	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design tile --out $(DFT_DIR)/reset_tile || status=1; \
+	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design tile --netlist $(TILE_LAYOUT)/6_final.v --out $(DFT_DIR)/reset_tile_routed || status=1; \
+	exit $$status

@@ -1,0 +1,215 @@
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+# The import below leaves no cache folder in the repository.
+sys.dont_write_bytecode = True
+from scan_shift import Failure, module_ports, other_lines, simulate, write_cell_library
+
+USAGE = """\
+The simulator command comes from --sim or DFT_SIM, with {files} standing for
+the file list and {top} for the testbench module. Runs from the top of the
+repository:
+
+  reset_sim.py --design core --out build/dftsim/reset_core
+  reset_sim.py --design tile --out build/dftsim/reset_tile
+  reset_sim.py --design tile --netlist build/layout/rast_tile/6_final.v --out build/dftsim/reset_tile_routed
+
+--swap ORIGINAL=COPY runs with COPY in place of one source file.
+"""
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "scripts"
+MODELS = ["tb/rast_sim_pkg.sv", "models/fakeregfile_128x64.sv", "models/fakeram_256x128.sv"]
+MEMORY = ["rtl/common/rast_regfile.sv", "rtl/top/rast_tile_mem.sv"]
+TILES = 8
+
+# Signals of each testbench: name, width and the value held on an input.
+CORE_SIGNALS = [
+    ("rst_core_n", 1, None), ("rst_fab_n", 1, None), ("scan_en", 1, "1'b0"),
+    ("fab_tdata", 128, "'0"), ("fab_tdest", 3, "'0"), ("fab_tuser", 1, "1'b0"), ("fab_tlast", 1, "1'b0"),
+    ("fab_tvalid", 1, "1'b0"), ("fab_tready", 1, None),
+    ("ser_tdata", 256, None), ("ser_tlast", 1, None), ("ser_tvalid", 1, None), ("ser_tready", 1, "1'b1"),
+]
+TILE_SIGNALS = [
+    ("rst_n", 1, None), ("scan_en", 1, "1'b0"),
+    ("chain_in_data", 136, "'0"), ("chain_in_valid", 1, "1'b0"), ("chain_in_ready", 1, None),
+    ("chain_out_data", 136, None), ("chain_out_valid", 1, None), ("chain_out_ready", 1, "1'b1"),
+    ("mem_ren", 4, None), ("mem_raddr", 28, None), ("mem_wen", 4, None), ("mem_waddr", 28, None),
+    ("mem_wmask", 16, None), ("mem_wdata", 256, None), ("mem_rdata", 256, None),
+    ("gray_data", 32, None), ("gray_valid", 1, None), ("gray_ready", 1, "1'b1"),
+]
+
+
+def declarations(signals):
+    return [f"  logic {f'[{width - 1}:0] ' if width > 1 else ''}{name};" for name, width, _ in signals]
+
+
+def always_known(name):
+    return f"    if ($isunknown({name})) unknown(\"{name}\");"
+
+
+def known_while(name, valid):
+    return f"    if ({valid} !== 1'b0 && $isunknown({name})) unknown(\"{name} while {valid}\");"
+
+
+def tile_checks(prefix=""):
+    checks = [always_known(f"{prefix}{name}") for name in ("chain_in_ready", "chain_out_valid", "gray_valid")]
+    checks.append(known_while(f"{prefix}chain_out_data", f"{prefix}chain_out_valid"))
+    checks.append(known_while(f"{prefix}gray_data", f"{prefix}gray_valid"))
+    checks += [always_known(f"{prefix}mem_ren"), always_known(f"{prefix}mem_wen")]
+    for port in range(4):
+        read = f"{prefix}mem_ren[{port}]"
+        write = f"{prefix}mem_wen[{port}]"
+        checks.append(known_while(f"{prefix}mem_raddr[{7 * port + 6}:{7 * port}]", read))
+        checks.append(known_while(f"{prefix}mem_waddr[{7 * port + 6}:{7 * port}]", write))
+        checks.append(known_while(f"{prefix}mem_wmask[{4 * port + 3}:{4 * port}]", write))
+        checks.append(known_while(f"{prefix}mem_wdata[{64 * port + 63}:{64 * port}]", write))
+    return checks
+
+
+def core_fields():
+    checks = [always_known("fab_tready"), always_known("ser_tvalid"), always_known("ser_tlast"),
+              known_while("ser_tdata", "ser_tvalid")]
+    enables = []
+    for tile in range(TILES):
+        checks += tile_checks(f"dut.u_tile{tile}.")
+        enables.append(f"dut.u_tile{tile}.mem_wen")
+    design = declarations(CORE_SIGNALS) + ["", "  rast_core dut (.*);"]
+
+    # Both pins are low for the minimum of 8 ns. The core side enters reset only after its synchronizer and four
+    # more cycles, so the outputs are judged from 8 cycles after the release.
+    return {
+        "LABEL": "rast_core",
+        "DESIGN": "\n".join(design),
+        "HELD": "\n".join(f"    {name} = {value};" for name, _, value in CORE_SIGNALS if value),
+        "RESET_LOW": "    rst_core_n = 1'b0;\n    rst_fab_n = 1'b0;",
+        "RESET_HIGH": "    rst_core_n = 1'b1;\n    rst_fab_n = 1'b1;",
+        "RESET_TIME": "8.0",
+        "SETTLE_CYCLES": "8",
+        "OPEN_LIMIT": "400",
+        "OPEN": "fab_tready === 1'b1",
+        "OPEN_NAME": "fab_tready",
+        "WRITE_PORTS": str(4 * TILES),
+        "WRITE_ENABLES": ", ".join(reversed(enables)),
+        "CHECKS": "\n".join(checks),
+    }
+
+
+def tile_fields(scan_width):
+    signals = list(TILE_SIGNALS)
+    if scan_width:
+        signals += [("scan_in", scan_width, "'0"), ("scan_out", scan_width, None)]
+    checks = tile_checks()
+    design = declarations(signals) + ["", "  rast_tile dut (.*);", "", "  rast_tile_mem memory (.clk (clk_core), .*);"]
+
+    # rst_n is low for the minimum of two cycles.
+    return {
+        "LABEL": "rast_tile " + ("routed netlist" if scan_width else "RTL"),
+        "DESIGN": "\n".join(design),
+        "HELD": "\n".join(f"    {name} = {value};" for name, _, value in signals if value),
+        "RESET_LOW": "    rst_n = 1'b0;",
+        "RESET_HIGH": "    rst_n = 1'b1;",
+        "RESET_TIME": "2.0",
+        "SETTLE_CYCLES": "4",
+        "OPEN_LIMIT": "200",
+        "OPEN": "chain_in_ready === 1'b1",
+        "OPEN_NAME": "chain_in_ready",
+        "WRITE_PORTS": "4",
+        "WRITE_ENABLES": "mem_wen",
+        "CHECKS": "\n".join(checks),
+    }
+
+
+def fill_testbench(fields, target):
+    text = (SCRIPTS / "reset_sim_tb.sv.in").read_text()
+    for key, value in fields.items():
+        text = text.replace(f"@{key}@", value)
+    leftover = re.findall(r"@[A-Z_]+@", text)
+    if leftover:
+        raise Failure(f"template fields left unfilled: {' '.join(sorted(set(leftover)))}")
+    Path(target).write_text(text)
+
+
+def design_files(design):
+    return json.loads((ROOT / "designs" / f"{design}.json").read_text())["files"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state reset simulation from an unknown start.",
+                                     epilog=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--design", choices=("core", "tile"), required=True)
+    parser.add_argument("--netlist", help="routed tile in place of its RTL")
+    parser.add_argument("--swap", action="append", default=[], metavar="ORIGINAL=COPY")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sim", default=os.environ.get("DFT_SIM"))
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--timeout", type=int, default=1800)
+    options = parser.parse_args()
+
+    folder = Path(options.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    try:
+        if options.design == "core":
+            if options.netlist:
+                raise Failure("the top runs from its RTL only")
+            sources = design_files("rast_core") + MODELS
+            fields = core_fields()
+        elif options.netlist:
+            widths = {name: width for _, width, name in module_ports(options.netlist, "rast_tile")}
+            if not widths.get("scan_in"):
+                raise Failure(f"{options.netlist} has no scan ports")
+            sources = [options.netlist] + MEMORY + MODELS
+            fields = tile_fields(widths["scan_in"])
+        else:
+            sources = design_files("rast_tile") + MEMORY + MODELS
+            fields = tile_fields(0)
+
+        for swap in options.swap:
+            original, _, copy = swap.partition("=")
+            if original not in sources or not copy:
+                raise Failure(f"--swap {swap}: {original} is not a source of this run")
+            sources[sources.index(original)] = copy
+        sources = [path if Path(path).is_absolute() or Path(path).exists() else ROOT / path for path in sources]
+        for path in sources:
+            if not Path(path).is_file():
+                raise Failure(f"no file {path}")
+
+        write_cell_library(sources, options.kit, folder / "cells.v")
+        fill_testbench(fields, folder / "reset_sim_tb.sv")
+        files = [folder / "cells.v", *sources, folder / "reset_sim_tb.sv"]
+        status, seconds, log = simulate(options.sim, files, "reset_sim_tb", folder, options.timeout)
+    except (Failure, OSError) as error:
+        print(f"reset_sim: {error}")
+        print("RESET FAIL")
+        return 1
+
+    start = log.find(f"{fields['LABEL']}: ")
+    report = []
+    for line in log[start:].splitlines() if start >= 0 else []:
+        report.append(line)
+        if line.startswith("RESET "):
+            break
+    for line in report:
+        if not line.startswith("RESET "):
+            print(line)
+    faults = []
+    if re.findall(r"^RESET (PASS|FAIL)", log, re.M) != ["PASS"]:
+        faults.append("the testbench gave no pass")
+    if status != 0:
+        faults.append(f"simulator exit status {status}")
+    print(f"run time {seconds:.0f} s")
+    if status != 0:
+        for line in other_lines(log, report):
+            print(f"  {line}")
+    for fault in faults:
+        print(f"reset_sim: {fault}, see {folder / 'sim.log'}")
+    print("RESET FAIL" if faults else "RESET PASS")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
