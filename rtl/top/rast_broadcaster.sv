@@ -57,6 +57,8 @@ module rast_broadcaster (
   logic [2:0]       credits;
 
   // ISSUE STAGE REGISTER
+  // The bank registers the address at the macro, so read data arrives two
+  // cycles after the issue, while the flit waits in the send stage.
   logic             issue_valid;
   logic             issue_record;
   logic             issue_bank;
@@ -65,34 +67,49 @@ module rast_broadcaster (
   logic             issue_broadcast;
   logic [31:0]      issue_payload;
 
+  // SEND STAGE REGISTER
+  logic             send_valid;
+  logic             send_record;
+  logic             send_bank;
+  logic [1:0]       send_kind;
+  logic [2:0]       send_hop;
+  logic             send_broadcast;
+  logic [31:0]      send_payload;
+
   // CURRENT PART
-  logic [7:0][8:0]  end_address;
+  logic [7:0][8:0]  start_address;
+  logic [7:0][8:0]  end_address;         // copied when the part starts
   logic [7:0]       mask;
   logic             part_ready;
 
-  assign end_address = part_end[bank];
-  assign mask        = part_mask[bank];
-  assign part_ready  = bank_full[bank];
+  assign mask       = part_mask[bank];
+  assign part_ready = bank_full[bank];
+
+  always_comb begin
+    for (int bin = 0; bin < 8; bin++) begin
+      start_address[bin] = (bin == 0) ? 9'd0 : part_end[bank][bin-1];
+    end
+  end
 
   // OUTPUT BUFFER
-  logic [2:0]       held;
+  logic [3:0]       held;
   logic             issue_room;
   logic [133:0]     flit;
   logic [127:0]     flit_payload;
 
-  // Three entries cover the read latency, so the chain takes a flit every cycle.
-  assign issue_room   = !held[2] && !(held[1] && issue_valid);
-  assign flit_payload = issue_record ? (issue_bank ? read_data1 : read_data0) : {96'd0, issue_payload};
-  assign flit         = {issue_broadcast, issue_hop, issue_kind, flit_payload};
+  // Four entries cover the two stages in flight, so the chain takes a flit every cycle.
+  assign issue_room   = !held[3] && !(held[2] && (issue_valid || send_valid)) && !(held[1] && issue_valid && send_valid);
+  assign flit_payload = send_record ? (send_bank ? read_data1 : read_data0) : {96'd0, send_payload};
+  assign flit         = {send_broadcast, send_hop, send_kind, flit_payload};
 
   // Flit bits 135:134 are always zero and bypass the buffer.
   assign chain_data[135:134] = 2'b00;
 
-  rast_out_buffer #(.WIDTH(134)) u_out_buffer (
+  rast_out_buffer #(.WIDTH(134), .SKID(3)) u_out_buffer (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .push      (issue_valid),
+    .push      (send_valid),
     .push_data (flit),
     .held      (held),
     .out_valid (chain_valid),
@@ -101,7 +118,11 @@ module rast_broadcaster (
   );
 
   // ROUND ROBIN OVER THE BINS
+  // A bin's request is a register, set at the start of the part for an enabled
+  // bin with records and cleared when its last record is read, so that the
+  // pick starts from a flop and the bank address register is reached in time.
   logic [7:0] request;
+  logic [7:0] last_record;
   logic [7:0] above_last;
   logic [7:0] request_above;
   logic [7:0] candidates;
@@ -111,8 +132,8 @@ module rast_broadcaster (
 
   always_comb begin
     for (int bin = 0; bin < 8; bin++) begin
-      request[bin]    = mask[bin] && (pointer[bin] != end_address[bin]);
-      above_last[bin] = (bin > last_bin);
+      last_record[bin] = (pointer[bin] + 9'd1 == end_address[bin]);
+      above_last[bin]  = (bin > last_bin);
     end
   end
 
@@ -155,11 +176,13 @@ module rast_broadcaster (
   logic issue_read;
   logic issue_end;
   logic part_done;
-  logic start_part;
+  logic load_part;
   logic push_now;
   logic [2:0] after_config;
 
-  assign start_part   = (phase == PHASE_IDLE) && part_ready;
+  // The part's registers load on every idle cycle, the last of which starts
+  // the part, so that the wide loads do not wait for the bank's full flag.
+  assign load_part    = (phase == PHASE_IDLE);
   assign push_now     = (phase == PHASE_PUSH) && (credits != 3'd0);
   assign issue_enable = (phase == PHASE_ENABLE) && issue_room;
   assign issue_origin = (phase == PHASE_ORIGIN) && issue_room;
@@ -174,7 +197,7 @@ module rast_broadcaster (
   // GROUP CLOCK GATE
   rast_clock_gate u_group_gate (
     .clk         (clk),
-    .enable      (reset || part_ready || issue_valid || mask_credit || mask_push || (|bank_release)),
+    .enable      (reset || part_ready || issue_valid || send_valid || mask_credit || mask_push || (|bank_release)),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -247,17 +270,35 @@ module rast_broadcaster (
   // BIN POINTERS
   always_ff @(posedge group_clk) begin
     for (int bin = 0; bin < 8; bin++) begin
-      if (start_part) begin
-        pointer[bin] <= (bin == 0) ? 9'd0 : part_end[bank][bin-1];
+      if (load_part) begin
+        pointer[bin] <= start_address[bin];
       end else if (issue_read && pick[bin]) begin
         pointer[bin] <= pointer[bin] + 9'd1;
       end
     end
   end
 
+  always_ff @(posedge group_clk) begin
+    if (load_part) begin
+      end_address <= part_end[bank];
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (reset) begin
+      request <= 8'd0;
+    end else if (load_part) begin
+      for (int bin = 0; bin < 8; bin++) begin
+        request[bin] <= mask[bin] && (start_address[bin] != part_end[bank][bin]);
+      end
+    end else if (issue_read) begin
+      request <= request & ~(pick & last_record);
+    end
+  end
+
   // The search starts at bin 0 in every part.
   always_ff @(posedge group_clk) begin
-    if (start_part) begin
+    if (load_part) begin
       last_bin <= 3'd7;
     end else if (issue_read) begin
       last_bin <= pick_bin;
@@ -271,7 +312,7 @@ module rast_broadcaster (
       origins_left <= 8'd0;
       mask_sent    <= 8'hFF;
     end else begin
-      if (start_part) begin
+      if (load_part) begin
         enable_index <= 3'd0;
         origins_left <= part_first[bank] ? part_origin_valid[bank] : 8'd0;
       end
@@ -342,6 +383,24 @@ module rast_broadcaster (
       issue_hop     <= pick_bin;
       issue_payload <= 32'd0;
     end
+  end
+
+  // SEND STAGE
+  always_ff @(posedge group_clk) begin
+    if (reset) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    send_record    <= issue_record;
+    send_bank      <= issue_bank;
+    send_kind      <= issue_kind;
+    send_hop       <= issue_hop;
+    send_broadcast <= issue_broadcast;
+    send_payload   <= issue_payload;
   end
 
 endmodule

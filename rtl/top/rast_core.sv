@@ -29,10 +29,11 @@ module rast_core (
   logic       fifo_write_close;
   logic       fifo_write_reset;
   logic [7:0] tile_reset_n;
+  logic [7:0] lane_reset;
+  logic       join_reset;
   logic       feeder_reset;
-  logic       feeder_fifo_reset;
-  logic       collector_reset;
   logic       abort;
+  logic [8:0] chain_ready;
 
   rast_reset_ctrl u_reset_ctrl (
     .clk_core         (clk_core),
@@ -41,6 +42,8 @@ module rast_core (
     .rst_fab_n        (rst_fab_n),
     .core_reset       (core_reset),
     .fifo_read_reset  (fifo_read_reset),
+    .tile_reset       (!tile_reset_n[0]),
+    .tile_ready       (chain_ready[0]),
     .fab_reset        (fab_reset),
     .fab_core_reset   (fab_core_reset),
     .fifo_write_close (fifo_write_close),
@@ -52,13 +55,11 @@ module rast_core (
     .core_reset        (core_reset),
     .fifo_reset        (fifo_read_reset),
     .tile_reset_n      (tile_reset_n),
+    .lane_reset        (lane_reset),
+    .join_reset        (join_reset),
     .feeder_reset      (feeder_reset),
-    .feeder_fifo_reset (feeder_fifo_reset),
-    .collector_reset   (collector_reset)
+    .feeder_abort      (abort)
   );
-
-  // A FIFO reset without a core reset comes from the fabric pin.
-  assign abort = feeder_fifo_reset && !feeder_reset;
 
   // FABRIC RECEIVER AND FIFO
   logic         write_valid;
@@ -144,7 +145,6 @@ module rast_core (
   logic                  mask_credit;
   logic [8:0][135:0]     chain_data;
   logic [8:0]            chain_valid;
-  logic [8:0]            chain_ready;
 
   rast_broadcaster u_broadcaster (
     .clk               (clk_core),
@@ -189,6 +189,8 @@ module rast_core (
 
   rast_bank_sram u_bank0 (
     .clk          (clk_core),
+    .reset        (feeder_reset),
+    .scan_en      (scan_en),
     .enable       (bank0_enable),
     .write_enable (bank0_write),
     .address      (bank0_address),
@@ -198,6 +200,8 @@ module rast_core (
 
   rast_bank_sram u_bank1 (
     .clk          (clk_core),
+    .reset        (feeder_reset),
+    .scan_en      (scan_en),
     .enable       (bank1_enable),
     .write_enable (bank1_write),
     .address      (bank1_address),
@@ -487,7 +491,8 @@ module rast_core (
   // COLLECTOR
   rast_collector u_collector (
     .clk         (clk_core),
-    .reset       (collector_reset),
+    .lane_reset  (lane_reset),
+    .join_reset  (join_reset),
     .scan_en     (scan_en),
     .gray_data   (gray_data),
     .gray_valid  (gray_valid),

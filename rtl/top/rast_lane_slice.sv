@@ -1,15 +1,20 @@
-// Collector lane: gray port under the tile, registered stages to the join and the lane FIFO beside it.
+// Collector lane: gray port and band masks under the tile, registered stages to the join and the lane FIFO beside it.
 module rast_lane_slice #(
-  parameter int STAGES = 1                 // register stages between the tile and the join, 0 to 2
+  parameter int STAGES = 1                 // register stages between the tile side and the FIFO, 0 to 2
 ) (
   input  logic        clk,
-  input  logic        reset,
+  input  logic        tile_reset,          // reset leaf under the tile
+  input  logic        join_reset,          // reset leaf at the join
   input  logic        scan_en,
 
   // GRAY PORT OF THE TILE
   input  logic [31:0] gray_data,
   input  logic        gray_valid,
   output logic        gray_ready,
+
+  // BAND MASKS
+  input  logic        band_push,
+  input  logic        band_enable,         // this lane's bit of the band's mask
 
   // JOIN SIDE
   input  logic        pop,
@@ -21,85 +26,183 @@ module rast_lane_slice #(
   // entries keep the lane at one beat per cycle.
   localparam int DEPTH        = 2 * STAGES + 4;
   localparam int POINTER_BITS = (DEPTH > 4) ? 3 : 2;
+  localparam int BANDS        = 4;         // masks in flight, as many as the broadcaster's credits
 
-  logic                    lane_clk;
-  logic                    ready;
-  logic                    take;
-  logic [STAGES:0]         forward_valid;
-  logic [STAGES:0][31:0]   forward_data;
-  logic [STAGES:0]         credit_return;
-  logic [3:0]              credits;
-  logic [3:0]              credits_next;
+  logic [STAGES:0]       forward_valid;
+  logic [STAGES:0][31:0] forward_data;
+  logic [STAGES:0]       credit_return;
+
+  // TILE SIDE
+  // The lane takes the tile's beats in a band whose bit is set, and makes 128
+  // zero beats itself in a band whose bit is clear, so the join needs no mask.
+  logic             tile_clk;
+  logic             ready;
+  logic             take;
+  logic             fill;
+  logic             send;
+  logic             beat_last;
+  logic             band_done;
+  logic             head_stays;            // current band enabled if it goes on
+  logic             head_moves;            // next band enabled if the current one ends
+  logic             room_kept;             // a credit left if no beat is sent
+  logic             room_sent;             // a credit left after a beat is sent
+  logic [3:0]       credits;
+  logic [3:0]       credits_next;
+  logic [6:0]       beat;
+  logic [BANDS-1:0] band_valid;            // entry 0 is the current band
+  logic [BANDS-1:0] band_bits;
+  logic [BANDS-1:0] shifted_valid;
+  logic [BANDS-1:0] shifted_bits;
+  logic [BANDS-1:0] band_valid_next;
+  logic [BANDS-1:0] band_bits_next;
+
+  assign gray_ready = ready;
+  assign take       = gray_valid && ready;
+  assign fill       = band_valid[0] && !band_bits[0] && (credits != 4'd0);
+  assign send       = take || fill;
+  assign beat_last  = (beat == 7'd127);
+  assign band_done  = send && beat_last;
+
+  rast_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (tile_reset || gray_valid || band_push || credit_return[STAGES] || (band_valid[0] && !band_bits[0])),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clk)
+  );
+
+  // BAND MASK FIFO
+  // At the end of a band the entries shift down, and a new mask goes to the
+  // first free entry.
+  always_comb begin
+    shifted_valid = band_done ? {1'b0, band_valid[BANDS-1:1]} : band_valid;
+    shifted_bits  = band_done ? {1'b0, band_bits[BANDS-1:1]} : band_bits;
+    for (int entry = 0; entry < BANDS; entry++) begin
+      if (band_push && !shifted_valid[entry] && ((entry == 0) || shifted_valid[entry-1])) begin
+        band_valid_next[entry] = 1'b1;
+        band_bits_next[entry]  = band_enable;
+      end else begin
+        band_valid_next[entry] = shifted_valid[entry];
+        band_bits_next[entry]  = shifted_bits[entry];
+      end
+    end
+  end
+
+  assign credits_next = credits - {3'd0, send} + {3'd0, credit_return[STAGES]};
+
+  // CREDITS AND READY
+  // ready is a flop for the tile's sake, loaded with its terms for the next
+  // cycle. Both outcomes are formed ahead and picked by send, because
+  // gray_valid arrives late from the tile.
+  assign head_stays = band_valid[0] ? band_bits[0] : (band_push && band_enable);
+  assign head_moves = band_valid[1] ? band_bits[1] : (band_push && band_enable);
+  assign room_kept  = (credits != 4'd0) || credit_return[STAGES];
+  assign room_sent  = (credits > 4'd1) || ((credits == 4'd1) && credit_return[STAGES]);
+
+  always_ff @(posedge tile_clk) begin
+    if (tile_reset) begin
+      band_valid <= '0;
+      band_bits  <= '0;
+      beat       <= 7'd0;
+      credits    <= 4'(DEPTH);
+      ready      <= 1'b0;
+    end else begin
+      band_valid <= band_valid_next;
+      band_bits  <= band_bits_next;
+      beat       <= beat + {6'd0, send};
+      credits    <= credits_next;
+      ready      <= send ? (room_sent && (beat_last ? head_moves : head_stays)) : (room_kept && head_stays);
+    end
+  end
+
+  // FORWARD STAGES
+  // A stage flop takes the reset leaf at the nearer end of the lane.
+  for (genvar stage = 0; stage <= STAGES; stage++) begin : g_forward
+    localparam bit NEAR_TILE = (2 * stage <= STAGES + 1);
+
+    logic stage_reset;
+    logic stage_load;
+    logic stage_clk;
+
+    assign stage_reset = NEAR_TILE ? tile_reset : join_reset;
+
+    rast_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_reset || stage_load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (stage_reset) begin
+        forward_valid[stage] <= 1'b0;
+      end else begin
+        forward_valid[stage] <= stage_load;
+      end
+    end
+
+    if (stage == 0) begin : g_tile
+      assign stage_load = send;
+
+      always_ff @(posedge stage_clk) begin
+        forward_data[stage] <= take ? gray_data : 32'd0;
+      end
+    end else begin : g_pass
+      assign stage_load = forward_valid[stage-1];
+
+      always_ff @(posedge stage_clk) begin
+        forward_data[stage] <= forward_data[stage-1];
+      end
+    end
+  end
+
+  // CREDIT RETURN STAGES
+  for (genvar stage = 0; stage <= STAGES; stage++) begin : g_credit
+    localparam bit NEAR_TILE = (2 * stage >= STAGES + 1);
+
+    logic stage_reset;
+    logic stage_in;
+
+    assign stage_reset = NEAR_TILE ? tile_reset : join_reset;
+
+    if (stage == 0) begin : g_join
+      assign stage_in = pop;
+    end else begin : g_pass
+      assign stage_in = credit_return[stage-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_reset) begin
+        credit_return[stage] <= 1'b0;
+      end else begin
+        credit_return[stage] <= stage_in;
+      end
+    end
+  end
+
+  // LANE FIFO
+  logic                    fifo_clk;
   logic                    write;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [3:0]              count;
   logic [31:0]             storage [DEPTH];
 
-  assign gray_ready = ready;
-  assign take       = gray_valid && ready;
-  assign write      = forward_valid[STAGES];
+  assign write = forward_valid[STAGES];
 
-  // LANE CLOCK GATE
-  rast_clock_gate u_lane_gate (
+  rast_clock_gate u_fifo_gate (
     .clk         (clk),
-    .enable      (reset || gray_valid || (|forward_valid) || (|credit_return) || pop),
+    .enable      (join_reset || write || pop),
     .test_enable (scan_en),
-    .gated_clk   (lane_clk)
+    .gated_clk   (fifo_clk)
   );
 
-  // FORWARD STAGES
-  always_ff @(posedge lane_clk) begin
-    if (reset) begin
-      forward_valid <= '0;
-    end else begin
-      forward_valid[0] <= take;
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        forward_valid[stage] <= forward_valid[stage-1];
-      end
-    end
-  end
-
-  always_ff @(posedge lane_clk) begin
-    forward_data[0] <= gray_data;
-    for (int stage = 1; stage <= STAGES; stage++) begin
-      forward_data[stage] <= forward_data[stage-1];
-    end
-  end
-
-  // CREDIT RETURN STAGES
-  always_ff @(posedge lane_clk) begin
-    if (reset) begin
-      credit_return <= '0;
-    end else begin
-      credit_return[0] <= pop;
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        credit_return[stage] <= credit_return[stage-1];
-      end
-    end
-  end
-
-  // CREDITS AND READY
-  assign credits_next = credits - {3'd0, take} + {3'd0, credit_return[STAGES]};
-
-  always_ff @(posedge lane_clk) begin
-    if (reset) begin
-      credits <= 4'(DEPTH);
-      ready   <= 1'b0;
-    end else begin
-      credits <= credits_next;
-      ready   <= (credits_next != 4'd0);
-    end
-  end
-
-  // LANE FIFO
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        entry_clk;
     logic [31:0] word;
 
     rast_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reset || (write && (write_pointer == entry))),
+      .enable      (join_reset || (write && (write_pointer == entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -111,8 +214,8 @@ module rast_lane_slice #(
     assign storage[entry] = word;
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (reset) begin
+  always_ff @(posedge fifo_clk) begin
+    if (join_reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= 4'd0;

@@ -1,14 +1,15 @@
-// Output register with a two-entry skid buffer, for a stream whose ready is registered on the far side.
+// Output register with a skid buffer, for a stream whose ready is registered on the far side.
 module rast_out_buffer #(
-  parameter int WIDTH = 134
+  parameter int WIDTH = 134,
+  parameter int SKID  = 2                  // skid entries behind the output register
 ) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
 
-  input  logic             push,           // only while held[2] is low
+  input  logic             push,           // only while held[SKID] is low
   input  logic [WIDTH-1:0] push_data,
-  output logic [2:0]       held,           // thermometer count of the entries in use
+  output logic [SKID:0]    held,           // thermometer count of the entries in use
 
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
@@ -16,70 +17,56 @@ module rast_out_buffer #(
 );
 
   logic             pop;
-  logic [WIDTH-1:0] skid_first;
-  logic [WIDTH-1:0] skid_second;
-  logic             load_head;
-  logic             load_first;
-  logic             load_second;
-  logic             head_from_push;
-  logic             first_from_push;
-  logic             head_clk;
-  logic             first_clk;
-  logic             second_clk;
+  logic [SKID:0]    held_behind;          // entry k+1 in use
+  logic [WIDTH-1:0] entry_data [SKID+1];
 
-  assign out_valid = held[0];
-  assign pop       = held[0] && out_ready;
+  assign out_valid   = held[0];
+  assign pop         = held[0] && out_ready;
+  assign held_behind = {1'b0, held[SKID:1]};
+  assign out_data    = entry_data[0];
 
-  // ENTRY LOADS
-  // The head shifts from the first skid entry on a pop, or takes the new word
-  // when it is the only entry left.
-  assign head_from_push  = !held[1];
-  assign load_head       = pop ? (held[1] || push) : (!held[0] && push);
-  assign first_from_push = pop ? !held[2] : 1'b1;
-  assign load_first      = pop ? (held[2] || (held[1] && push)) : (held[0] && !held[1] && push);
-  assign load_second     = push && (pop ? held[2] : (held[1] && !held[2]));
+  // ENTRIES
+  // On a pop every entry shifts down by one, and the new word goes to the
+  // first entry left free. Entry 0 is the output register.
+  for (genvar entry = 0; entry <= SKID; entry++) begin : g_entry
+    logic             entry_clk;
+    logic             load;
+    logic [WIDTH-1:0] word;
 
-  rast_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (reset || load_head),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+    if (entry == 0) begin : g_first
+      assign load = pop ? (held_behind[0] || push) : (!held[0] && push);
+    end else begin : g_rest
+      assign load = pop ? (held_behind[entry] || (held[entry] && push)) : (held[entry-1] && !held[entry] && push);
+    end
 
-  rast_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (reset || load_first),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
+    rast_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  rast_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (reset || load_second),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+    if (entry == SKID) begin : g_last
+      always_ff @(posedge entry_clk) begin
+        word <= push_data;
+      end
+    end else begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        word <= held_behind[entry] ? entry_data[entry+1] : push_data;
+      end
+    end
 
-  always_ff @(posedge head_clk) begin
-    out_data <= head_from_push ? push_data : skid_first;
-  end
-
-  always_ff @(posedge first_clk) begin
-    skid_first <= first_from_push ? push_data : skid_second;
-  end
-
-  always_ff @(posedge second_clk) begin
-    skid_second <= push_data;
+    assign entry_data[entry] = word;
   end
 
   // COUNT
   always_ff @(posedge clk) begin
     if (reset) begin
-      held <= 3'b000;
+      held <= '0;
     end else if (push && !pop) begin
-      held <= {held[1:0], 1'b1};
+      held <= {held[SKID-1:0], 1'b1};
     end else if (pop && !push) begin
-      held <= {1'b0, held[2:1]};
+      held <= {1'b0, held[SKID:1]};
     end
   end
 

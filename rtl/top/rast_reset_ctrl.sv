@@ -8,6 +8,8 @@ module rast_reset_ctrl (
   // CORE DOMAIN
   output logic core_reset,          // core pin, delayed
   output logic fifo_read_reset,     // read side of the FIFO
+  input  logic tile_reset,          // reset leaf of tile 0
+  input  logic tile_ready,          // chain_in_ready of tile 0
 
   // FABRIC DOMAIN
   output logic fab_reset,           // fabric pin
@@ -62,6 +64,25 @@ module rast_reset_ctrl (
     .data_out ({need_core, ack_core})
   );
 
+  // TILE SWEEP
+  // After a core reset the core side stays in reset until tile 0 has swept its
+  // buffers and raised chain_in_ready, so that the port opens last. All tiles
+  // leave reset on the same edge and sweep for the same time.
+  logic tile_ready_seen;
+  logic sweeping;
+
+  always_ff @(posedge clk_core) begin
+    tile_ready_seen <= tile_ready;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || tile_reset) begin
+      sweeping <= 1'b1;
+    end else if (tile_ready_seen) begin
+      sweeping <= 1'b0;
+    end
+  end
+
   // CORE SIDE
   // The assertion waits four cycles after the synchronizer, so that fab_tready
   // is already low when the read side and the core logic enter reset.
@@ -88,7 +109,7 @@ module rast_reset_ctrl (
       request <= 1'b1;
       done    <= 1'b0;
     end else if (request) begin
-      if (!pins_pending && ack_core) begin
+      if (!pins_pending && ack_core && !sweeping) begin
         request <= 1'b0;
         done    <= 1'b1;
       end
