@@ -37,10 +37,12 @@ grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
 endef
 
 # LINT
-# The clock gate cell is declared by its ports, so that the rules can follow the wrapper.
+# The clock gate cell and the macros are declared by their ports, so that the rules can follow the wrappers.
 define lint
 mkdir -p $(2)
 printf 'module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);\nendmodule\n' > $(2)/cells.sv
+printf 'module fakeregfile_128x64 (input rclk, input ren_in, input [6:0] raddr_in, output [63:0] rdata_out, input wclk, input wen_in, input [6:0] waddr_in, input [63:0] wdata_in, input [63:0] wmask_in);\nendmodule\n' >> $(2)/cells.sv
+printf 'module fakeram_256x128 (input clk, input ce_in, input we_in, input [7:0] addr_in, input [127:0] wd_in, output [127:0] rd_out);\nendmodule\n' >> $(2)/cells.sv
 $(SYNTH) lint --top $(1) --rules chip --gate ICGx2_ASAP7_75t_L --empty-blackboxes --ours $(2)/cells.sv $(addprefix --ours ,$(4)) $(3)
 endef
 
