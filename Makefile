@@ -51,7 +51,7 @@ check-vt: $(TILE_NETLIST) $(CORE_NETLIST)
 # LINT
 lint:
 	$(call lint,rast_tile,build/lint/rast_tile,$(TILE_RTL),)
-	$(call lint,rast_core,build/lint/rast_core,$(CORE_RTL),$(MODELS))
+	$(call lint,rast_core,build/lint/rast_core,$(CORE_RTL),)
 
 # TESTBENCH
 bench:
