@@ -423,8 +423,11 @@ sent, then one origin flit for each tile whose origin the band's set holds.
 It then deals the records in round-robin order over the enabled bins that
 have records left, one flit a cycle, and skips the records of disabled bins.
 After the last part it sends the end-of-band flit. At the start of each band
-it pushes the band's mask into the collector's mask FIFO (four entries) and
-waits while that FIFO is full.
+it sends the band's mask east to the collector's lanes over a registered
+chain, one stage per tile, and waits while the lanes hold four masks that
+the join has not yet released. The bin SRAMs' address, enables and write data
+are registered beside each macro, so a bank read returns two cycles after the
+request, and a four-entry output buffer keeps one flit a cycle.
 
 A band of more than 256 records is split. When the loading bank fills, its
 part is handed to the broadcaster and loading goes on in the other bank. A
@@ -433,22 +436,27 @@ band that fits one bank runs at full rate.
 Collector
 ~~~~~~~~~
 
-Each lane slice under its tile holds a small FIFO fed by ``gray_*``. Beats
-move to the join at the middle of the south edge over registered stages, and
-credits flow back, so no wire crosses half the row in one cycle. The join
-takes one beat from every enabled lane, puts zero in each disabled lane, and
-writes the 256-bit word (lane k in bits [32k+31:32k]) into the output register
-and a two-entry skid buffer next to the ``ser_*`` pins, which all sit together
-at the middle of the south edge. ``ser_tlast`` marks beat 127 of a band. A band
-in which every tile is disabled still gives 128 zero beats.
+Each lane slice under its tile takes ``gray_*`` and the band masks. Beats move
+to the join at the middle of the south edge over registered stages (none for
+the lanes nearest the middle, two for the end lanes), credits flow back, and
+each lane's FIFO sits beside the join, so no wire crosses half the row in one
+cycle. A lane whose tile is disabled for a band makes its 128 zero beats
+itself. The join takes one beat from every lane and writes the 256-bit word
+(lane k in bits [32k+31:32k]) into the output register and a two-entry skid
+buffer next to the ``ser_*`` pins, which all sit together at the middle of the
+south edge, and returns a band credit west to the broadcaster. ``ser_tlast``
+marks beat 127 of a band. A band in which every tile is disabled still gives
+128 zero beats.
 
 Resets
 ~~~~~~
 
 Each top reset pin goes through a two-flop synchronizer in its own domain and
 another in the other domain. After that every flop resets synchronously, and
-the core reset reaches the tiles as ``rst_n`` through a registered tree, held
-for at least two cycles at every group.
+the core reset reaches the tiles as ``rst_n`` through a registered tree (root,
+halves, quarters and a leaf per tile, so no stage spans more than a quarter
+of the row), held for at least two cycles at every group. Every leaf is equally
+deep, so all groups leave reset on the same edge.
 
 - The asynchronous FIFO is reset as a whole by either pin. ``fab_tready`` falls
   from a fab-domain synchronizer on either pin, so the port stops first. The
@@ -456,7 +464,8 @@ for at least two cycles at every group.
   cycles after its synchronizer, so ``fab_tready`` is already low when the
   logic behind it enters reset. The FIFO reset is stretched to at least three
   fab cycles, and the core side leaves reset only after the fab side has
-  acknowledged, so the port opens last. No beat is accepted while either
+  acknowledged and tile 0 has raised ``chain_in_ready`` after its buffer
+  sweep, so the port opens last. No beat is accepted while either
   side is in reset.
 - Minimum reset pulse: each pin must stay low for at least 8 ns (8
   ``clk_core`` cycles and 6 ``clk_fab`` cycles).
