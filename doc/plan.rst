@@ -407,6 +407,10 @@ Feeder
 
 The asynchronous FIFO (8 entries, Gray pointers, two-flop synchronizers
 behind a wrapper) carries each beat's data, ``tdest``, ``tuser`` and ``tlast``.
+Its storage words have no reset, and their clock gates alone take no reset
+term. A write-side reset would otherwise rewrite words that the read side is
+still reading during its four-cycle delay. Every gate in front of a flop that
+has a reset carries the reset term.
 The loader writes records into the loading bank and counts them per bin.
 
 Configuration packets apply to the band that follows them. A packet that
