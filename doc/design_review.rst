@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by reviews that worked concrete cases through it and reported only faults
 that they could show. A second set of cases, found by reading the plan and
-the requirements without running anything, followed. Each fault below has its
+the requirements without running anything, followed (R9 to R13). R14 to R17
+were found later by the testbench and the first layouts, and changed the
+design in the same way. Each fault below has its
 failing case, its severity, the fix now in the plan (Valencia-RAST plan and
 specification) or the interface specification, and the test or run that must
 show that the fix holds.
@@ -137,3 +139,39 @@ show that the fix holds.
        synchronizer, so ``fab_tready`` is already low.
      - bench: core reset at random clock phases, with the ``fab_tready`` fall
        time checked
+   * - R14
+     - Bench workload of 640 spans per bin and band: the end-of-band flit
+       waits in the stepper until every earlier span is written, about 20
+       cycles with no merge at each band boundary. The workload measures
+       62.44 pixels per cycle against 63, and 128 spans per band give 54.9.
+     - high
+     - Each span carries its buffer from the stepper. The swap is granted
+       once the previous drain has finished, and the drain starts after a
+       fixed delay that covers the last span's write.
+     - bench: workload throughput figure (63.25 after the fix)
+   * - R15
+     - An edge that crosses 32 columns per row with a rounded
+       reciprocal-slope code: the code's error applies to the whole quadratic
+       term in the column of the linear boundary, 266 u, where the plan
+       claimed 18 u.
+     - low
+     - The plan states the bound as 2 + 8 (n + 1) u for an edge crossing n
+       columns within a row, 26 u at the full rate.
+     - bench: accuracy run against hand-computed and random figures
+   * - R16
+     - First top layout: the register files' 50 ps hold needed about 10,600
+       buffers in the top's macro channels, and a trial route left about
+       3,900 violations on M4 at the macro pin edges.
+     - medium
+     - The tile holds its memory outputs 50 ps past its mean clock arrival
+       (an output minimum delay of -50 ps), so the hold buffers sit in the
+       tile's own area.
+     - top layout run after the change
+   * - R17
+     - Core reset: ``fab_tready`` rose while the tiles were still sweeping their
+       buffers, against the interface specification's rule that the port
+       opens last.
+     - low
+     - The core side of the reset handshake also waits for tile 0's
+       ``chain_in_ready`` after the reset.
+     - bench: core reset run, and the four-state reset simulation
