@@ -10,6 +10,7 @@ module rast_front #(
   output logic         enable_write,
   output logic         enable_value,
   input  logic         enabled,
+  input  logic         acc_select,
   output logic         swap_request,
   input  logic         swap_grant,
   output logic         pipe_empty,
@@ -17,7 +18,8 @@ module rast_front #(
   output logic         span_valid,
   output logic [6:0]   span_addr,
   output logic [127:0] span_cov,
-  output logic [7:0]   span_mask
+  output logic [7:0]   span_mask,
+  output logic         span_buffer
 );
 
   localparam int COUNT_WIDTH = $clog2(QUAD_EVALS + 1);
@@ -35,6 +37,11 @@ module rast_front #(
   logic       pipe_busy;
   logic       record_pop;
   logic       end_pop;
+  logic       end_held;         // end-of-band flit waiting at the stepper for the swap
+  logic       stepper_idle_next;
+  logic       hold;
+  logic       setup_valid;
+  logic       stepper_take;
 
   assign kind = flit_data[129:128];
   assign is_record = flit_valid && !rst && kind == 2'd0;
@@ -46,22 +53,34 @@ module rast_front #(
   // Records popped earlier already hold their local coordinates and their
   // enable decision, and later ones see the new values.
   assign record_pop = is_record && (setup_ready || !enabled);
-  assign end_pop = is_end && (swap_grant || !enabled);
+  assign end_pop = is_end && (!enabled || (!end_held && !setup_busy));
   assign flit_pop = record_pop || end_pop || is_origin || is_enable;
 
   assign enable_write = is_enable;
   assign enable_value = flit_data[0];
 
+  // END OF BAND
+  // The end-of-band flit of an enabled tile leaves the FIFO once setup is empty and is held at the
+  // stepper until the swap. The next band's records fill setup meanwhile, and the stepper takes the
+  // first of them with the grant. The request is raised as the stepper issues its last pass.
+  assign hold = end_held && !swap_grant;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      end_held <= 1'b0;
       swap_request <= 1'b0;
     end else begin
-      swap_request <= is_end && enabled && !swap_grant && !setup_busy && !stepper_busy;
+      if (end_pop && enabled) begin
+        end_held <= 1'b1;
+      end else if (swap_grant) begin
+        end_held <= 1'b0;
+      end
+      swap_request <= end_held && !swap_grant && stepper_idle_next;
     end
   end
 
   assign pipe_empty = !pipe_busy;
-  assign idle = !pipe_busy && !setup_busy && !stepper_busy;
+  assign idle = !pipe_busy && !setup_busy && !stepper_busy && !end_held;
 
   // SETUP
 
@@ -84,7 +103,7 @@ module rast_front #(
     .ready            (setup_ready),
     .busy             (setup_busy),
     .take             (record_take),
-    .out_valid        (record_valid),
+    .out_valid        (setup_valid),
     .out_top_x        (record_top_x),
     .out_slope        (record_slope),
     .out_code         (record_code),
@@ -95,6 +114,9 @@ module rast_front #(
   );
 
   // STEPPER
+
+  assign record_valid = setup_valid && !hold;
+  assign record_take = stepper_take && !hold;
 
   logic                         issue_valid;
   logic                         issue_first;
@@ -110,6 +132,7 @@ module rast_front #(
   logic [1:0][3:0]              issue_quad_start;
   logic [1:0][3:0]              issue_linear_start;
   logic [1:0][15:0]             issue_linear_area;
+  logic                         issue_buffer;
 
   rast_stepper #(
     .QUAD_EVALS (QUAD_EVALS)
@@ -117,7 +140,7 @@ module rast_front #(
     .clk                 (clk),
     .rst                 (rst),
     .record_valid        (record_valid),
-    .record_take         (record_take),
+    .record_take         (stepper_take),
     .record_top_x        (record_top_x),
     .record_slope        (record_slope),
     .record_code         (record_code),
@@ -125,7 +148,9 @@ module rast_front #(
     .record_last_row     (record_last_row),
     .record_first_height (record_first_height),
     .record_last_height  (record_last_height),
+    .acc_select          (acc_select),
     .busy                (stepper_busy),
+    .idle_next           (stepper_idle_next),
     .issue_valid         (issue_valid),
     .issue_first         (issue_first),
     .issue_last          (issue_last),
@@ -139,7 +164,8 @@ module rast_front #(
     .issue_count         (issue_count),
     .issue_quad_start    (issue_quad_start),
     .issue_linear_start  (issue_linear_start),
-    .issue_linear_area   (issue_linear_area)
+    .issue_linear_area   (issue_linear_area),
+    .issue_buffer        (issue_buffer)
   );
 
   // QUADRATIC EVALUATORS
@@ -177,8 +203,10 @@ module rast_front #(
     .issue_linear_start (issue_linear_start),
     .issue_linear_area  (issue_linear_area),
     .quad_area          (quad_area),
+    .issue_buffer       (issue_buffer),
     .busy               (pipe_busy),
     .span_valid         (span_valid),
+    .span_buffer        (span_buffer),
     .span_addr          (span_addr),
     .span_cov           (span_cov),
     .span_mask          (span_mask)

@@ -1,21 +1,21 @@
-// Read-merge-write pipeline into the accumulating buffer, and the macro port registers.
+// Read-merge-write pipeline into each span's buffer, and the macro port registers.
 module rast_merge (
   input  logic         clk,                  // free-running, port registers
   input  logic         clk_gated,            // setup-to-merge group
   input  logic         rst,
-  input  logic         acc_select,
+  input  logic         acc_select,           // the drain takes the other buffer
   input  logic         sweep_active,
   input  logic [6:0]   sweep_address,
   input  logic         span_valid,
   input  logic [6:0]   span_addr,
   input  logic [127:0] span_cov,
   input  logic [7:0]   span_mask,
+  input  logic         span_buffer,
   input  logic         drain_read,
   input  logic [6:0]   drain_read_address,
   input  logic         drain_clear,
   input  logic [6:0]   drain_clear_address,
   output logic         busy,
-  output logic         write_pending,
   output logic [3:0]   mem_ren,
   output logic [27:0]  mem_raddr,
   output logic [3:0]   mem_wen,
@@ -62,6 +62,9 @@ module rast_merge (
   logic [3:1]   forward_next;
 
   // PORT REGISTER INPUTS
+  logic [1:0]   merge_read;                  // by buffer
+  logic [1:0]   merge_write;
+  logic [1:0]   drain_buffer;
   logic [3:0]   ren_next;
   logic [27:0]  raddr_next;
   logic [3:0]   wen_next;
@@ -69,9 +72,9 @@ module rast_merge (
   logic [15:0]  wmask_next;
   logic [255:0] wdata_next;
 
-  // The write-data port registers of the accumulating buffer hold the distance-1 word. Write data
-  // is zero on every port that is not writing a merged word, so an OR replaces the buffer select
-  // and keeps a 128-bit select tree out of the merge loop.
+  // The write-data port registers of the written buffer hold the distance-1 word. Write data is
+  // zero on every port that is not writing a merged word, so an OR replaces the buffer select and
+  // keeps a 128-bit select tree out of the merge loop.
   assign write_word = mem_wdata[255:128] | mem_wdata[127:0];
 
   // Forward match, one cycle ahead of the merge
@@ -105,7 +108,7 @@ module rast_merge (
   // PIPELINE REGISTERS
   always_ff @(posedge clk_gated) begin
     issue_address <= span_addr;
-    issue_buffer  <= acc_select;
+    issue_buffer  <= span_buffer;
     issue_cov     <= span_cov;
     issue_mask    <= span_mask;
 
@@ -149,11 +152,20 @@ module rast_merge (
     end
   end
 
-  assign write_pending = issue_valid || sample_valid || merge_valid || written_valid[1];
-  assign busy = write_pending || written_valid[2] || written_valid[3];
+  assign busy = issue_valid || sample_valid || merge_valid || written_valid[1] || written_valid[2] || written_valid[3];
 
   // PORT SELECTION
-  // Ports 0 and 1 are buffer 0, ports 2 and 3 buffer 1; the sweep takes all four.
+  // Ports 0 and 1 are buffer 0, ports 2 and 3 buffer 1. Reads and writes of the merge take the
+  // ports of the buffer in their own tag, so the last spans of a band still reach their buffer
+  // after the swap. The drain has the rest of its buffer's ports, and the sweep takes all four.
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      merge_read[buffer]   = span_valid && span_buffer == 1'(buffer);
+      merge_write[buffer]  = merge_valid && merge_buffer == 1'(buffer);
+      drain_buffer[buffer] = acc_select != 1'(buffer);
+    end
+  end
+
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       if (sweep_active) begin
@@ -163,20 +175,13 @@ module rast_merge (
         waddr_next[7*port +: 7]    = sweep_address;
         wmask_next[4*port +: 4]    = 4'hF;
         wdata_next[64*port +: 64]  = '0;
-      end else if (acc_select == (port >= 2)) begin
-        ren_next[port]             = span_valid;
-        raddr_next[7*port +: 7]    = span_addr;
-        wen_next[port]             = merge_valid && |merge_mask[4*(port%2) +: 4];
-        waddr_next[7*port +: 7]    = merge_address;
-        wmask_next[4*port +: 4]    = merge_mask[4*(port%2) +: 4];
-        wdata_next[64*port +: 64]  = merge_valid ? merged_word[64*(port%2) +: 64] : '0;
       end else begin
-        ren_next[port]             = drain_read;
-        raddr_next[7*port +: 7]    = drain_read_address;
-        wen_next[port]             = drain_clear;
-        waddr_next[7*port +: 7]    = drain_clear_address;
-        wmask_next[4*port +: 4]    = 4'hF;
-        wdata_next[64*port +: 64]  = '0;
+        ren_next[port]             = merge_read[port/2] || (drain_buffer[port/2] && drain_read);
+        raddr_next[7*port +: 7]    = merge_read[port/2] ? span_addr : drain_read_address;
+        wen_next[port]             = merge_write[port/2] ? |merge_mask[4*(port%2) +: 4] : drain_buffer[port/2] && drain_clear;
+        waddr_next[7*port +: 7]    = merge_write[port/2] ? merge_address : drain_clear_address;
+        wmask_next[4*port +: 4]    = merge_write[port/2] ? merge_mask[4*(port%2) +: 4] : 4'hF;
+        wdata_next[64*port +: 64]  = merge_write[port/2] ? merged_word[64*(port%2) +: 64] : '0;
       end
     end
   end
@@ -200,9 +205,12 @@ module rast_merge (
   end
 
   // ASSERTIONS
-  // A swap waits for the pipeline to empty, so every span in flight merges into the current buffer.
-  merge_in_current_buffer: assert property (@(posedge clk_gated) disable iff (rst !== 1'b0)
-    merge_valid |-> merge_buffer == acc_select);
+  // The drain starts after the last write into its buffer, so the two never meet on a port.
+  no_shared_read_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    drain_read |-> (merge_read & drain_buffer) == 2'b00);
+
+  no_shared_write_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    drain_clear |-> (merge_write & drain_buffer) == 2'b00);
 
   // The registered flags equal the live compare against the write history.
   forward_distance_1: assert property (@(posedge clk_gated) disable iff (rst !== 1'b0)
@@ -219,8 +227,8 @@ module rast_merge (
     merge_valid && $past(written_valid[1] && issue_buffer == written_buffer[1] && issue_address == written_address[1], 2)
     |-> forward != 3'b000);
 
-  other_buffer_data_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (acc_select ? mem_wdata[127:0] : mem_wdata[255:128]) == '0);
+  one_buffer_write_data: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    mem_wdata[255:128] == '0 || mem_wdata[127:0] == '0);
 
   no_span_in_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     span_valid |-> !sweep_active);

@@ -18,8 +18,10 @@ module rast_prefix #(
   input  logic [1:0][3:0]                      issue_linear_start,
   input  logic [1:0][15:0]                     issue_linear_area,
   input  logic [1:0][QUAD_EVALS-1:0][15:0]     quad_area,          // evaluator results, three cycles after issue
+  input  logic                                 issue_buffer,
   output logic                                 busy,
   output logic                                 span_valid,
+  output logic                                 span_buffer,
   output logic [6:0]                           span_addr,
   output logic [127:0]                         span_cov,
   output logic [7:0]                           span_mask
@@ -33,6 +35,7 @@ module rast_prefix #(
   logic [EVAL_LATENCY-1:0]                     delay_first;
   logic [EVAL_LATENCY-1:0]                     delay_last;
   logic [EVAL_LATENCY-1:0]                     delay_row_first;
+  logic [EVAL_LATENCY-1:0]                     delay_buffer;
   logic [EVAL_LATENCY-1:0][1:0]                delay_span;
   logic [EVAL_LATENCY-1:0][4:0]                delay_row;
   logic [EVAL_LATENCY-1:0][6:0]                delay_height;
@@ -54,6 +57,7 @@ module rast_prefix #(
     delay_first <= {delay_first[EVAL_LATENCY-2:0], issue_first};
     delay_last <= {delay_last[EVAL_LATENCY-2:0], issue_last};
     delay_row_first <= {delay_row_first[EVAL_LATENCY-2:0], issue_row_first};
+    delay_buffer <= {delay_buffer[EVAL_LATENCY-2:0], issue_buffer};
     delay_span <= {delay_span[EVAL_LATENCY-2:0], issue_span};
     delay_row <= {delay_row[EVAL_LATENCY-2:0], issue_row};
     delay_height <= {delay_height[EVAL_LATENCY-2:0], issue_height};
@@ -205,6 +209,7 @@ module rast_prefix #(
   logic [1:0]       difference_span;
   logic [4:0]       difference_row;
   logic             difference_row_first;
+  logic             difference_buffer;
 
   assign linear_slope = {3'd0, delay_height[EVAL_LATENCY-1], 6'd0};
 
@@ -253,6 +258,7 @@ module rast_prefix #(
     difference_span <= merge_span;
     difference_row <= delay_row[EVAL_LATENCY-1];
     difference_row_first <= merge_row_first;
+    difference_buffer <= delay_buffer[EVAL_LATENCY-1];
   end
 
   // LOCAL PREFIX SUM
@@ -265,6 +271,7 @@ module rast_prefix #(
   logic [1:0]       local_span;
   logic [4:0]       local_row;
   logic             local_row_first;
+  logic             local_buffer;
 
   // Three levels of adds, over pairs, halves and the whole span.
   for (genvar column = 0; column < 8; column++) begin : g_local
@@ -300,6 +307,7 @@ module rast_prefix #(
     local_span <= difference_span;
     local_row <= difference_row;
     local_row_first <= difference_row_first;
+    local_buffer <= difference_buffer;
   end
 
   // CARRY, CLAMP AND MASK
@@ -352,6 +360,7 @@ module rast_prefix #(
     span_addr <= {local_row, local_span};
     span_cov <= coverage;
     span_mask <= coverage_mask;
+    span_buffer <= local_buffer;
   end
 
   assign busy = issue_valid || (|delay_valid) || difference_valid || local_valid || span_valid;

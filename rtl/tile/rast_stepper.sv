@@ -14,7 +14,9 @@ module rast_stepper #(
   input  logic [4:0]                   record_last_row,
   input  logic [6:0]                   record_first_height,
   input  logic [6:0]                   record_last_height,
+  input  logic                         acc_select,
   output logic                         busy,
+  output logic                         idle_next,           // no pass left after this cycle
   output logic                         issue_valid,
   output logic                         issue_first,         // first pass of the span
   output logic                         issue_last,          // last pass of the span
@@ -28,7 +30,8 @@ module rast_stepper #(
   output logic [1:0][COUNT_WIDTH-1:0]  issue_count,         // quadratic boundaries in the pass
   output logic [1:0][3:0]              issue_quad_start,    // first span position right of xmin
   output logic [1:0][3:0]              issue_linear_start,  // first span position at or right of xmax
-  output logic [1:0][15:0]             issue_linear_area    // F at the linear start
+  output logic [1:0][15:0]             issue_linear_area,   // F at the linear start
+  output logic                         issue_buffer         // buffer that the pass accumulates into
 );
 
   localparam int MAX_PASSES = (9 + QUAD_EVALS - 1) / QUAD_EVALS;
@@ -396,6 +399,7 @@ module rast_stepper #(
   end
 
   always_ff @(posedge clk) begin
+    issue_buffer <= acc_select;
     issue_first <= (span_pass == '0);
     issue_last <= pass_last;
     issue_row_first <= span_row_first;
@@ -439,5 +443,6 @@ module rast_stepper #(
   end
 
   assign busy = walk_valid || row_valid || column_valid || span_valid;
+  assign idle_next = !walk_valid && !row_valid && !column_valid && (!span_valid || span_last);
 
 endmodule

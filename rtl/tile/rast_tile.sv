@@ -48,24 +48,25 @@ module rast_tile #(
   logic         enable_write;
   logic         enable_value;
   logic         swap_request;
-  logic         pipe_empty;
   logic         front_idle;
   logic         span_valid;
   logic [6:0]   span_addr;
   logic [127:0] span_cov;
   logic [7:0]   span_mask;
+  logic         span_buffer;
 
   // CONTROL
   logic         enabled;
   logic         swap_grant;
   logic         acc_select;
+  logic         drain_start;
+  logic         drain_waiting;
   logic         sweep_active;
   logic [6:0]   sweep_address;
   logic         chain_open;
 
   // MERGE AND DRAIN
   logic         merge_busy;
-  logic         merge_write_pending;
   logic         drain_read;
   logic [6:0]   drain_read_address;
   logic         drain_clear;
@@ -136,14 +137,16 @@ module rast_tile #(
     .enable_write (enable_write),
     .enable_value (enable_value),
     .enabled      (enabled),
+    .acc_select   (acc_select),
     .swap_request (swap_request),
     .swap_grant   (swap_grant),
-    .pipe_empty   (pipe_empty),
+    .pipe_empty   (),
     .idle         (front_idle),
     .span_valid   (span_valid),
     .span_addr    (span_addr),
     .span_cov     (span_cov),
-    .span_mask    (span_mask)
+    .span_mask    (span_mask),
+    .span_buffer  (span_buffer)
   );
 
   rast_merge u_merge (
@@ -157,12 +160,12 @@ module rast_tile #(
     .span_addr           (span_addr),
     .span_cov            (span_cov),
     .span_mask           (span_mask),
+    .span_buffer         (span_buffer),
     .drain_read          (drain_read),
     .drain_read_address  (drain_read_address),
     .drain_clear         (drain_clear),
     .drain_clear_address (drain_clear_address),
     .busy                (merge_busy),
-    .write_pending       (merge_write_pending),
     .mem_ren             (mem_ren),
     .mem_raddr           (mem_raddr),
     .mem_wen             (mem_wen),
@@ -175,7 +178,7 @@ module rast_tile #(
   rast_drain u_drain (
     .clk           (clk_drain),
     .rst           (rst_drain),
-    .start         (swap_grant),
+    .start         (drain_start),
     .acc_select    (acc_select),
     .mem_rdata     (mem_rdata),
     .read          (drain_read),
@@ -199,19 +202,25 @@ module rast_tile #(
     .enable_value        (enable_value),
     .enabled             (enabled),
     .swap_request        (swap_request),
-    .pipe_empty          (pipe_empty),
     .front_idle          (front_idle),
     .fifo_valid          (flit_valid),
     .merge_busy          (merge_busy),
-    .merge_write_pending (merge_write_pending),
     .drain_active        (drain_active),
     .drain_finished      (drain_finished),
     .swap_grant          (swap_grant),
     .acc_select          (acc_select),
+    .drain_start         (drain_start),
+    .drain_waiting       (drain_waiting),
     .sweep_active        (sweep_active),
     .sweep_address       (sweep_address),
     .front_clock_enable  (front_clock_enable),
     .drain_clock_enable  (drain_clock_enable)
   );
+
+  // ASSERTIONS
+  // A span of the finished buffer reaches the merge at least three cycles before the drain starts,
+  // so its write lands before the drain's first read. The wait for the start is one unbroken run.
+  finished_buffer_before_drain: assert property (@(posedge clk_core) disable iff (rst_control !== 1'b0)
+    $past(span_valid && span_buffer != acc_select, 3) |-> drain_waiting);
 
 endmodule

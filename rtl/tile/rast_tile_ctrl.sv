@@ -1,4 +1,4 @@
-// Tile control: reset sweep, enable, buffer swap and clock gate enables.
+// Tile control: reset sweep, enable, buffer swap, drain start and clock gate enables.
 module rast_tile_ctrl (
   input  logic       clk,
   input  logic       rst,
@@ -9,20 +9,27 @@ module rast_tile_ctrl (
   input  logic       enable_value,
   output logic       enabled,
   input  logic       swap_request,
-  input  logic       pipe_empty,
   input  logic       front_idle,
   input  logic       fifo_valid,
   input  logic       merge_busy,
-  input  logic       merge_write_pending,
   input  logic       drain_active,
   input  logic       drain_finished,
   output logic       swap_grant,
   output logic       acc_select,
+  output logic       drain_start,
+  output logic       drain_waiting,
   output logic       sweep_active,
   output logic [6:0] sweep_address,
   output logic       front_clock_enable,
   output logic       drain_clock_enable
 );
+
+  // The band's last span is issued no later than the swap, and its write reaches the port register
+  // at most 10 cycles after the swap. The drain's first read reaches its port register 2 cycles after
+  // the start, so a start 11 cycles after the swap keeps that read 3 edges behind the last write.
+  localparam logic [3:0] START_DELAY = 4'd11;
+
+  logic [3:0] start_count;                   // cycles left to the drain start
 
   // RESET SWEEP
   always_ff @(posedge clk) begin
@@ -47,7 +54,7 @@ module rast_tile_ctrl (
   end
 
   // BUFFER SWAP
-  assign swap_grant = swap_request && pipe_empty && !merge_write_pending && drain_finished && !sweep_active;
+  assign swap_grant = swap_request && drain_finished && !drain_waiting && !sweep_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,8 +64,22 @@ module rast_tile_ctrl (
     end
   end
 
+  // DRAIN START
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_count <= 4'd0;
+    end else if (swap_grant) begin
+      start_count <= START_DELAY;
+    end else if (drain_waiting) begin
+      start_count <= start_count - 4'd1;
+    end
+  end
+
+  assign drain_waiting = start_count != 4'd0;
+  assign drain_start = start_count == 4'd1;
+
   // CLOCK GATE ENABLES
-  assign front_clock_enable = rst_front || rst_merge || enabled || fifo_valid || !front_idle || merge_busy;
-  assign drain_clock_enable = rst_drain || swap_grant || drain_active;
+  assign front_clock_enable = rst_front || rst_merge || enabled || fifo_valid || !front_idle || merge_busy || drain_waiting;
+  assign drain_clock_enable = rst_drain || drain_start || drain_active;
 
 endmodule
