@@ -558,7 +558,9 @@ module rast_tb;
     if (rst_core_n && beat_index > 0 && ser_tvalid !== 1'b1)
       fail($sformatf("gap after beat %0d of band %0d", beat_index - 1, bands_received));
 
-    if (ser_tvalid === 1'b1 && ser_tready === 1'b1) check_beat();
+    // Beats seen while rst_core_n is low are not judged: the core's reset acts some cycles after the pin, and every
+    // band not yet sent is lost by then.
+    if (rst_core_n && ser_tvalid === 1'b1 && ser_tready === 1'b1) check_beat();
 
     previous_valid = (ser_tvalid === 1'b1);
     previous_ready = (ser_tready === 1'b1);
