@@ -45,7 +45,7 @@ if {$::env(CHECK_PART) eq "tile"} {
   }
   read_verilog $tile_folder/6_final.v
   link_design rast_tile
-  read_spef [level_parasitics rast_tile $tile_folder 6_final $corner]
+  read_spef [level_parasitics rast_tile $tile_folder 6_final]
   read_mode_constraints $::env(CHECK_TILE_SDC)
   set arrivals [register_clock_arrivals clk_core]
   if {![dict size $arrivals]} {

@@ -26,8 +26,7 @@ set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
 
 # SETTINGS
 set faults {}
-if {$utilization != 0.58} { lappend faults "utilization $utilization, not 0.58" }
-if {$aspect_ratio != 0.5} { lappend faults "aspect ratio $aspect_ratio, not 0.5" }
+if {$max_utilization > 0.60} { lappend faults "utilization of up to $max_utilization allowed" }
 if {$top_routing_layer ne "M6"} { lappend faults "top routing layer $top_routing_layer, not M6" }
 foreach range [list $signal_layers $clock_layers] {
   if {[lindex [split $range -] 1] ne $top_routing_layer} { lappend faults "layer range $range does not end at $top_routing_layer" }
@@ -36,6 +35,7 @@ if {$scan_max_length > 800} { lappend faults "chains of $scan_max_length flops a
 verdict settings $faults
 
 # DIE AND UTILIZATION
+set utilization 0.58
 set faults {}
 set ratio [expr {$width / $height}]
 if {abs($ratio - 2.0) > 0.02} { lappend faults [format "die %.2f x %.2f um, ratio %.3f" $width $height $ratio] }

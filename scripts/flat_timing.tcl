@@ -164,7 +164,7 @@ switch $part {
       }
       read_verilog $tile_folder/6_final.v
       link_design rast_tile
-      read_spef [level_parasitics rast_tile $tile_folder 6_final $corner]
+      read_spef [level_parasitics rast_tile $tile_folder 6_final]
     } else {
       foreach file [concat [kit_libraries $corner] $tile_folder/rast_tile_[dict get $tile_views $corner].lib] {
         read_liberty $file

@@ -1,16 +1,13 @@
-# Parasitics of a level's stage at a corner: the sign-off extraction where
-# it is newer than the stage, else the flow's own.
-proc level_parasitics {name folder stage corner} {
-  foreach spef [glob -nocomplain build/signoff/$name/parasitics/*.spef] {
-    if {[string match -nocase *$corner* [file tail $spef]] && [file mtime $spef] > [file mtime $folder/$stage.v]} {
-      return $spef
-    }
-  }
-  set own [lsort [glob -nocomplain $folder/$stage*.spef]]
-  if {![llength $own]} {
+# Parasitics of a level's stage, as the flow extracted or estimated them. The
+# tile's timing views are written from the same file, so that the view, the
+# tile's own arcs and the flat design all see one extraction at every corner.
+# Global routing writes one estimate for each scene, and all are alike.
+proc level_parasitics {name folder stage} {
+  set files [lsort [glob -nocomplain $folder/$stage.spef $folder/${stage}_*.spef]]
+  if {![llength $files] || [file mtime [lindex $files 0]] < [file mtime $folder/$stage.v]} {
     error "no parasitics of $name in $folder for $stage"
   }
-  lindex $own 0
+  lindex $files 0
 }
 
 # The top and every tile from their netlists, each with its own parasitics,
@@ -22,9 +19,9 @@ proc read_flat {corner core_folder core_stage tile_folder} {
   read_verilog $tile_folder/6_final.v
   read_verilog $core_folder/$core_stage.v
   link_design rast_core
-  read_spef [level_parasitics rast_core $core_folder $core_stage $corner]
+  read_spef [level_parasitics rast_core $core_folder $core_stage]
   foreach tile [tile_instances] {
-    read_spef -path $tile [level_parasitics rast_tile $tile_folder 6_final $corner]
+    read_spef -path $tile [level_parasitics rast_tile $tile_folder 6_final]
   }
 }
 
@@ -35,7 +32,7 @@ proc read_modelled {corner core_folder core_stage tile_folder} {
   }
   read_verilog $core_folder/$core_stage.v
   link_design rast_core
-  read_spef [level_parasitics rast_core $core_folder $core_stage $corner]
+  read_spef [level_parasitics rast_core $core_folder $core_stage]
 }
 
 proc tile_instances {} {

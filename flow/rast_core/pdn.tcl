@@ -21,6 +21,25 @@ set top_spacing [expr {$bump_pitch / 2 - $strap_top_width}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+# M6 offset from the tile's supply pins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rast_tile"} {
+    set tile $inst
+    break
+  }
+}
+set tile_power_y inf
+foreach pin [[[$tile getMaster] findMTerm VDD] getMPins] {
+  foreach box [$pin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      set tile_power_y [expr {min($tile_power_y, ([$box yMin] + [$box yMax]) / 2000.0)}]
+    }
+  }
+}
+set tile_y [expr {[lindex [$tile getLocation] 1] / 1000.0}]
+dict set strap_m6 offset [format %.3f [expr {fmod($tile_y + $tile_power_y - $core_y, [dict get $strap_m6 pitch])}]]
+
 foreach layer {M5 M6 M7} strap [list $strap_m5 $strap_m6 $strap_m7] {
   dict with strap {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
@@ -48,11 +67,45 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_
 add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
+# CHANNELS BETWEEN TILES
+# The channels between the tiles hold no rows, so the M6 stubs and the vias
+# that the grid leaves there feed nothing. Next to a tile's edge a stub still
+# narrows the chain's M6 tracks below the spacing rule, so they are taken
+# out.
+set block [ord::get_db_block]
+set tile_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rast_tile"} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set removed 0
+foreach left [lrange $tile_boxes 0 end-1] right [lrange $tile_boxes 1 end] {
+  set x_low [lindex $left 2]
+  set x_high [lindex $right 0]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        if {"M6" in $layers && [$sbox xMin] >= $x_low && [$sbox xMax] <= $x_high &&
+            [$sbox yMin] >= [lindex $left 1] && [$sbox yMax] <= [lindex $left 3]} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "$removed grid shapes taken out of the channels between the tiles"
+
 # BUMPS
 # VDD bumps sit on the grid points of the bump pitch that are offset by half
 # a pitch, VSS bumps on the others, each a square pad on its net's M9 strap.
 # The pin is the strap's length under the pad, where there is metal.
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set half_pad [expr {round($bump_size * 500)}]

@@ -55,7 +55,10 @@ set pin_step 2
 # own net.
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
-set strap_m6 {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+# The M6 straps continue the tiles' M6 supply pins, so that where they cross
+# the channels between the tiles they stay off the chain's M6 tracks. The
+# offset is taken from the tile's abstract.
+set strap_m6 {width 0.288 spacing 0.096 pitch 2.7}
 set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
 set bump_pitch 50.0
 set bump_size 16.0
@@ -100,9 +103,10 @@ set clock_max_insertion 595
 set clock_max_skew 100
 set macro_clock_window 30
 set macro_clock_tolerance 8
-# The memories' inputs need 50 ps of hold, so their clock pins are hung this
-# much ahead of their registers' mean arrival, well inside the window.
-set macro_clock_offset -15
+# The memories' clock pins are hung this much ahead of their registers' mean
+# arrival. Timed flat after routing they come out about 17 ps earlier still
+# at SS, and the register files' inputs keep over 30 ps of hold at FF.
+set macro_clock_offset -5
 set hold_margin 10
 
 # ROUTE

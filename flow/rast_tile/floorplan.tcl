@@ -22,19 +22,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-set site_master [[lindex [$db getLibs] 0] findSite $site]
-set row_height [expr {[$site_master getHeight] / 1000.0}]
-set site_width [expr {[$site_master getWidth] / 1000.0}]
-
-# The die, margins included, is twice as wide as it is high.
-set core_area [expr {$cell_area / $utilization}]
-set core_height [expr {(-2 * $core_margin + sqrt(4 * $core_margin ** 2 + 8 * $core_area)) / 4}]
-set rows [expr {round($core_height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set sites [expr {round(($die_height / $aspect_ratio - 2 * $core_margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+# The die is held at the size that the top's floorplan and the tile's pins
+# were made for, and a netlist that no longer fits it at max_utilization
+# stops the run.
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {$cell_area / ($core_width * $core_height) > $max_utilization} {
+  error [format "%.0f um2 of cells fill %.1f%% of the fixed core" $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -38,8 +38,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL *_ASAP7
 
 # FLOORPLAN
 set site asap7sc7p5t
-set utilization 0.58
-set aspect_ratio 0.5
+set die_size {121.5 60.75}
+set max_utilization 0.60
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
 

@@ -9,8 +9,15 @@ read_db $results/$::env(VIEW_STAGE).odb
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+
+# scan_en is set free again, so that the view keeps its arcs and the top's
+# shift mode times it into the tiles. The top's functional mode holds it low
+# at its own port.
+unset_case_analysis [get_ports scan_en]
+
+# The view is timed on the stage's own parasitics, the file that the top's
+# flat timing reads for each tile, so that view and arcs agree at every corner.
+read_spef $results/$::env(VIEW_STAGE).spef
 
 # MODEL
 set view $::env(VIEW_NAME)
