@@ -227,8 +227,9 @@ module rast_merge (
     merge_valid && $past(written_valid[1] && issue_buffer == written_buffer[1] && issue_address == written_address[1], 2)
     |-> forward != 3'b000);
 
+  // Judged only when both buffers write, since the data registers have no reset.
   one_buffer_write_data: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    mem_wdata[255:128] == '0 || mem_wdata[127:0] == '0);
+    (|mem_wen[1:0] && |mem_wen[3:2]) |-> (mem_wdata[255:128] == '0 || mem_wdata[127:0] == '0));
 
   no_span_in_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     span_valid |-> !sweep_active);
