@@ -308,3 +308,11 @@ reset-sim: $(TILE_LAYOUT)/6_final.odb scripts/reset_sim.py scripts/reset_sim_tb.
 	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design tile --out $(DFT_DIR)/reset_tile || status=1; \
 	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design tile --netlist $(TILE_LAYOUT)/6_final.v --out $(DFT_DIR)/reset_tile_routed || status=1; \
 	exit $$status
+
+# DOCUMENT PICTURES
+# The pictures in doc/images are reduced copies of the layout pictures.
+.PHONY: doc-images
+doc-images: layout-images
+	convert build/layout/rast_tile_routed.png -resize 800x doc/images/rast_tile_routed.png
+	convert build/layout/rast_core_6_final.png -resize 1600x doc/images/rast_core_routed.png
+	convert build/layout/rast_core_6_final_zoom.png -resize 1200x doc/images/rast_core_routed_west.png

@@ -91,3 +91,53 @@ in the file named in the last column.
      -
      -
      - ``bench-throughput.rst``
+   * - tile sign-off, whole run 1
+     - 533a4e5, layout of 469b27f
+     - sign-off
+     - +25.4
+     - 0
+     - +8.5
+     -
+     - 0
+     - 4,531
+     - ``tile-signoff-whole-1.rst``
+   * - tile layout 4
+     - 533a4e5, flow of 469b27f
+     - route, views
+     - +21.3
+     - 0
+     - +9.5
+     - 6
+     - 0
+     - 4,557
+     - ``tile-signoff-whole-2.rst``
+   * - tile sign-off, whole run 2 (SIGNOFF PASS)
+     - 533a4e5 and 32e30db, layout of 469b27f
+     - sign-off
+     - +25.4
+     - 0
+     - +8.5
+     -
+     - 0
+     - 4,531
+     - ``tile-signoff-whole-2.rst``
+   * - top layout 2
+     - 469b27f
+     - route, GDS
+     - +55.9
+     - 0
+     - +7.2
+     - 2
+     - 9
+     - 5,154
+     - ``top-layout-routed.rst``
+   * - scan shift and reset simulations
+     - 09d7c9f and later
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dft-simulations.rst``
