@@ -273,10 +273,11 @@ Where requests meet
      - the swap waits until the drain and its last clear have finished. Spans
        of the next band wait behind the end-of-band flit
    * - end of band while spans of the band are in flight
-     - the swap waits until the last of them has been written
+     - the tile swaps at once. The spans in flight are written to the
+       finished buffer, and its drain starts only after the last of them
    * - a span in flight across a swap
-     - cannot occur, because the swap waits. Forwarding also compares the
-       buffer, so a value never passes between buffers
+     - keeps the buffer that it was issued to. Forwarding compares the
+       buffer as well as the word, so a value never passes between buffers
    * - mask change between bands
      - takes effect at the band after the packet. A tile disabled while it is
        still merging its last enabled band finishes, swaps and drains that

@@ -366,10 +366,14 @@ mask. The top's macro wrapper expands each mask bit to 16 macro mask bits.
 Buffer swap and drain
 ~~~~~~~~~~~~~~~~~~~~~
 
-The end-of-band flit stays in the stepper until every span issued before it
-has been written and the previous drain has finished, including its last
-clear. The tile then swaps the accumulating and draining buffers and starts
-the drain. The drain reads words 0 to 127 of the finished buffer in order,
+Each span carries the buffer that it accumulates into, fixed when the stepper
+issues it, and the merge drives each macro port by its operation's own
+buffer. The end-of-band flit stays in the stepper only until the previous
+drain has finished, including its last clear. The tile then swaps at once, so
+the next band's spans go to the other buffer with no gap. The pipeline after
+the stepper has a fixed latency and never stalls, so the drain of the finished
+buffer starts a fixed 11 cycles after the swap, when the band's last span has
+been written. The drain reads words 0 to 127 of the finished buffer in order,
 quantizes them, and clears each through the same buffer's write port two
 cycles after its read, so accumulating and draining never share a macro
 port. ``gray_ready`` back-pressure stops the drain's reads, and a four-entry
@@ -519,8 +523,10 @@ The core sustains 64 pixels per cycle while:
 - each bin's records average at least 10 spans, because the chain carries one
   flit per cycle shared by 8 tiles, and the fabric delivers 0.8 beats per core
   cycle;
-- every enabled bin carries at least 128 spans of work per band, because a
-  tile swaps only after the previous 128-cycle drain;
+- every enabled bin carries at least about 145 spans of work per band,
+  because a tile swaps only after the previous drain, which starts 11 cycles
+  after the swap and takes 128 cycles of reads and a few more for the last
+  clear;
 - a band holds at most 256 records, so it fits one bank (a larger band is
   split and runs slower);
 - bins within a band carry similar work, and ``ser_tready`` stays high.
