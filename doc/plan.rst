@@ -368,8 +368,12 @@ Buffer swap and drain
 
 Each span carries the buffer that it accumulates into, fixed when the stepper
 issues it, and the merge drives each macro port by its operation's own
-buffer. The end-of-band flit stays in the stepper only until the previous
-drain has finished, including its last clear. The tile then swaps at once, so
+buffer. An enabled tile's end-of-band flit leaves the record FIFO once setup
+is empty and is held at the stepper, so the next band's records fill setup
+meanwhile, and origin and enable flits behind it take effect for those
+records. The swap request rises as the stepper issues the band's last pass.
+The end-of-band flit is held only until the previous drain has finished,
+including its last clear. The tile then swaps at once, so
 the next band's spans go to the other buffer with no gap. The pipeline after
 the stepper has a fixed latency and never stalls, so the drain of the finished
 buffer starts a fixed 11 cycles after the swap, when the band's last span has
