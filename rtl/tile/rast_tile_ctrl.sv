@@ -17,19 +17,21 @@ module rast_tile_ctrl (
   output logic       swap_grant,
   output logic       acc_select,
   output logic       drain_start,
-  output logic       drain_waiting,
+  output logic       drain_waiting,         // swapped, drain not started
   output logic       sweep_active,
   output logic [6:0] sweep_address,
   output logic       front_clock_enable,
   output logic       drain_clock_enable
 );
 
-  // The band's last span is issued no later than the swap, and its write reaches the port register
-  // at most 10 cycles after the swap. The drain's first read reaches its port register 2 cycles after
-  // the start, so a start 11 cycles after the swap keeps that read 3 edges behind the last write.
+  // The swap request rises as the stepper issues the band's last pass, whose write reaches the port
+  // register 10 cycles later. The drain's first read reaches its port register 2 cycles after the
+  // start, so a start at least 11 cycles after the request keeps that read 3 edges behind the last
+  // write. A swap that waited for the previous drain has mostly served that delay.
   localparam logic [3:0] START_DELAY = 4'd11;
 
-  logic [3:0] start_count;                   // cycles left to the drain start
+  logic [3:0] start_count;                   // cycles left to the earliest drain start
+  logic       drain_due;
 
   // RESET SWEEP
   always_ff @(posedge clk) begin
@@ -65,18 +67,26 @@ module rast_tile_ctrl (
   end
 
   // DRAIN START
+  assign drain_due = swap_grant || drain_waiting;
+  assign drain_start = drain_due && start_count == 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_count <= 4'd0;
-    end else if (swap_grant) begin
       start_count <= START_DELAY;
-    end else if (drain_waiting) begin
+    end else if (!swap_request && !drain_due) begin
+      start_count <= START_DELAY;
+    end else if (start_count != 4'd0) begin
       start_count <= start_count - 4'd1;
     end
   end
 
-  assign drain_waiting = start_count != 4'd0;
-  assign drain_start = start_count == 4'd1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_waiting <= 1'b0;
+    end else begin
+      drain_waiting <= drain_due && !drain_start;
+    end
+  end
 
   // CLOCK GATE ENABLES
   assign front_clock_enable = rst_front || rst_merge || enabled || fifo_valid || !front_idle || merge_busy || drain_waiting;
