@@ -20,7 +20,9 @@ module rast_tile #(
   input  logic [255:0] mem_rdata,
   output logic [31:0]  gray_data,
   output logic         gray_valid,
-  input  logic         gray_ready
+  input  logic         gray_ready,
+  input  logic [6:0]   scan_in,
+  output logic [6:0]   scan_out
 );
 
   // RESETS
@@ -216,6 +218,10 @@ module rast_tile #(
     .front_clock_enable  (front_clock_enable),
     .drain_clock_enable  (drain_clock_enable)
   );
+
+  // SCAN
+  // The layout stitches seven chains of at most 800 flops between these pins after placement.
+  assign scan_out = '0;
 
   // ASSERTIONS
   // A span of the finished buffer reaches the merge at least three cycles before the drain starts,

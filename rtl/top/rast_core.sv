@@ -240,7 +240,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[0]),
     .gray_data       (gray_data[0]),
     .gray_valid      (gray_valid[0]),
-    .gray_ready      (gray_ready[0])
+    .gray_ready      (gray_ready[0]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem0 (
@@ -273,7 +275,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[1]),
     .gray_data       (gray_data[1]),
     .gray_valid      (gray_valid[1]),
-    .gray_ready      (gray_ready[1])
+    .gray_ready      (gray_ready[1]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem1 (
@@ -306,7 +310,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[2]),
     .gray_data       (gray_data[2]),
     .gray_valid      (gray_valid[2]),
-    .gray_ready      (gray_ready[2])
+    .gray_ready      (gray_ready[2]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem2 (
@@ -339,7 +345,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[3]),
     .gray_data       (gray_data[3]),
     .gray_valid      (gray_valid[3]),
-    .gray_ready      (gray_ready[3])
+    .gray_ready      (gray_ready[3]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem3 (
@@ -372,7 +380,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[4]),
     .gray_data       (gray_data[4]),
     .gray_valid      (gray_valid[4]),
-    .gray_ready      (gray_ready[4])
+    .gray_ready      (gray_ready[4]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem4 (
@@ -405,7 +415,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[5]),
     .gray_data       (gray_data[5]),
     .gray_valid      (gray_valid[5]),
-    .gray_ready      (gray_ready[5])
+    .gray_ready      (gray_ready[5]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem5 (
@@ -438,7 +450,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[6]),
     .gray_data       (gray_data[6]),
     .gray_valid      (gray_valid[6]),
-    .gray_ready      (gray_ready[6])
+    .gray_ready      (gray_ready[6]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem6 (
@@ -471,7 +485,9 @@ module rast_core (
     .mem_rdata       (mem_rdata[7]),
     .gray_data       (gray_data[7]),
     .gray_valid      (gray_valid[7]),
-    .gray_ready      (gray_ready[7])
+    .gray_ready      (gray_ready[7]),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   rast_tile_mem u_tile_mem7 (
