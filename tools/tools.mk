@@ -64,7 +64,8 @@ endef
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real folder with the
-# inputs one level down. The scan ports become plain wires in a copy of the netlist, and scan_en is held at 0.
+# inputs one level down. The scan outputs leave the reference and become plain wires in a copy of the netlist, and
+# scan_en is held at 0.
 # The synthesis stages go along as hints, since without them no relation between the registers was found.
 EQUIV_LIBS := $(foreach flavour,LVT SLVT RVT,$(KIT_LIBS)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
 	$(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz $(KIT_LIBS)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
@@ -77,7 +78,7 @@ space := $(empty) $(empty)
 define prove
 rm -rf $(2) && mkdir -p $(2)/in
 cp -r $(6) $(2)/in/stages
-$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) -o $(2)/in/reference.v --findings $(2)/in/findings.txt $(4) \
+$(SYNTH) ref --top $(1) --remove-port scan_out $(addprefix --lib ,$(EQUIV_LIBS)) -o $(2)/in/reference.v --findings $(2)/in/findings.txt $(4) \
 	> $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 python3 tools/unscan.py $(3) $(2)/in/netlist.v
 cd $$(realpath $(2)) && { \

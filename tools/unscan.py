@@ -1,13 +1,14 @@
-"""Copy a netlist with its scan ports turned into internal wires, for the equivalence check against the RTL.
+"""Copy a netlist with its scan outputs turned into internal wires, for the equivalence check against the RTL.
 
-Scan inputs are tied to 0, which is safe only because the check holds scan_en at 0.
+The RTL drives the scan outputs with 0 and the chains are stitched in layout, so the reference drops them too
+(--remove-port). The scan inputs stay ports, which is sound only because the check holds scan_en at 0.
 """
 
 import re
 import sys
 
-SCAN = re.compile(r"scan_(in|out)\b")
-DECLARATION = re.compile(r"^(\s*)(input|output)(\s+(?:\[[^\]]*\]\s*)?)(scan_(?:in|out))\s*;", re.M)
+SCAN = re.compile(r"scan_out\b")
+DECLARATION = re.compile(r"^(\s*)(output)(\s+(?:\[[^\]]*\]\s*)?)(scan_out)\s*;", re.M)
 
 source, target = sys.argv[1:3]
 text = open(source).read()
@@ -21,15 +22,12 @@ text = text[:head.start(1)] + ",\n    ".join(kept) + text[head.end(1):]
 
 
 def internal(match):
-    indent, way, width, name = match.groups()
-    bounds = re.findall(r"\d+", width)
-    bits = abs(int(bounds[0]) - int(bounds[1])) + 1 if bounds else 1
-    tie = f"\n{indent}assign {name} = {bits}'b0;" if way == "input" else ""
-    return f"{indent}wire{width}{name};{tie}"
+    indent, _, width, name = match.groups()
+    return f"{indent}wire{width}{name};"
 
 
 text, declared = DECLARATION.subn(internal, text)
 if declared != removed:
-    sys.exit(f"{source}: {removed} scan ports in the header, {declared} declarations")
+    sys.exit(f"{source}: {removed} scan outputs in the header, {declared} declarations")
 open(target, "w").write(text)
-print(f"{target}: {removed} scan ports made internal")
+print(f"{target}: {removed} scan outputs made internal")
