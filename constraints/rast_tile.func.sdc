@@ -17,12 +17,7 @@ set_load 4 [get_ports {chain_in_ready chain_out_data[*] chain_out_valid}]
 set_load 10 [get_ports {mem_ren[*] mem_raddr[*] mem_wen[*] mem_waddr[*] mem_wmask[*] mem_wdata[*]}]
 set_load 10 [get_ports {gray_data[*] gray_valid}]
 
-# The layout flow adds scan_in and scan_out when it stitches the chains, so they are constrained only where the netlist has them.
-set scan_inputs [get_ports -quiet {scan_in*}]
-set scan_outputs [get_ports -quiet {scan_out*}]
-if {[llength $scan_outputs]} {
-  set_load 10 $scan_outputs
-}
+set_load 10 [get_ports {scan_out[*]}]
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
@@ -57,11 +52,7 @@ set_input_delay {*}$core_clock -max 500 [get_ports {rst_n scan_en}]
 set_input_delay {*}$core_clock -min 0 [get_ports {rst_n scan_en}]
 
 # SCAN PORTS
-if {[llength $scan_inputs]} {
-  set_input_delay {*}$core_clock -max 500 $scan_inputs
-  set_input_delay {*}$core_clock -min 0 $scan_inputs
-}
-if {[llength $scan_outputs]} {
-  set_output_delay {*}$core_clock -max 500 $scan_outputs
-  set_output_delay {*}$core_clock -min 0 $scan_outputs
-}
+set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

@@ -28,14 +28,7 @@ set_output_delay {*}$core_clock -max 2000 $outputs
 set_output_delay {*}$core_clock -min 0 $outputs
 
 # SCAN PORTS
-# The layout flow adds scan_in and scan_out when it stitches the chains, so they are constrained only where the netlist has them.
-set scan_inputs [get_ports -quiet {scan_in*}]
-set scan_outputs [get_ports -quiet {scan_out*}]
-if {[llength $scan_inputs]} {
-  set_input_delay {*}$core_clock -max 2000 $scan_inputs
-  set_input_delay {*}$core_clock -min 0 $scan_inputs
-}
-if {[llength $scan_outputs]} {
-  set_output_delay {*}$core_clock -max 2000 $scan_outputs
-  set_output_delay {*}$core_clock -min 0 $scan_outputs
-}
+set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

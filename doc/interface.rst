@@ -85,8 +85,9 @@ Top ports
      - clk_core
      - serializer stream handshake
 
-The scan ports ``scan_in`` and ``scan_out`` are added by the layout flow and
-are not part of the functional interface.
+The top's scan ports ``scan_in`` and ``scan_out`` are added by the layout
+flow, one pair for each chain of the tiles and of the top, and are not part of
+the functional interface.
 
 Fabric stream
 -------------
@@ -234,6 +235,11 @@ Tile ports
      - out, out, in
      - 32
      - one span of gray pixels per beat, pixel p in bits [4p+3:4p]
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 7
+     - scan chain i between bit i of each, stitched in layout (the RTL drives
+       ``scan_out`` low)
 
 Chain. The tile takes a flit whose hop count is 0 or whose broadcast bit is
 set. It forwards east every flit with a nonzero hop count, with the count

@@ -375,9 +375,9 @@ records. The swap request rises as the stepper issues the band's last pass.
 The end-of-band flit is held only until the previous drain has finished,
 including its last clear. The tile then swaps at once, so
 the next band's spans go to the other buffer with no gap. The pipeline after
-the stepper has a fixed latency and never stalls, so the drain of the finished
-buffer starts a fixed 11 cycles after the swap, when the band's last span has
-been written. The drain reads words 0 to 127 of the finished buffer in order,
+the stepper has a fixed latency and never stalls, so the band's last span has
+been written 11 cycles after the swap request. The drain of the finished
+buffer starts then, or at the swap if that is later. The drain reads words 0 to 127 of the finished buffer in order,
 quantizes them, and clears each through the same buffer's write port two
 cycles after its read, so accumulating and draining never share a macro
 port. ``gray_ready`` back-pressure stops the drain's reads, and a four-entry
@@ -527,10 +527,10 @@ The core sustains 64 pixels per cycle while:
 - each bin's records average at least 10 spans, because the chain carries one
   flit per cycle shared by 8 tiles, and the fabric delivers 0.8 beats per core
   cycle;
-- every enabled bin carries at least about 145 spans of work per band,
-  because a tile swaps only after the previous drain, which starts 11 cycles
-  after the swap and takes 128 cycles of reads and a few more for the last
-  clear;
+- every enabled bin carries at least about 142 spans of work per band,
+  because a tile swaps only after the previous drain, which takes 128 cycles
+  of reads and a few more for the last clear, and starts no earlier than 11
+  cycles after the swap request;
 - a band holds at most 256 records, so it fits one bank (a larger band is
   split and runs slower);
 - bins within a band carry similar work, and ``ser_tready`` stays high.

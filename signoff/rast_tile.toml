@@ -31,4 +31,4 @@ model = ["models/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement"
+reason = "the RTL declares the chains' ports and drives scan_out low; the layout flow swaps the flops for scan flops and stitches the chains between the ports after placement"

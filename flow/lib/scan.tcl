@@ -54,6 +54,79 @@ proc scan_flops {} {
   return $flops
 }
 
+# The RTL drives a block's scan outputs with a constant, through a tie cell
+# and port buffers. These go before the chains take the ports over.
+proc remove_constant_driver {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set master_name [[$driver getMaster] getName]
+  if {![regexp {^(TIELO|BUF)} $master_name]} {
+    error "[$net getName] is driven by [$driver getName] ($master_name), not by a tie cell or buffer"
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  set removed 1
+  foreach input $inputs {
+    set loads [llength [$input getBTerms]]
+    foreach iterm [$input getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      incr removed [remove_constant_driver $input]
+      odb::dbNet_destroy $input
+    }
+  }
+  return $removed
+}
+
+proc free_scan_outputs {} {
+  set removed 0
+  foreach name [port_names scan_out*] {
+    incr removed [remove_constant_driver [[[ord::get_db_block] findBTerm $name] getNet]]
+  }
+  return $removed
+}
+
+# Tie cells left with no load once their pins are taken over.
+proc remove_idle_ties {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
 proc add_scan_ports {chain_count {first_chain 0}} {
   set block [ord::get_db_block]
   for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
@@ -115,7 +188,11 @@ proc stitch_flops {flops first_chain chain_count band_height order_channel {avoi
       set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
     puts $order_channel "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
-    set previous [$block findNet "scan_in\[$chain\]"]
+    set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$input_buffer findITerm A] connect [$block findNet "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$input_buffer findITerm Y] connect $previous
+    place_at_port $input_buffer "scan_in\[$chain\]" [lindex $order 0]
     foreach flop $order {
       [$flop findITerm SI] connect $previous
       set output [$flop findITerm QN]
@@ -129,10 +206,24 @@ proc stitch_flops {flops first_chain chain_count band_height order_channel {avoi
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect [$block findNet "scan_out\[$chain\]"]
-    set last [[lindex $order end] getBBox]
-    $buffer setLocation [$last xMin] [$last yMin]
-    $buffer setPlacementStatus PLACED
+    place_at_port $buffer "scan_out\[$chain\]" [lindex $order end]
   }
+}
+
+# A chain's end buffers stand at their ports, so that the port sees one cell
+# and a short wire, and a timing view of the block matches its netlist there.
+# A port not yet placed takes the buffer beside the chain's flop instead.
+proc place_at_port {buffer port_name flop} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set pins [$port getBPins]
+  if {[llength $pins]} {
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set box [$flop getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+  }
+  $buffer setPlacementStatus PLACED
 }
 
 proc stitch_scan_chains {chain_count band_height order_file} {

@@ -11,7 +11,8 @@ global_connect
 
 # TILE CHAINS
 # Each chain of a tile gets a scan input and output of its own on the south
-# edge, straight below the tile's pins.
+# edge, straight below the tile's pins. The RTL ties the tiles' scan inputs
+# low, and these ports take them over.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -39,6 +40,7 @@ foreach entry [lsort -integer -index 0 $tiles] {
       set port [odb::dbBTerm_create $net $name]
       $port setIoType $direction
       set pin [$tile findITerm "$base\[$index\]"]
+      $pin disconnect
       $pin connect $net
       set box [$pin getBBox]
       set slot [edge_slots south $pin_layer_ns 1 $pin_step [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $bands_ns]
@@ -49,7 +51,7 @@ foreach entry [lsort -integer -index 0 $tiles] {
   }
 }
 close $order_channel
-puts "scan: $chain tile chains brought out"
+puts "scan: $chain tile chains brought out, [remove_idle_ties] tie cells left idle removed"
 
 write_db $results/2_2_scan.odb
 write_def $results/2_2_scan.def

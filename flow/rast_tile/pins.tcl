@@ -42,10 +42,10 @@ foreach pair {0 1} centre $north_channel_centers {
 }
 
 # GRAY STREAM, CLOCK AND RESET
-set clock_slot [edge_slots south $pin_layer_ns 1 $pin_step_ns [expr {$width / 2}] $bands_ns]
+set clock_slot [edge_slots south $pin_layer_ns 1 $pin_step_south [expr {$width / 2}] $bands_ns]
 place_edge_pins clk_core south $pin_layer_ns $clock_slot
 set names [concat [port_names gray_data*] gray_valid gray_ready rst_n scan_en]
-set slots [edge_slots south $pin_layer_ns [llength $names] $pin_step_ns [expr {$width / 2}] $bands_ns]
+set slots [edge_slots south $pin_layer_ns [llength $names] $pin_step_south [expr {$width / 2}] $bands_ns]
 place_edge_pins $names south $pin_layer_ns $slots
 
 write_db $results/1_2_pins.odb

@@ -51,8 +51,11 @@ set top_routing_layer M6
 # PINS
 set pin_layer_ns M5
 set pin_layer_ew M6
-set pin_step_ns 2
 set pin_step_ew 2
+# The top's router drops every south net to M4 right at its pin, so the south
+# pins stand four tracks apart. At two, the gray pins beside the clock pin left
+# M4 spacing faults at the top.
+set pin_step_south 4
 # The memory ports take every free track, so that each pair of register
 # files at the top, with its channel, fits over half of the tile.
 set pin_step_memory 1
