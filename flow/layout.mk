@@ -132,8 +132,13 @@ core_stage = $(call layout_stage,$<,$(CORE_LAYOUT),$(CORE_LAYOUT_NETLIST),$(CORE
 $(CORE_LAYOUT)/1_floorplan.odb: $(CORE_FLOW)/floorplan.tcl $(CORE_LAYOUT_NETLIST) $(TILE_VIEWS) $(CORE_FLOW)/setup.tcl $(LAYOUT_LIBRARY)
 	$(core_stage)
 
+# The sign-off configuration's feed points are a committed copy of the grid's.
+CORE_SOURCES := signoff/rast_core.sources.toml
+
 $(CORE_LAYOUT)/2_pdn.odb: $(CORE_FLOW)/pdn.tcl $(CORE_LAYOUT)/1_floorplan.odb
 	$(core_stage)
+	cmp -s $(CORE_LAYOUT)/2_power_sources.toml $(CORE_SOURCES) \
+	  || { echo "$(CORE_SOURCES) differs from the feed points of this grid"; rm -f $@; exit 1; }
 
 $(CORE_LAYOUT)/2_2_scan.odb: $(CORE_FLOW)/scan.tcl $(CORE_LAYOUT)/2_pdn.odb
 	$(core_stage)
@@ -290,7 +295,7 @@ flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMIN
 
 # DFT SIMULATION
 DFT_DIR := build/dftsim
-CORE_SCAN_STAGE ?= 5_1_grt
+CORE_SCAN_STAGE ?= 6_final
 .PHONY: scan-sim-tile scan-sim-core reset-sim
 
 scan-sim-tile: $(TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in

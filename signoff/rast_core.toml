@@ -1,4 +1,4 @@
-include = "signoff/rast_core.limits.toml"
+include = ["signoff/rast_core.limits.toml", "signoff/rast_core.sources.toml"]
 design = "designs/rast_core.json"
 # The testbench and the gate-level runs simulate all eight tiles, so every time-out is tripled.
 patience = 3

@@ -82,3 +82,12 @@ proc read_scenes_again {modes} {
     read_constraints $files $mode
   }
 }
+
+# Tightens the hold budget of some outputs by margin in every mode, against
+# the reference that the constraints take for the clock.
+proc tighten_output_hold {modes clock_name patterns margin} {
+  dict for {mode files} $modes {
+    set_mode $mode
+    set_output_delay {*}[at_mean_arrival $clock_name] -min [expr {-$margin}] [get_ports $patterns]
+  }
+}

@@ -108,6 +108,13 @@ set macro_clock_tolerance 8
 # at SS, and the register files' inputs keep over 30 ps of hold at FF.
 set macro_clock_offset -5
 set hold_margin 10
+# Flat timing counts the serializer outputs' budget from the mean over every
+# register, the tiles' included, and at FF that mean lies later than the mean
+# over the top's own registers, which the flow sees. Those outputs are
+# repaired against a hold budget this much tighter (top layout 2: -4.4 ps flat
+# on ser_tdata[109] against +7.2 ps in the flow).
+set output_hold_margin 15
+set serial_outputs {ser_tdata[*] ser_tlast ser_tvalid}
 
 # ROUTE
 set routing_adjustment 0.25
