@@ -91,11 +91,21 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# The tile is judged whole before the top, which reads its views.
+# The tile is judged whole before the top, which reads its views. The
+# project's own checks follow, and every step runs, so that one failure does
+# not hide the next.
+SIGNOFF_SCRIPTS := check-floorplan check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
+
 signoff:
-	$(MAKE) final-tile tile-views
-	$(SIGNOFF) run signoff/rast_tile.toml
-	$(SIGNOFF) run signoff/rast_core.toml
+	$(MAKE) final-tile tile-views final-core
+	@status=0; \
+	$(SIGNOFF) run signoff/rast_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/rast_core.toml || status=1; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout

@@ -99,16 +99,21 @@ def core_fields():
     }
 
 
-def tile_fields(scan_width):
-    signals = list(TILE_SIGNALS)
-    if scan_width:
-        signals += [("scan_in", scan_width, "'0"), ("scan_out", scan_width, None)]
+def rtl_port_width(path, name):
+    match = re.search(rf"^\s*(?:input|output)\s+logic\s+\[(\d+):(\d+)\]\s+{name}\b", Path(path).read_text(), re.M)
+    if match is None:
+        raise Failure(f"{path}: no port {name}")
+    return abs(int(match[1]) - int(match[2])) + 1
+
+
+def tile_fields(scan_width, routed):
+    signals = list(TILE_SIGNALS) + [("scan_in", scan_width, "'0"), ("scan_out", scan_width, None)]
     checks = tile_checks()
     design = declarations(signals) + ["", "  rast_tile dut (.*);", "", "  rast_tile_mem memory (.clk (clk_core), .*);"]
 
     # rst_n is low for the minimum of two cycles.
     return {
-        "LABEL": "rast_tile " + ("routed netlist" if scan_width else "RTL"),
+        "LABEL": "rast_tile " + ("routed netlist" if routed else "RTL"),
         "DESIGN": "\n".join(design),
         "HELD": "\n".join(f"    {name} = {value};" for name, _, value in signals if value),
         "RESET_LOW": "    rst_n = 1'b0;",
@@ -163,10 +168,10 @@ def main():
             if not widths.get("scan_in"):
                 raise Failure(f"{options.netlist} has no scan ports")
             sources = [options.netlist] + MEMORY + MODELS
-            fields = tile_fields(widths["scan_in"])
+            fields = tile_fields(widths["scan_in"], True)
         else:
             sources = design_files("rast_tile") + MEMORY + MODELS
-            fields = tile_fields(0)
+            fields = tile_fields(rtl_port_width(ROOT / "rtl" / "tile" / "rast_tile.sv", "scan_in"), False)
 
         for swap in options.swap:
             original, _, copy = swap.partition("=")
