@@ -134,7 +134,7 @@ dict for {tile iterms} $regfile_pins {
 }
 
 set feeders [feeder_clock_pins]
-set target [macro_target feeder_arrival]
+set target [macro_target $bank_clock_offset feeder_arrival]
 set xs [lmap iterm $bank_pins { lindex [iterm_location $iterm] 0 }]
 set tops [lmap iterm $bank_pins { microns [[[$iterm getInst] getBBox] yMax] }]
 set location [list [mean $xs] [expr {[tcl::mathfunc::max {*}$tops] + $halo + 1.0}]]

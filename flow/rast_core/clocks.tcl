@@ -43,8 +43,8 @@ proc feeder_arrival {} {
   mean [lmap pin $::feeders { get_property [get_pins $pin] arrival_max_rise }]
 }
 
-proc macro_target {args} {
-  expr {[{*}$args] + $::macro_clock_offset}
+proc macro_target {offset args} {
+  expr {[{*}$args] + $offset}
 }
 
 proc delay_ahead {pins location name} {
@@ -57,9 +57,9 @@ proc memory_clock_drivers {} {
   set drivers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^regfile_clock_(\d)_\d$} [$inst getName] -> tile]} {
-      dict set drivers [$inst getName] [list macro_target tile_register_arrival u_tile$tile]
+      dict set drivers [$inst getName] [list macro_target $::macro_clock_offset tile_register_arrival u_tile$tile]
     } elseif {[$inst getName] eq "bank_clock"} {
-      dict set drivers bank_clock {macro_target feeder_arrival}
+      dict set drivers bank_clock [list macro_target $::bank_clock_offset feeder_arrival]
     }
   }
   return $drivers
