@@ -39,9 +39,9 @@ set_input_delay {*}$core_clock -max 2000 [get_ports ser_tready]
 set_input_delay {*}$core_clock -min 0 [get_ports ser_tready]
 
 # SCAN PORTS
-# Every chain stays within one clock, and the layout flow numbers the two clk_fab chains last, so each scan port
+# Every chain stays within one clock, and the RTL numbers the two clk_fab chains last, so each scan port
 # carries the budget of its own chain's clock.
-set scan_inputs [get_ports -quiet {scan_in*}]
+set scan_inputs [get_ports {scan_in*}]
 set fabric_chains 2
 set core_chains [expr {[llength $scan_inputs] - $fabric_chains}]
 for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {

@@ -72,20 +72,22 @@ def tile_checks(prefix=""):
 
 
 def core_fields():
+    scan_width = rtl_port_width(ROOT / "rtl" / "top" / "rast_core.sv", "scan_in")
+    signals = CORE_SIGNALS + [("scan_in", scan_width, "'0"), ("scan_out", scan_width, None)]
     checks = [always_known("fab_tready"), always_known("ser_tvalid"), always_known("ser_tlast"),
               known_while("ser_tdata", "ser_tvalid")]
     enables = []
     for tile in range(TILES):
         checks += tile_checks(f"dut.u_tile{tile}.")
         enables.append(f"dut.u_tile{tile}.mem_wen")
-    design = declarations(CORE_SIGNALS) + ["", "  rast_core dut (.*);"]
+    design = declarations(signals) + ["", "  rast_core dut (.*);"]
 
     # Both pins are low for the minimum of 8 ns. The core side enters reset only after its synchronizer and four
     # more cycles, so the outputs are judged from 8 cycles after the release.
     return {
         "LABEL": "rast_core",
         "DESIGN": "\n".join(design),
-        "HELD": "\n".join(f"    {name} = {value};" for name, _, value in CORE_SIGNALS if value),
+        "HELD": "\n".join(f"    {name} = {value};" for name, _, value in signals if value),
         "RESET_LOW": "    rst_core_n = 1'b0;\n    rst_fab_n = 1'b0;",
         "RESET_HIGH": "    rst_core_n = 1'b1;\n    rst_fab_n = 1'b1;",
         "RESET_TIME": "8.0",

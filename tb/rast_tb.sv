@@ -12,6 +12,8 @@ module rast_tb;
   logic rst_core_n;
   logic rst_fab_n;
   logic scan_en;
+  logic [64:0] scan_in;
+  logic [64:0] scan_out;
   logic [127:0] fab_tdata;
   logic [2:0] fab_tdest;
   logic fab_tuser;
@@ -29,6 +31,8 @@ module rast_tb;
     .rst_core_n (rst_core_n),
     .rst_fab_n  (rst_fab_n),
     .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
     .fab_tdata  (fab_tdata),
     .fab_tdest  (fab_tdest),
     .fab_tuser  (fab_tuser),
@@ -1405,7 +1409,11 @@ module rast_tb;
 
   // MAIN SEQUENCE
 
+  // The design's assertions are judged only once the reset pins have been
+  // low for 20 cycles, since a gate-level run starts from random register
+  // values in which an internal reset can read inactive.
   initial begin
+    $assertoff(0, dut);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1447,6 +1455,7 @@ module rast_tb;
     $display("test %s seed %0d clk_fab phase %.3f ns", test_name, seed, fab_phase);
 
     scan_en = 1'b0;
+    scan_in = '0;
     ser_tready = 1'b1;
     fab_tvalid = 1'b0;
     fab_tdata = '0;
@@ -1458,6 +1467,7 @@ module rast_tb;
     core_in_reset = 1'b1;
     core_release_time = 0.0;
     #(20.0 * core_period + pick_real(0.0, 3.0));
+    $asserton(0, dut);
     rst_fab_n = 1'b1;
     #(pick_real(0.0, 3.0));
     core_in_reset = 1'b0;

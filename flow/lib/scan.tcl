@@ -93,48 +93,26 @@ proc remove_constant_driver {net} {
   return $removed
 }
 
-proc free_scan_outputs {} {
+proc free_scan_outputs {{names {}}} {
+  if {![llength $names]} {
+    set names [port_names scan_out*]
+  }
   set removed 0
-  foreach name [port_names scan_out*] {
+  foreach name $names {
     incr removed [remove_constant_driver [[[ord::get_db_block] findBTerm $name] getNet]]
   }
   return $removed
 }
 
-# Tie cells left with no load once their pins are taken over.
-proc remove_idle_ties {} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [lindex [$inst getITerms] 0]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set output $iterm
-      }
-    }
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-    }
-  }
-  return $removed
-}
-
-proc add_scan_ports {chain_count {first_chain 0}} {
+# The RTL declares every chain's ports, and a netlist that needs more chains
+# than it declares stops the run.
+proc check_scan_ports {chain_count {first_chain 0}} {
   set block [ord::get_db_block]
   for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
-    foreach {base direction} {scan_in INPUT scan_out OUTPUT} {
-      set name "$base\[$chain\]"
-      set net [odb::dbNet_create $block $name]
-      set port [odb::dbBTerm_create $net $name]
-      $port setIoType $direction
+    foreach base {scan_in scan_out} {
+      if {[$block findBTerm "$base\[$chain\]"] eq "NULL"} {
+        error "the RTL declares no $base\[$chain\] for chain $chain"
+      }
     }
   }
 }

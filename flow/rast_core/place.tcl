@@ -23,7 +23,9 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bands_ns [strap_bands $strap_m5 [microns [$core xMin]] [microns [$core dx]] 0.048]
 set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set chain [llength [port_names scan_in*]]
+set channel [open $results/tile_chains.txt]
+set chain [llength [split [string trim [read $channel]] \n]]
+close $channel
 set order_channel [open $results/scan_chains.txt w]
 foreach clock {clk_core clk_fab} {
   set flops {}
@@ -37,7 +39,12 @@ foreach clock {clk_core clk_fab} {
   set total [llength $flops]
   set count [expr {($total + $scan_max_length - 1) / $scan_max_length}]
   puts "scan: $total flops of $clock in $count chains"
-  add_scan_ports $count $chain
+  check_scan_ports $count $chain
+  set outputs {}
+  for {set index $chain} {$index < $chain + $count} {incr index} {
+    lappend outputs "scan_out\[$index\]"
+  }
+  puts "scan: [free_scan_outputs $outputs] constant drivers of the $clock chains' outputs removed"
   for {set index 0} {$index < $count} {incr index} {
     set low [expr {$index * $total / $count}]
     set high [expr {($index + 1) * $total / $count - 1}]
@@ -51,9 +58,9 @@ foreach clock {clk_core clk_fab} {
   incr chain $count
 }
 close $order_channel
-
-# The new scan ports take their budgets once the constraints are read again.
-read_constraints $::env(LAYOUT_SDC)
+if {$chain != [llength [port_names scan_in*]]} {
+  error "$chain chains stitched, but the RTL declares [llength [port_names scan_in*]]"
+}
 
 # SCAN ENABLE
 # scan_en reaches every scan flop, clock gate and tile within its budget only

@@ -10,10 +10,8 @@ puts "scan: $flop_count flops of the top"
 global_connect
 
 # TILE CHAINS
-# Each chain of a tile gets a scan input and output of its own on the south
-# edge, straight below the tile's pins. The RTL ties the tiles' scan inputs
-# low, and these ports take them over.
-set db [ord::get_db]
+# The RTL joins chain i of tile k to scan_in and scan_out [7k + i]. Each of
+# those ports sits on the south edge straight below the tile pin it joins.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bands_ns [strap_bands $strap_m5 [microns [$core xMin]] [microns [$core dx]] 0.048]
@@ -23,8 +21,8 @@ foreach inst [$block getInsts] {
     lappend tiles [list [lindex [$inst getLocation] 0] $inst]
   }
 }
-set chain 0
 set order_channel [open $results/tile_chains.txt w]
+set chains 0
 foreach entry [lsort -integer -index 0 $tiles] {
   set tile [lindex $entry 1]
   set tile_chains {}
@@ -34,24 +32,43 @@ foreach entry [lsort -integer -index 0 $tiles] {
     }
   }
   foreach index [lsort -integer $tile_chains] {
-    foreach {base direction} {scan_in INPUT scan_out OUTPUT} {
-      set name "$base\[$chain\]"
-      set net [odb::dbNet_create $block $name]
-      set port [odb::dbBTerm_create $net $name]
-      $port setIoType $direction
+    set names {}
+    foreach base {scan_in scan_out} {
       set pin [$tile findITerm "$base\[$index\]"]
-      $pin disconnect
-      $pin connect $net
+      set ports [expr {[$pin getNet] eq "NULL" ? {} : [[$pin getNet] getBTerms]}]
+      if {[llength $ports] != 1} {
+        error "[$tile getName]/$base\[$index\] reaches [llength $ports] ports"
+      }
+      set name [[lindex $ports 0] getName]
+      lappend names $name
       set box [$pin getBBox]
       set slot [edge_slots south $pin_layer_ns 1 $pin_step [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $bands_ns]
       place_edge_pins [list $name] south $pin_layer_ns $slot
     }
+    regexp {\[(\d+)\]} [lindex $names 0] -> chain
     puts $order_channel "chain $chain [string map {\\ {}} [$tile getName]] scan_in\[$index\] scan_out\[$index\]"
-    incr chain
+    incr chains
   }
 }
 close $order_channel
-puts "scan: $chain tile chains brought out, [remove_idle_ties] tie cells left idle removed"
+puts "scan: $chains tile chains placed"
+
+# TOP CHAINS
+# The ports of the top's own chains stand at the middle of the south edge
+# until the chains are stitched after the first placement, which moves each
+# pair below its chain's flops.
+set names {}
+foreach base {scan_in scan_out} {
+  foreach name [port_names $base*] {
+    regexp {\[(\d+)\]} $name -> chain
+    if {$chain >= $chains} {
+      lappend names $name
+    }
+  }
+}
+set die [$block getDieArea]
+set slots [edge_slots south $pin_layer_ns [llength $names] $pin_step [microns [expr {([$die xMin] + [$die xMax]) / 2}]] $bands_ns]
+place_edge_pins $names south $pin_layer_ns $slots
 
 write_db $results/2_2_scan.odb
 write_def $results/2_2_scan.def

@@ -5,6 +5,8 @@ module rast_core (
   input  logic         rst_core_n,
   input  logic         rst_fab_n,
   input  logic         scan_en,
+  input  logic [64:0]  scan_in,         // tile k: 7k to 7k + 6, clk_core: 56 to 62, clk_fab: 63 and 64
+  output logic [64:0]  scan_out,
 
   // FABRIC STREAM
   input  logic [127:0] fab_tdata,
@@ -241,8 +243,8 @@ module rast_core (
     .gray_data       (gray_data[0]),
     .gray_valid      (gray_valid[0]),
     .gray_ready      (gray_ready[0]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[6:0]),
+    .scan_out        (scan_out[6:0])
   );
 
   rast_tile_mem u_tile_mem0 (
@@ -276,8 +278,8 @@ module rast_core (
     .gray_data       (gray_data[1]),
     .gray_valid      (gray_valid[1]),
     .gray_ready      (gray_ready[1]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[13:7]),
+    .scan_out        (scan_out[13:7])
   );
 
   rast_tile_mem u_tile_mem1 (
@@ -311,8 +313,8 @@ module rast_core (
     .gray_data       (gray_data[2]),
     .gray_valid      (gray_valid[2]),
     .gray_ready      (gray_ready[2]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[20:14]),
+    .scan_out        (scan_out[20:14])
   );
 
   rast_tile_mem u_tile_mem2 (
@@ -346,8 +348,8 @@ module rast_core (
     .gray_data       (gray_data[3]),
     .gray_valid      (gray_valid[3]),
     .gray_ready      (gray_ready[3]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[27:21]),
+    .scan_out        (scan_out[27:21])
   );
 
   rast_tile_mem u_tile_mem3 (
@@ -381,8 +383,8 @@ module rast_core (
     .gray_data       (gray_data[4]),
     .gray_valid      (gray_valid[4]),
     .gray_ready      (gray_ready[4]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[34:28]),
+    .scan_out        (scan_out[34:28])
   );
 
   rast_tile_mem u_tile_mem4 (
@@ -416,8 +418,8 @@ module rast_core (
     .gray_data       (gray_data[5]),
     .gray_valid      (gray_valid[5]),
     .gray_ready      (gray_ready[5]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[41:35]),
+    .scan_out        (scan_out[41:35])
   );
 
   rast_tile_mem u_tile_mem5 (
@@ -451,8 +453,8 @@ module rast_core (
     .gray_data       (gray_data[6]),
     .gray_valid      (gray_valid[6]),
     .gray_ready      (gray_ready[6]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[48:42]),
+    .scan_out        (scan_out[48:42])
   );
 
   rast_tile_mem u_tile_mem6 (
@@ -486,8 +488,8 @@ module rast_core (
     .gray_data       (gray_data[7]),
     .gray_valid      (gray_valid[7]),
     .gray_ready      (gray_ready[7]),
-    .scan_in         ('0),
-    .scan_out        ()
+    .scan_in         (scan_in[55:49]),
+    .scan_out        (scan_out[55:49])
   );
 
   rast_tile_mem u_tile_mem7 (
@@ -503,6 +505,10 @@ module rast_core (
 
   // Flits that pass tile 7 are dropped.
   assign chain_ready[8] = 1'b1;
+
+  // SCAN
+  // The layout stitches the top's own flops into chains 56 to 64, one clock to a chain.
+  assign scan_out[64:56] = '0;
 
   // COLLECTOR
   rast_collector u_collector (
