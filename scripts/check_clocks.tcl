@@ -37,6 +37,10 @@ proc late_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
 
+proc pin_clocks {pin} {
+  lsort -unique [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]
+}
+
 if {$::env(CHECK_PART) eq "tile"} {
   # TILE
   # The tile alone, with its clock pin ideal, against its tree targets.
@@ -97,8 +101,8 @@ if {$::env(CHECK_PART) eq "tile"} {
   verdict tile_skew $faults
 
   # MACRO CLOCK PINS
-  # Each register file is clocked at its tile's mean register arrival, the
-  # bank SRAMs at the mean arrival of the registers that feed them.
+  # Each register file is clocked by clk_core at its tile's mean register
+  # arrival, the bank SRAMs at the mean arrival of the registers that feed them.
   set faults {}
   set window $::env(CHECK_MACRO_WINDOW)
   set regfiles [get_cells -hier -filter "ref_name == fakeregfile_128x64" *]
@@ -111,6 +115,7 @@ if {$::env(CHECK_PART) eq "tile"} {
     }
     set target [dict get $tile_means u_tile$index]
     foreach pin {rclk wclk} {
+      if {[pin_clocks $name/$pin] ne "clk_core"} { lappend faults "$name/$pin clocked by [pin_clocks $name/$pin]" }
       set arrival [late_arrival $name/$pin]
       puts [format "%s/%s at %.1f ps, tile %.1f ps, off by %.1f" $name $pin $arrival $target [expr {$arrival - $target}]]
       if {abs($arrival - $target) > $window} { lappend faults [format "%s/%s off by %.1f ps" $name $pin [expr {$arrival - $target}]] }
@@ -130,6 +135,7 @@ if {$::env(CHECK_PART) eq "tile"} {
       continue
     }
     set target [mean $feeders]
+    if {[pin_clocks $name/clk] ne "clk_core"} { lappend faults "$name/clk clocked by [pin_clocks $name/clk]" }
     set arrival [late_arrival $name/clk]
     puts [format "%s/clk at %.1f ps, %d feeding registers %.1f ps, off by %.1f" $name $arrival [llength $feeders] $target [expr {$arrival - $target}]]
     if {abs($arrival - $target) > $window} { lappend faults [format "%s/clk off by %.1f ps" $name [expr {$arrival - $target}]] }

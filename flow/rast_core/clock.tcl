@@ -134,14 +134,16 @@ dict for {tile iterms} $regfile_pins {
 }
 
 set feeders [feeder_clock_pins]
-set target [macro_target $bank_clock_offset feeder_arrival]
+set target [macro_target $macro_clock_offset feeder_arrival]
 set xs [lmap iterm $bank_pins { lindex [iterm_location $iterm] 0 }]
 set tops [lmap iterm $bank_pins { microns [[[$iterm getInst] getBBox] yMax] }]
 set location [list [mean $xs] [expr {[tcl::mathfunc::max {*}$tops] + $halo + 1.0}]]
+# The source is a buffer of the core clock's own ungated tree. The clk_fab
+# tree and the gated branches have buffers of the same kind nearby.
 set source $clock_net
 set nearest inf
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![string match clkbuf_*_clk_core [$inst getName]]} continue
   set output [$inst getFirstOutput]
   set arrival [get_property [sta_pin $output] arrival_max_rise]
   lassign [iterm_location $output] x y

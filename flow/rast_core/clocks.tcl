@@ -59,7 +59,7 @@ proc memory_clock_drivers {} {
     if {[regexp {^regfile_clock_(\d)_\d$} [$inst getName] -> tile]} {
       dict set drivers [$inst getName] [list macro_target $::macro_clock_offset tile_register_arrival u_tile$tile]
     } elseif {[$inst getName] eq "bank_clock"} {
-      dict set drivers bank_clock [list macro_target $::bank_clock_offset feeder_arrival]
+      dict set drivers bank_clock [list macro_target $::macro_clock_offset feeder_arrival]
     }
   }
   return $drivers

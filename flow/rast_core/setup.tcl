@@ -107,15 +107,10 @@ set macro_clock_tolerance 8
 # arrival. Timed flat after routing they come out about 17 ps earlier still
 # at SS, and the register files' inputs keep over 30 ps of hold at FF.
 set macro_clock_offset -5
-# The bank SRAMs' registers sit on gated branches of the register tree, whose
-# wires global routing prices about 60 ps later at SS than extraction after
-# routing does, while the bank clock runs mostly through delay cells. Aimed
-# 5 ps early, the bank clocks landed 55 and 64 ps late at SS and 15 and 21 ps
-# late at FF (top layout 3). Aimed 65 ps early, they landed 18 and 10 ps early
-# at SS and 27 and 21 ps early at FF (top layout 4), so they are aimed 45 ps
-# early, for the middle of the window at both corners.
-set bank_clock_offset -45
 set hold_margin 10
+# Hold that routing takes after the repair on global routes is mended on the
+# routed top, for endpoints under this margin.
+set eco_hold_margin 3
 # Flat timing counts the serializer outputs' budget from the mean over every
 # register, the tiles' included, and at FF that mean lies later than the mean
 # over the top's own registers, which the flow sees. Those outputs are
