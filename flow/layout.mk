@@ -159,7 +159,11 @@ $(CORE_LAYOUT)/5_route.odb: $(CORE_FLOW)/route.tcl $(CORE_LAYOUT)/5_1_grt.odb
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_route.rpt
 
-$(CORE_LAYOUT)/6_final.odb: $(CORE_FLOW)/final.tcl $(CORE_LAYOUT)/5_route.odb
+$(CORE_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE_LAYOUT)/5_route.odb
+	$(core_stage)
+	sed -n '1,4p' $(CORE_LAYOUT)/5_2_eco.rpt
+
+$(CORE_LAYOUT)/6_final.odb: $(CORE_FLOW)/final.tcl $(CORE_LAYOUT)/5_2_eco.odb
 	$(core_stage)
 
 $(CORE_LAYOUT)/6_final.def $(CORE_LAYOUT)/6_final.v $(CORE_LAYOUT)/6_final.spef: $(CORE_LAYOUT)/6_final.odb

@@ -1,0 +1,96 @@
+source flow/rast_core/setup.tcl
+source flow/lib/sdc.tcl
+source flow/rast_core/routing.tcl
+
+read_db $results/5_route.odb
+
+# TIMING
+# The routed top is timed on its extracted wires, in both modes at both
+# corners, with the serializer outputs' tighter hold budget.
+set ::clock_tree_built 1
+set modes [dict create func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)]
+read_scenes $modes $liberty_files $fast_liberty_files
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+tighten_output_hold $modes clk_core $serial_outputs $output_hold_margin
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "eco: routed hold %.1f ps" $hold]
+
+# HOLD ECO
+# Routing takes a few picoseconds of hold from paths that were repaired on
+# global routes. Endpoints left under the ECO margin get delay buffers. The
+# cells that were there stay locked while the new ones are legalized, and only
+# the nets whose pins changed are routed again.
+set block [ord::get_db_block]
+if {$hold < $eco_hold_margin} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set touched {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      continue
+    }
+    lappend touched $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set pin_blockages [block_memory_pin_columns]
+  detailed_route -output_drc $results/5_2_eco_drc.rpt
+  foreach blockage $pin_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  puts "eco: [llength $touched] cells added or changed, [dict size $nets] nets routed again"
+} else {
+  puts "eco: nothing to mend"
+}
+
+# CHECKS
+check_supplies {VDD VSS}
+
+write_db $results/5_2_eco.odb
+write_def $results/5_2_eco.def
+
+# REPORTS
+extract_parasitics -for_timing
+set report $results/5_2_eco.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_design_area >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+write_verilog $results/5_2_eco.v
