@@ -1,5 +1,8 @@
 package rast_sim_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int TILES = 8;
 
   int unsigned merges [TILES];

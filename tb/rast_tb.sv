@@ -1,5 +1,9 @@
 module rast_tb;
 
+  // Without a stated precision a simulator may round the half periods of 0.5 and 0.625 ns to whole nanoseconds.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import rast_model_pkg::*;
 
   localparam int TILES = 8;
