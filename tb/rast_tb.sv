@@ -8,6 +8,8 @@ module rast_tb;
 
   localparam int TILES = 8;
   localparam int PART = 256;
+  // The plan's 64 pixels per cycle, less room for the band changes inside the measured window
+  localparam real LEAST_PIXELS_PER_CYCLE = 60.0;
 
   // PORTS
 
@@ -859,6 +861,9 @@ module rast_tb;
     cycles = longint'((last_any - first_all) / core_period) + 1;
     $display("throughput window %0t to %0t: %0d spans in %0d cycles", first_all, last_any, spans, cycles);
     $display("FIGURE pixels_per_cycle %.2f", 8.0 * real'(spans) / real'(cycles));
+    if (8.0 * real'(spans) / real'(cycles) < LEAST_PIXELS_PER_CYCLE)
+      fail($sformatf("throughput %.2f pixels per cycle, under %.0f", 8.0 * real'(spans) / real'(cycles),
+                     LEAST_PIXELS_PER_CYCLE));
   endfunction
 
   task automatic test_geometry();
