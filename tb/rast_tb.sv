@@ -1139,6 +1139,23 @@ module rast_tb;
       end
     void'(send_band());
     wait_drained(30000);
+
+    // Shortest pulse while the chain stalls on records that cover whole bins under the reset origin. Nothing
+    // of them may reach the band after the reset.
+    for (int round = 0; round < 2; round++) begin
+      for (int tile = 0; tile < TILES; tile++)
+        for (int k = 0; k < 16; k++)
+          put_record(tile, rast_model::make_record(16'(-64), 16'(2112), 16'(-64 + k), 16'(2112 - k), 0, 0));
+      void'(send_band());
+      wait_source_empty();
+      wait_core(pick(20, 200));
+      pulse_core_reset(8);
+      for (int tile = 0; tile < TILES; tile++)
+        put_record(tile, rast_model::make_record(16'(pick(0, 900)), 16'(pick(960, 1600)), 16'(pick(0, 900)),
+                                                 16'(pick(960, 1600)), 0, 0));
+      void'(send_band());
+      wait_drained(30000);
+    end
   endtask
 
   task automatic test_fab_reset();
