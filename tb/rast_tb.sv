@@ -1,9 +1,15 @@
 module rast_tb;
 
+  // Without a stated precision a simulator may round the half periods of 0.5 and 0.625 ns to whole nanoseconds.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import rast_model_pkg::*;
 
   localparam int TILES = 8;
   localparam int PART = 256;
+  // The plan's 64 pixels per cycle, less room for the band changes inside the measured window
+  localparam real LEAST_PIXELS_PER_CYCLE = 60.0;
 
   // PORTS
 
@@ -859,6 +865,9 @@ module rast_tb;
     cycles = longint'((last_any - first_all) / core_period) + 1;
     $display("throughput window %0t to %0t: %0d spans in %0d cycles", first_all, last_any, spans, cycles);
     $display("FIGURE pixels_per_cycle %.2f", 8.0 * real'(spans) / real'(cycles));
+    if (8.0 * real'(spans) / real'(cycles) < LEAST_PIXELS_PER_CYCLE)
+      fail($sformatf("throughput %.2f pixels per cycle, under %.0f", 8.0 * real'(spans) / real'(cycles),
+                     LEAST_PIXELS_PER_CYCLE));
   endfunction
 
   task automatic test_geometry();
@@ -1134,6 +1143,23 @@ module rast_tb;
       end
     void'(send_band());
     wait_drained(30000);
+
+    // Shortest pulse while the chain stalls on records that cover whole bins under the reset origin. Nothing
+    // of them may reach the band after the reset.
+    for (int round = 0; round < 2; round++) begin
+      for (int tile = 0; tile < TILES; tile++)
+        for (int k = 0; k < 16; k++)
+          put_record(tile, rast_model::make_record(16'(-64), 16'(2112), 16'(-64 + k), 16'(2112 - k), 0, 0));
+      void'(send_band());
+      wait_source_empty();
+      wait_core(pick(20, 200));
+      pulse_core_reset(8);
+      for (int tile = 0; tile < TILES; tile++)
+        put_record(tile, rast_model::make_record(16'(pick(0, 900)), 16'(pick(960, 1600)), 16'(pick(0, 900)),
+                                                 16'(pick(960, 1600)), 0, 0));
+      void'(send_band());
+      wait_drained(30000);
+    end
   endtask
 
   task automatic test_fab_reset();
