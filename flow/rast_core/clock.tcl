@@ -164,7 +164,7 @@ dict for {name target} [memory_clock_drivers] {
 # constraints are read again once the trees exist.
 set ::clock_tree_built 1
 read_scenes_again $modes
-tighten_output_hold $modes clk_core $serial_outputs $output_hold_margin
+tighten_output_hold $modes clk_core [core_clock_outputs] $output_hold_margin
 estimate_parasitics -placement
 
 # REPAIR

@@ -90,3 +90,32 @@ proc tune_memory_clock {name target_script estimate} {
   puts [format "%s: %d pins at %.1f for %.1f" $name [llength $pins] $arrival $target]
   list $arrival $target
 }
+
+# Outputs timed against the core clock: the serializer stream and every scan
+# chain's output but the two clk_fab chains', which the RTL numbers last.
+proc core_clock_outputs {} {
+  set outputs $::serial_outputs
+  set chains [llength [port_names scan_out*]]
+  for {set chain 0} {$chain < $chains - $::fabric_chains} {incr chain} {
+    lappend outputs "scan_out\[$chain\]"
+  }
+  return $outputs
+}
+
+# The core clock's arrival at a pin in one scene, midway between early and late.
+proc scene_arrival {pin scene} {
+  with_output_to_variable text {
+    report_arrival -scene $scene -digits 3 $pin
+  }
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk_core arrival at $pin in $scene"
+  }
+  expr {($early + $late) / 2}
+}
+
+# How much later the tiles' registers are clocked than the top's own at the
+# fast corner, where the top's tree runs furthest ahead of them.
+proc tile_lead_at_fast {scene} {
+  set tiles [lmap pin [get_pins u_tile*/clk_core] { expr {[scene_arrival [get_full_name $pin] $scene] + [tile_insertion fast]} }]
+  expr {[mean $tiles] - [mean_clock_arrival clk_core $scene]}
+}

@@ -1,5 +1,7 @@
 source flow/rast_core/setup.tcl
 source flow/lib/sdc.tcl
+source flow/lib/pins.tcl
+source flow/rast_core/clocks.tcl
 source flow/rast_core/routing.tcl
 
 read_db $results/5_route.odb
@@ -13,9 +15,17 @@ read_scenes $modes $liberty_files $fast_liberty_files
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-tighten_output_hold $modes clk_core $serial_outputs $output_hold_margin
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+
+# OUTPUT HOLD
+# Flat timing counts the outputs' budgets from the mean over every register,
+# nine in ten of them the tiles'. The routed top's own registers are clocked
+# ahead of the tiles' at FF, so the core clock's outputs are repaired against
+# a hold budget tightened by that lead as well.
+set lead [tile_lead_at_fast func_fast]
+puts [format "eco: the tiles' registers are clocked %.1f ps after the top's at FF" $lead]
+tighten_output_hold $modes clk_core [core_clock_outputs] [expr {$output_hold_margin + max(0.0, $lead)}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: routed hold %.1f ps" $hold]
 

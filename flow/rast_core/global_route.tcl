@@ -12,7 +12,7 @@ set modes [dict create func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)]
 read_scenes $modes $liberty_files $fast_liberty_files
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-tighten_output_hold $modes clk_core $serial_outputs $output_hold_margin
+tighten_output_hold $modes clk_core [core_clock_outputs] $output_hold_margin
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
