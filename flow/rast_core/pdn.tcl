@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set core [[ord::get_db_block] getCoreArea]
 set core_x [expr {[$core xMin] / 1000.0}]
 set core_y [expr {[$core yMin] / 1000.0}]
-set top_spacing [expr {$bump_pitch / 2 - $strap_top_width}]
+set top_spacing [expr {$strap_top_pitch / 2 - $strap_top_width}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -45,10 +45,10 @@ foreach layer {M5 M6 M7} strap [list $strap_m5 $strap_m6 $strap_m7] {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
 }
-add_pdn_stripe -grid core -layer M8 -width $strap_top_width -spacing $top_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_pitch / 2 - $core_y}]
-add_pdn_stripe -grid core -layer M9 -width $strap_top_width -spacing $top_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_pitch / 2 - $core_x}]
+add_pdn_stripe -grid core -layer M8 -width $strap_top_width -spacing $top_spacing -pitch $strap_top_pitch \
+  -offset [expr {fmod($bump_pitch / 2 - $core_y, $strap_top_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $strap_top_width -spacing $top_spacing -pitch $strap_top_pitch \
+  -offset [expr {fmod($bump_pitch / 2 - $core_x, $strap_top_pitch)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -105,7 +105,9 @@ puts "$removed grid shapes taken out of the channels between the tiles"
 # BUMPS
 # VDD bumps sit on the grid points of the bump pitch that are offset by half
 # a pitch, VSS bumps on the others, each a square pad on its net's M9 strap.
-# The pin is the strap's length under the pad, where there is metal.
+# The pin is the strap's length under the pad, where there is metal. The bump
+# grid is the chip's, so a pad that overhangs the core's edge still feeds the
+# part of its strap that lies inside.
 set die [$block getDieArea]
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set half_pad [expr {round($bump_size * 500)}]
@@ -113,7 +115,7 @@ set half_strap [expr {round($strap_top_width * 500)}]
 set report [open $results/2_bumps.rpt w]
 foreach net {VDD VSS} shift {0.5 1.0} {
   set port [$block findBTerm $net]
-  for {set x [expr {$shift * $bump_pitch}]} {$x * 1000 + $half_pad < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
+  for {set x [expr {$shift * $bump_pitch}]} {$x * 1000 + $half_strap < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$shift * $bump_pitch}]} {$y * 1000 + $half_pad < [$die yMax]} {set y [expr {$y + $bump_pitch}]} {
       set pin [odb::dbBPin_create $port]
       odb::dbBox_create $pin $m9 [expr {round($x * 1000) - $half_strap}] [expr {round($y * 1000) - $half_pad}] \

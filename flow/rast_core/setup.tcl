@@ -50,19 +50,25 @@ set pin_layer_ew M4
 set pin_step 2
 
 # POWER GRID
-# The M8 and M9 straps of each net repeat at the bump pitch, those of VSS
-# half a pitch from those of VDD, so that every bump lands on a strap of its
-# own net.
+# The M8 and M9 straps of each net repeat every fifth of the bump pitch, those
+# of VSS half that from those of VDD, so that every bump lands on a strap of
+# its own net. At the bump pitch itself, the memories' band north of the tiles
+# was fed over 35 um of M7 from the nearest M8 strap of each net, and dropped
+# 6.2% on VDD (top layout 8).
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 # The M6 straps continue the tiles' M6 supply pins, so that where they cross
 # the channels between the tiles they stay off the chain's M6 tracks. The
 # offset is taken from the tile's abstract.
 set strap_m6 {width 0.288 spacing 0.096 pitch 2.7}
-set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
+# The M7 straps are twice the kit's density, since M7 carries the memories'
+# band north of the tiles from the nearest M8 strap of each net.
+set strap_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
 set bump_pitch 50.0
 set bump_size 16.0
-set strap_top_width 1.6
+# M8 and M9 allow 2 um at most, and from 1.805 um want two cuts a via.
+set strap_top_width 1.8
+set strap_top_pitch 10.0
 
 # CONSTRAINTS
 # The reset pins have no input delay, only a set_max_delay to the first
