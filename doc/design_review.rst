@@ -146,9 +146,11 @@ show that the fix holds.
        62.44 pixels per cycle against 63, and 128 spans per band give 54.9.
      - high
      - Each span carries its buffer from the stepper. The swap is granted
-       once the previous drain has finished, and the drain starts after a
-       fixed delay that covers the last span's write.
-     - bench: workload throughput figure (63.25 after the fix)
+       once the previous drain has finished, and the drain starts 11 cycles
+       after the swap request, when the last span has been written, or at the
+       swap if that is later.
+     - bench: workload throughput figure (63.25 after the fix, 63.67 in tile
+       sign-off 3), light-band run
    * - R15
      - An edge that crosses 32 columns per row with a rounded
        reciprocal-slope code: the code's error applies to the whole quadratic

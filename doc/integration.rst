@@ -18,8 +18,9 @@ counted at the size of its scan twin. At 58% utilization the core needs
 7,016 um2. With a 2:1 outline and 1.08 um core margins the flow set the die to
 121.5 x 60.75 um (core 119.34 x 58.59 um). The die is now held at that size,
 so the pins stay where the top's floorplan expects them. The netlist of the
-final RTL (25,260 cells) starts at 58.55% and is 65.2% after routing, with the
-scan flops, clock tree, hold and repair buffers (tile sign-off run 2).
+frozen RTL (24,996 cells) starts at 58.33% and is 65.2% after routing, with
+the scan flops, clock tree, hold and repair buffers (tile sign-off run 4).
+This die is the outline for the limits.
 
 Edges and pins
 ~~~~~~~~~~~~~~
@@ -47,7 +48,9 @@ Edges and pins
    * - South
      - ``gray_*``, ``clk_core``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5
-     - clock in the middle, gray pins under the collector lane slice
+     - clock in the middle, gray pins under the collector lane slice, every
+       pin four tracks from the next, since the top drops each net to M4 at
+       its pin
 
 The chain crosses the tile on M6 between the west capture flops and the
 east output flops. The cells behind the north pins are held north of the
@@ -79,8 +82,8 @@ M1 and M2 rails, with M5 straps at 1.35 um and M6 straps. The supply pins are
 the M6 straps. The static drop budget of 2% is shared out as 0.4% in the tile
 (from its pins) and 1.6% at the top (from the bumps), since the two add. Most
 of the tile's drop is in the rails between strap vias, which is why the M5
-straps are 1.35 um apart. The signed-off tile drops 0.097% at its workload's
-12.5 mW.
+straps are 1.35 um apart. The signed-off tile drops 0.103% at its workload's
+12.9 mW (tile sign-off 3).
 
 Top
 ---
@@ -107,10 +110,18 @@ the eight tile clock pins. Root to tile pin is at most 245 ps, so root to any
 flop is at most 595 ps with the tile's 350 ps. Skew across all tiles' flops
 is at most 100 ps. The register files' ``rclk`` and ``wclk`` are disconnected
 before the tree is built and hung on the register tree afterwards, at their
-tile's mean register arrival, aimed 5 ps early. ``clk_fab`` has its own small
-tree in the feeder. In the routed top the latest flop sees the clock 544.7 ps
-after the root at SS, the tiles' flops differ by 18.7 ps, and every register
-file is within 15.9 ps of its tile's mean arrival (top layout 2).
+tile's mean register arrival, aimed 5 ps early. The bin SRAMs' ``clk`` pins
+are hung on a buffer of the core clock's own ungated tree and aimed 5 ps
+ahead of the registers that feed them. ``clk_fab`` has its own small tree in
+the feeder. In the routed top the latest flop sees the clock 512.7 ps after
+the root at SS, the tiles' flops differ by 20.8 ps, and every memory clock pin
+is within 17.5 ps of its target (top layout 9).
+
+The top's own registers are clocked ahead of the tiles' after routing, by
+about 25 ps at FF. Timed flat, every output's budget counts from the mean over
+all registers, nine in ten of them the tiles', so the hold ECO on the routed
+top repairs the core clock's outputs against a hold budget tightened by that
+lead and 15 ps more.
 
 Power
 ~~~~~
@@ -118,8 +129,17 @@ Power
 Signals route up to M7, and M8 and M9 carry the power mesh. The top is fed
 from the chip's bumps, VDD and VSS each on a 50 um grid offset by half a
 pitch, with 16 um pads. The sign-off's drop analysis takes the strap points
-under each pad as sources, never the whole straps. Each register file counts
-1.5 mW and each bin SRAM 3 mW.
+under each pad as sources, never the whole straps, and a pad that overhangs
+the core's east edge still feeds the part of its strap inside. Each register
+file counts 1.5 mW and each bin SRAM 3 mW.
+
+Every metal above M4 has about 0.4 ohm a square in the drop analysis, so the
+mesh is dense: M8 and M9 straps 1.8 um wide, one of each net every 10 um, and
+M7 straps of 0.544 um every 5.4 um. The memories' band north of the tiles is
+the farthest from the VDD bumps, which stand at y = 25 and 75 um. With the
+straps at the bump pitch it dropped 6.2%. The routed top drops 1.45% on VDD
+at the workload's 243 mW (top layout 9), which with the tile's 0.103% stays
+within the 2% of the specification.
 
 Hand-off views
 --------------

@@ -44,6 +44,12 @@ Top ports
      - 1
      - both
      - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 65
+     - both
+     - scan chains: tile k's chain i on bit 7k + i, the top's ``clk_core``
+       chains on bits 56 to 62 and its ``clk_fab`` chains on 63 and 64
    * - ``fab_tdata``
      - in
      - 128
@@ -85,9 +91,8 @@ Top ports
      - clk_core
      - serializer stream handshake
 
-The top's scan ports ``scan_in`` and ``scan_out`` are added by the layout
-flow, one pair for each chain of the tiles and of the top, and are not part of
-the functional interface.
+The chains are stitched in layout, and the RTL drives ``scan_out[64:56]``
+low. The scan ports are not part of the functional interface.
 
 Fabric stream
 -------------

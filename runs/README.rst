@@ -131,6 +131,106 @@ in the file named in the last column.
      - 9
      - 5,154
      - ``top-layout-routed.rst``
+   * - tile layout 5
+     - 463530b, flow of 9c4f407
+     - route, views
+     - +35.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 4,556
+     - ``tile-signoff-whole-3.rst``
+   * - tile sign-off, whole run 3 (SIGNOFF PASS)
+     - 463530b, layout of 9c4f407
+     - sign-off
+     - +43.1
+     - 0
+     - +8.8
+     -
+     - 0
+     - 4,530
+     - ``tile-signoff-whole-3.rst``
+   * - top layout 3
+     - 8b402d3
+     - route, GDS
+     - +66.9
+     - 0
+     - +6.2
+     - 1
+     - 0
+     -
+     - ``top-layout-closure.rst``
+   * - top layout 4
+     - 8b402d3, bank clocks aimed 65 ps early
+     - route, GDS
+     - +71.7
+     - 0
+     - +5.9
+     - 1
+     - 0
+     -
+     - ``top-layout-closure.rst``
+   * - top layout 5
+     - 180439b
+     - route, GDS
+     - +77.5
+     - 0
+     - +6.4
+     - 1
+     - 0
+     - 4,820
+     - ``top-layout-closure.rst``
+   * - top layout 6
+     - 72844bd
+     - route, hold ECO, GDS
+     - +145.3
+     - 0
+     - +9.4
+     - 1
+     - 0
+     -
+     - ``top-layout-closure.rst``
+   * - top layout 7
+     - 72844bd, every core output tightened
+     - route, hold ECO, GDS
+     - +123.1
+     - 0
+     - +9.3
+     - 1
+     - 0
+     -
+     - ``top-layout-closure.rst``
+   * - top layout 8
+     - 94959bc
+     - route, hold ECO, GDS
+     - +123.1
+     - 0
+     - +7.0
+     - 1
+     - 0
+     - 4,991
+     - ``top-layout-closure.rst``
+   * - top layout 9
+     - ace3bba
+     - route, hold ECO, GDS
+     - +123.0
+     - 0
+     - +9.2
+     - 1
+     - 0
+     - 4,997
+     - ``top-layout-closure.rst``
+   * - tile sign-off, whole run 4 (SIGNOFF PASS)
+     - 463530b, bench 79fb33c, layout of 9c4f407
+     - sign-off
+     - +43.1
+     - 0
+     - +8.8
+     -
+     - 0
+     - 4,530
+     - ``tile-signoff-whole-3.rst``
    * - scan shift and reset simulations
      - 09d7c9f and later
      - simulation

@@ -63,3 +63,52 @@ simulation passes on the tile RTL (128 sweep writes on all 4 ports) and again
 on the top RTL, both at the current RTL. The scan shift runs predate the
 tile's swap change and the top's re-pipelining, and have not been repeated on
 the final netlists.
+
+Runs on the frozen RTL
+----------------------
+
+Both simulations ran again on the netlists that the sign-off runs read: the
+routed tile of tile layout 5, and the top's final netlist of top layout 9
+with every tile as its routed netlist. Since the RTL now declares every
+chain's ports, the chains run between the ports that the RTL names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flops
+     - Chains
+     - Lengths
+     - Result
+   * - scan shift, tile (layout 5)
+     - 5,525
+     - 7
+     - 789 to 790
+     - all pass, 894 cycles, 6 s
+   * - scan shift, top (layout 9)
+     - 50,871
+     - 65
+     - 615 to 790
+     - all pass, 894 cycles, 137 s
+   * - reset, top RTL
+     -
+     -
+     -
+     - pass: ``fab_tready`` rises 149 cycles after release, last unknown
+       output 4.5 cycles after release
+   * - reset, tile RTL
+     -
+     -
+     -
+     - pass: last unknown output 0.5 cycles after release (the merge's
+       assertion is now qualified with both write enables)
+   * - reset, routed tile
+     -
+     -
+     -
+     - pass: ``chain_in_ready`` rises 132 cycles after release
+
+The clock script's new check that every memory clock pin is reached by
+``clk_core`` alone was seen failing on a bad input: a copy of the top's final
+netlist with the first bank SRAM's clock pin moved to a leaf net of the
+``clk_fab`` tree failed with ``u_bank0.u_macro/clk clocked by clk_fab``.
