@@ -262,9 +262,10 @@ check-channels: $(CORE_LAYOUT)/1_floorplan.odb scripts/check_channels.tcl
 	exit $$status
 
 # The flat design and the top on the tile's views are timed in sessions of
-# their own, one for each corner and mode, and the tile's own arcs against
-# its view at each corner. Each session leaves its exit status beside its
-# log, and a missing status fails.
+# their own, one for each corner and mode, then the flat design again with
+# the port budgets' reference registers of the modelled run, and the tile's
+# own arcs against its view at each corner. Each session leaves its exit
+# status beside its log, and a missing status fails.
 flat_env = FLAT_TILE=$(TILE_LAYOUT) FLAT_CORE=$(CORE_LAYOUT) FLAT_CORE_STAGE=$(CORE_TIMING_STAGE) FLAT_RESULTS=$(CHECKS) \
 	FLAT_MODEL_LIMIT=$(MODEL_LIMIT) FLAT_LIBERTY_LIMIT=$(LIBERTY_LIMIT)
 
@@ -276,7 +277,7 @@ endef
 
 flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/flat_timing.tcl
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/timing_*; \
-	for part in flat model; do \
+	for part in flat model common; do \
 	  for corner in SS FF; do \
 	    for mode in func shift; do \
 	      $(call flat_session,timing_$${part}_$${corner}_$$mode,FLAT_PART=$$part FLAT_CORNER=$$corner FLAT_MODE=$$mode \
@@ -294,7 +295,7 @@ flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMIN
 	  grep -E '^(PASS|FAIL|Error)|WNS|largest' $$log | sed "s|^|$$(basename $$log .log): |"; \
 	  test "$$(cat $${log%.log}.status 2>/dev/null)" = 0 || status=1; \
 	done; \
-	test $$(ls $(CHECKS)/timing_*.status | wc -l) -eq 14 || status=1; \
+	test $$(ls $(CHECKS)/timing_*.status | wc -l) -eq 18 || status=1; \
 	exit $$status
 
 # DFT SIMULATION

@@ -101,22 +101,74 @@ proc report_slack {label} {
   list $setup $hold
 }
 
+# A copy of the constraints in which each port budget counts from a named
+# register rather than from the one nearest the mean arrival.
+proc constraints_with_references {source references target} {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  dict for {clock pin} $references {
+    set pattern [string map {[ \\[ ] \\]} $pin]
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $text]
+  }
+  if {[string first at_mean_arrival [regsub -all -line {^\s*#.*$} $text {}]] >= 0} {
+    error "$source names a clock without a reference register"
+  }
+  set channel [open $target w]
+  puts -nonewline $channel $text
+  close $channel
+  return $target
+}
+
 switch $part {
-  flat - model {
+  flat - model - common {
     # HIERARCHY
     # The top on the tiles' netlists, or on their timing view. Each tile pin
     # gets the worst slack of the paths through it: in the flat design the
     # slack of the pins inside that the pin joins, in the modelled one the
     # slack of the view's pin.
+    # Port budgets count from the register nearest the mean arrival. With
+    # the views that is one of the top's own registers, while flat it can be
+    # a tile's, which shares that tile's clock tree with the tile's own port
+    # registers. So the models are compared with a flat run (common) whose
+    # budgets count from the registers that the modelled run took.
     set mode $::env(FLAT_MODE)
-    if {$part eq "flat"} {
-      read_flat $corner $core_folder $core_stage $tile_folder
-    } else {
+    if {$part eq "model"} {
       read_modelled $corner $core_folder $core_stage $tile_folder
+    } else {
+      read_flat $corner $core_folder $core_stage $tile_folder
     }
     set ::clock_tree_built 1
-    read_constraints $::env(FLAT_SDC)
+    set constraints $::env(FLAT_SDC)
+    set reference_file $results/references_${corner}_$mode.txt
+    if {$part eq "common"} {
+      if {![file exists $reference_file]} {
+        error "$reference_file is missing; run the modelled part first"
+      }
+      set channel [open $reference_file]
+      set references {}
+      while {[gets $channel line] >= 0} {
+        dict set references [lindex $line 0] [lindex $line 1]
+      }
+      close $channel
+      set constraints [constraints_with_references $constraints $references $results/common_${corner}_$mode.sdc]
+    }
+    read_constraints $constraints
     set_propagated_clock [all_clocks]
+    if {$part eq "model"} {
+      set channel [open $reference_file w]
+      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set words [at_mean_arrival $clock]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+          error "$clock has no reference register"
+        }
+        set pin [get_full_name [lindex $words $at+1]]
+        puts $channel [list $clock $pin]
+        puts "$clock: port budgets count from $pin"
+      }
+      close $channel
+    }
     lassign [report_slack "$part $mode $corner"] setup hold
 
     set boundary {}
@@ -142,13 +194,16 @@ switch $part {
     write_slacks $results/boundary_${part}_${corner}_$mode.txt $boundary
     puts "[dict size $boundary] tile pins"
 
-    if {$part eq "flat"} {
-      set faults {}
-      if {$setup < 0} { lappend faults [format "setup %.1f ps" $setup] }
-      if {$hold < 0} { lappend faults [format "hold %.1f ps" $hold] }
-      verdict flat_timing_$mode $faults
-    } else {
-      compare model_against_flat_$mode $boundary [read_slacks $results/boundary_flat_${corner}_$mode.txt] $::env(FLAT_MODEL_LIMIT)
+    switch $part {
+      flat {
+        set faults {}
+        if {$setup < 0} { lappend faults [format "setup %.1f ps" $setup] }
+        if {$hold < 0} { lappend faults [format "hold %.1f ps" $hold] }
+        verdict flat_timing_$mode $faults
+      }
+      common {
+        compare model_against_flat_$mode [read_slacks $results/boundary_model_${corner}_$mode.txt] $boundary $::env(FLAT_MODEL_LIMIT)
+      }
     }
   }
 
