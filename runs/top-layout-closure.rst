@@ -147,23 +147,27 @@ The project's checks on top layout 9:
      - pass
    * - models against flat, every tile pin
      - 10 ps
-     - 14,168 functional figures within 0.63 ps; 224 scan pin figures up to
-       58.9 ps (SS) and 47.2 ps (FF)
-     - fail
+     - all 14,392 figures within 0.6 ps at SS and 0.4 ps at FF, both modes,
+       against a common reference register (58.9 ps on the scan pins before)
+     - pass
    * - scan shift, 65 chains
      - every chain shifts
      - 50,871 flops, tiles as routed netlists
      - pass
 
-Models against flat. Every functional tile pin agrees within 0.63 ps. The
-scan pins miss because their paths end or start at top-level ports, whose
-budgets count from a reference register. The models' session can only pick a
-top register, while the flat session picks a tile register nearest the mean
-of all registers. For ``scan_out`` that register shares the tile's clock tree
-with the launching register and earns up to 56 ps of reconvergence credit in
-flat timing, which no model can show. For ``scan_in`` the two references
-differ by up to 21 ps of arrival. The views themselves match the tile's own
-arcs within 0.4 ps. The miss stays listed.
+Models against flat. Every functional tile pin agreed within 0.63 ps from
+the start, and the scan pins missed by up to 58.9 ps. Their paths end or
+start at top-level ports, whose budgets count from the register nearest the
+mean arrival. With the views that is one of the top's own registers, while
+flat it was a tile register, which shares its tile's clock tree with the
+launching register and earns up to 56 ps of reconvergence credit that no
+model can show. For ``scan_in`` the two references differed by up to 21 ps
+of arrival. The comparison now times the flat design a second time with the
+port budgets counting from the registers that the modelled run took
+(``u_collector.u_join.u_out_buffer.g_entry[0].word[157]`` for ``clk_core``),
+and every figure agrees within 0.6 ps. The flat timing verdict itself keeps
+the constraints as written. Seen failing on a bad input: the slow view given
+as the fast one differs by up to 238.6 ps.
 
 The top's own cells in layout 9: 34,841 after the ECO (4,997 um2), of which
 9,747 are hold buffers, most on scan paths between gated groups and on the
