@@ -61,13 +61,16 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 # the channels between the tiles they stay off the chain's M6 tracks. The
 # offset is taken from the tile's abstract.
 set strap_m6 {width 0.288 spacing 0.096 pitch 2.7}
-# The M7 straps are twice the kit's density, since M7 carries the memories'
-# band north of the tiles from the nearest M8 strap of each net.
-set strap_m7 {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
+# The M7 straps are three times the kit's density, since M7 carries the
+# memories' band north of the tiles from the nearest M8 strap of each net.
+# At 5.4 um, with M8 and M9 1.8 um wide, the top dropped 1.64% on VDD once
+# every tile counted its own 12.9 mW (top sign-off 5).
+set strap_m7 {width 0.544 spacing 0.544 pitch 3.6 offset 1.0}
 set bump_pitch 50.0
 set bump_size 16.0
-# M8 and M9 allow 2 um at most, and from 1.805 um want two cuts a via.
-set strap_top_width 1.8
+# M8 and M9 allow 2 um at most, and from 1.805 um want two cuts a via,
+# which their via arrays have.
+set strap_top_width 2.0
 set strap_top_pitch 10.0
 
 # CONSTRAINTS
