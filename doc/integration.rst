@@ -113,9 +113,9 @@ before the tree is built and hung on the register tree afterwards, at their
 tile's mean register arrival, aimed 5 ps early. The bin SRAMs' ``clk`` pins
 are hung on a buffer of the core clock's own ungated tree and aimed 5 ps
 ahead of the registers that feed them. ``clk_fab`` has its own small tree in
-the feeder. In the routed top the latest flop sees the clock 512.7 ps after
-the root at SS, the tiles' flops differ by 20.8 ps, and every memory clock pin
-is within 17.5 ps of its target (top layout 9).
+the feeder. In the routed top the latest flop sees the clock 513.1 ps after
+the root at SS, the tiles' flops differ by 16.8 ps, and every memory clock pin
+is within 16.7 ps of its target (top layout 10).
 
 The top's own registers are clocked ahead of the tiles' after routing, by
 about 25 ps at FF. Timed flat, every output's budget counts from the mean over
@@ -134,12 +134,13 @@ the core's east edge still feeds the part of its strap inside. Each register
 file counts 1.5 mW and each bin SRAM 3 mW.
 
 Every metal above M4 has about 0.4 ohm a square in the drop analysis, so the
-mesh is dense: M8 and M9 straps 1.8 um wide, one of each net every 10 um, and
-M7 straps of 0.544 um every 5.4 um. The memories' band north of the tiles is
-the farthest from the VDD bumps, which stand at y = 25 and 75 um. With the
-straps at the bump pitch it dropped 6.2%. The routed top drops 1.45% on VDD
-at the workload's 243 mW (top layout 9), which with the tile's 0.103% stays
-within the 2% of the specification.
+mesh is dense: M8 and M9 straps 2.0 um wide (the layers' widest), one of
+each net every 10 um, and M7 straps of 0.544 um every 3.6 um. The memories'
+band north of the tiles is the farthest from the VDD bumps, which stand at
+y = 25 and 75 um. With the straps at the bump pitch it dropped 6.2%. The
+routed top drops 1.45% on VDD at the workload's 346 mW, every tile counted at
+its own 12.87 mW (power-and-drop run of top layout 10), which with the tile's
+0.103% stays within the 2% of the specification.
 
 Hand-off views
 --------------

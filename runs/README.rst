@@ -231,6 +231,66 @@ in the file named in the last column.
      - 0
      - 4,530
      - ``tile-signoff-whole-3.rst``
+   * - top sign-off, whole run 1 (stopped)
+     - layout of 180439b
+     - sign-off, partial
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top-signoff-whole.rst``
+   * - top sign-off, whole run 2 (FAIL)
+     - layout of 94959bc
+     - sign-off
+     - +142.3
+     - 0
+     - +8.1
+     -
+     - 0
+     - 4,991
+     - ``top-signoff-whole.rst``
+   * - top sign-off, whole run 3 (FAIL on levels)
+     - layout of ace3bba
+     - sign-off
+     - +141.3
+     - 0
+     - +8.7
+     -
+     - 0
+     - 4,998
+     - ``top-signoff-whole.rst``
+   * - top sign-off, whole run 4 (FAIL on levels)
+     - layout of ace3bba
+     - sign-off
+     - +141.3
+     - 0
+     - +8.7
+     -
+     - 0
+     - 4,998
+     - ``top-signoff-whole.rst``
+   * - top sign-off, whole run 5 (FAIL on the drop)
+     - layout of ace3bba
+     - sign-off
+     - +141.3
+     - 0
+     - +8.7
+     -
+     - 0
+     - 4,998
+     - ``top-signoff-whole.rst``
+   * - top layout 10
+     - f5131ab
+     - route, hold ECO, GDS, power and drop
+     - +114.9
+     - 0
+     - +9.5
+     - 1
+     - 0
+     -
+     - ``top-signoff-whole.rst``
    * - scan shift and reset simulations
      - 09d7c9f and later
      - simulation

@@ -37,14 +37,14 @@ State at the freeze:
      - Tile
      - Top
    * - lines and branches covered
-     - 100%, 100% (tile sign-off 3)
-     - see the top's sign-off record
+     - 100%, 100% (tile sign-off 4)
+     - 99.6%, 99.6% (top sign-off 5)
    * - mutants caught, all and control
-     - 90%, 90% (bench merged at 79fb33c)
-     - 86.7%, 90%
+     - 90%, 90% (tile sign-off 4)
+     - 86.7%, 90% (top sign-off 5)
    * - synthesized cells
      - 24,996
-     - 15,646
+     - 15,604
    * - evaluators per edge (``QUAD_EVALS``)
      - 2
      -

@@ -63,6 +63,12 @@ ports and whose south pins stand four tracks apart. Each decided something.
      - +123.0, +9.2 ps
      - 0
      - +9.1 ps
+   * - 10
+     - f5131ab
+     - M7 straps every 3.6 um, M8 and M9 straps 2.0 um wide
+     - +114.9, +9.5 ps
+     - 0
+     - +9.1 ps
 
 Router faults. The 9 faults of top layout 2 sat on M4 under tiles 4 to 6,
 where the tile's gray pins, two tracks apart on each side of the clock pin,
@@ -114,7 +120,15 @@ one strap a net every 50 um. With M8 and M9 straps every 10 um a net (1.6 um
 wide), a trial layout dropped 2.71% on VDD and passed VSS. Layout 9 has them
 1.8 um wide, M7 straps every 5.4 um, and also feeds the VDD strap under the
 bump column at x = 1075 um, whose pads overhang the core's east edge, since
-the bump grid is the chip's. It drops 1.45% (10.2 mV at 0.7 V) on VDD.
+the bump grid is the chip's. It dropped 1.45% (10.2 mV at 0.7 V) on VDD,
+but that run counted no power in the tiles, whose report was being written
+again. With every tile at its own 12.87 mW (top sign-off 5) layout 9 drops
+1.64%. Layout 10 has M7 straps every 3.6 um and M8 and M9 straps 2.0 um wide,
+the layers' widest, and drops 1.45% (10.1 mV) at the full 346 mW in a
+power-and-drop run. On layout 10 the clock script gives 513.1 ps root to
+flop, 16.8 ps skew across the tiles and memory clocks within 16.7 ps at SS
+(6.2 ps at FF), and flat timing and the models' comparison give the same
+figures as on layout 9 (models within 0.5 ps).
 
 The project's checks on top layout 9:
 
