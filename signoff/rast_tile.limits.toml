@@ -79,3 +79,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The tile's outline at 58% utilization, 121.5 x 60.75 um, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 7382
