@@ -4,7 +4,9 @@ TILE_LAYOUT_NETLIST := build/synth/rast_tile/rast_tile.v
 TILE_LAYOUT_SDC := constraints/rast_tile.func.sdc
 TILE_LAYOUT_SHIFT_SDC := constraints/rast_tile.shift.sdc
 TILE_FLOW := flow/rast_tile
-LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl)
+# The ECO procedures are read by the ECO stages alone.
+ECO_LIBRARY := flow/lib/eco.tcl
+LAYOUT_LIBRARY := $(filter-out $(ECO_LIBRARY),$(wildcard flow/lib/*.tcl))
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -45,7 +47,11 @@ $(TILE_LAYOUT)/5_route.odb: $(TILE_FLOW)/route.tcl $(TILE_LAYOUT)/4_cts.odb
 	$(tile_stage)
 	sed -n '1,4p' $(TILE_LAYOUT)/5_route.rpt
 
-$(TILE_LAYOUT)/6_final.odb: $(TILE_FLOW)/final.tcl $(TILE_LAYOUT)/5_route.odb
+$(TILE_LAYOUT)/5_2_eco.odb: $(TILE_FLOW)/eco.tcl $(TILE_LAYOUT)/5_route.odb $(ECO_LIBRARY)
+	$(tile_stage)
+	sed -n '1,4p' $(TILE_LAYOUT)/5_2_eco.rpt
+
+$(TILE_LAYOUT)/6_final.odb: $(TILE_FLOW)/final.tcl $(TILE_LAYOUT)/5_2_eco.odb
 	$(tile_stage)
 
 $(TILE_LAYOUT)/6_final.def $(TILE_LAYOUT)/6_final.v $(TILE_LAYOUT)/6_final.spef: $(TILE_LAYOUT)/6_final.odb
@@ -159,7 +165,7 @@ $(CORE_LAYOUT)/5_route.odb: $(CORE_FLOW)/route.tcl $(CORE_LAYOUT)/5_1_grt.odb
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_route.rpt
 
-$(CORE_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE_LAYOUT)/5_route.odb
+$(CORE_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE_LAYOUT)/5_route.odb $(ECO_LIBRARY)
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_2_eco.rpt
 

@@ -3,6 +3,7 @@ source flow/lib/sdc.tcl
 source flow/lib/pins.tcl
 source flow/rast_core/clocks.tcl
 source flow/rast_core/routing.tcl
+source flow/lib/eco.tcl
 
 read_db $results/5_route.odb
 
@@ -31,50 +32,9 @@ puts [format "eco: routed hold %.1f ps" $hold]
 
 # HOLD ECO
 # Routing takes a few picoseconds of hold from paths that were repaired on
-# global routes. Endpoints left under the ECO margin get delay buffers. The
-# cells that were there stay locked while the new ones are legalized, and only
-# the nets whose pins changed are routed again.
-set block [ord::get_db_block]
+# global routes. Endpoints left under the ECO margin get delay buffers.
 if {$hold < $eco_hold_margin} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getMaster]
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set touched {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-      continue
-    }
-    lappend touched $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set nets {}
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
+  lassign [mend_hold $eco_hold_margin] cells nets
   set pin_blockages [block_memory_pin_columns]
   detailed_route -output_drc $results/5_2_eco_drc.rpt
   foreach blockage $pin_blockages {
@@ -83,7 +43,7 @@ if {$hold < $eco_hold_margin} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  puts "eco: [llength $touched] cells added or changed, [dict size $nets] nets routed again"
+  puts "eco: $cells cells added or changed, $nets nets routed again"
 } else {
   puts "eco: nothing to mend"
 }
