@@ -134,11 +134,34 @@ proc snake_order {flops band_height upwards} {
   return [lmap entry $keyed { lindex $entry 2 }]
 }
 
+# Flops grouped by the net at their clock pins, the groups in order of their
+# mean x, each group snaked on its own, in turn upwards and downwards.
+proc clock_group_order {flops band_height} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    lappend keyed [list [mean [lmap flop $members { lindex [$flop getLocation] 0 }]] $members]
+  }
+  set order {}
+  set upwards 1
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend order {*}[snake_order [lindex $entry 1] $band_height $upwards]
+    set upwards [expr {!$upwards}]
+  }
+  return $order
+}
+
 # Each chain takes an equal share of the flops sorted by x. It runs up the
 # left half of its share from its scan input and down the right half to its
-# scan output, so that both ends lie near the south edge. Chains are numbered
-# from first_chain. No flop whose name matches avoid_last ends a chain.
-proc stitch_flops {flops first_chain chain_count band_height order_channel {avoid_last {}}} {
+# scan output, so that both ends lie near the south edge. With
+# group_by_clock, the share is taken group by group as clock_group_order
+# gives it instead, so that a shift path leaves a clock group only once.
+# Chains are numbered from first_chain. No flop whose name matches
+# avoid_last ends a chain.
+proc stitch_flops {flops first_chain chain_count band_height order_channel {avoid_last {}} {group_by_clock 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set keyed {}
@@ -152,10 +175,14 @@ proc stitch_flops {flops first_chain chain_count band_height order_channel {avoi
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [expr {$first_chain + $index}]
     set share [lrange $flops [expr {$index * $total / $chain_count}] [expr {($index + 1) * $total / $chain_count - 1}]]
-    set half [expr {[llength $share] / 2}]
-    set order [concat \
-      [snake_order [lrange $share 0 [expr {$half - 1}]] $band_height 1] \
-      [snake_order [lrange $share $half end] $band_height 0]]
+    if {$group_by_clock} {
+      set order [clock_group_order $share $band_height]
+    } else {
+      set half [expr {[llength $share] / 2}]
+      set order [concat \
+        [snake_order [lrange $share 0 [expr {$half - 1}]] $band_height 1] \
+        [snake_order [lrange $share $half end] $band_height 0]]
+    }
     if {$avoid_last ne ""} {
       for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
         if {![string match $avoid_last [string map {\\ {}} [[lindex $order $last] getName]]]} break

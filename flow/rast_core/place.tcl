@@ -20,6 +20,8 @@ set block [ord::get_db_block]
 # SCAN STITCH
 # The top's flops form chains of their own clock, after the tiles' chains.
 # Each chain's ports sit on the south edge below the middle of its halves.
+# Within a chain the flops of one clock gate follow each other, since a
+# shift path between two gated groups takes their skew as hold.
 set core [$block getCoreArea]
 set bands_ns [strap_bands $strap_m5 [microns [$core xMin]] [microns [$core dx]] 0.048]
 set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -54,7 +56,7 @@ foreach clock {clk_core clk_fab} {
       place_edge_pins [list "$base\[[expr {$chain + $index}]\]"] south $pin_layer_ns $slot
     }
   }
-  stitch_flops $flops $chain $count $band_height $order_channel $synchronizer_first_stage
+  stitch_flops $flops $chain $count $band_height $order_channel $synchronizer_first_stage 1
   incr chain $count
 }
 close $order_channel
