@@ -82,17 +82,28 @@ foreach inst [$block getInsts] {
 
 # BALANCE
 # The top's registers are brought to the mean arrival of the tiles'
-# registers, which is the arrival at a tile's pin and the tile's own mean
-# insertion, by delay cells ahead of the trunk or of the register trees.
-set_propagated_clock [all_clocks]
+# registers at FF, where hold binds, by delay cells ahead of the trunk or of
+# the register trees. The tiles' path is mostly trunk wire, and the top's
+# mostly cells, so the top's runs ahead at FF once the two meet at SS (25 ps
+# in top layout 9, which the top's outputs and chain hops then paid for in
+# hold buffers). The top's registers now come that much later at SS, where
+# setup has the room.
+set ::clock_tree_built 1
+dict for {mode files} $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
 estimate_parasitics -placement
 set delay_step [expr {$clock_tree_skew / 2}]
+set start_lead [tile_lead_at_fast func_fast]
 for {set round 0} {$round < 40} {incr round} {
+  set lead [tile_lead_at_fast func_fast]
   set tiles [mean [lmap name [dict keys $trunk_leaves] { tile_register_arrival $name }]]
   set top [top_register_arrival]
-  puts [format "balance %d: tiles' registers %.1f, top registers %.1f" $round $tiles $top]
-  if {abs($tiles - $top) < $delay_step} break
-  if {$tiles > $top} {
+  puts [format "balance %d: tiles' registers %.1f after the top's at FF, %.1f at SS" $round $lead [expr {$tiles - $top}]]
+  if {abs($lead) < $delay_step / 2 || $lead * $start_lead < 0} break
+  if {$lead > 0} {
     set loads [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "trunk_entry"} { set iterm } else continue }]
     set location [list $port_x [expr {$trunk_y - 2.0}]]
   } else {
@@ -162,9 +173,9 @@ dict for {name target} [memory_clock_drivers] {
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again once the trees exist.
-set ::clock_tree_built 1
 read_scenes_again $modes
-tighten_output_hold $modes clk_core [core_clock_outputs] $output_hold_margin
+set lead [tile_lead_at_fast func_fast]
+tighten_output_hold $modes clk_core [core_clock_outputs] [expr {$output_hold_margin + max(0.0, $lead)}]
 estimate_parasitics -placement
 
 # REPAIR
@@ -194,6 +205,7 @@ foreach name [dict keys $trunk_leaves] {
   puts $channel [format "%s registers at %.1f" $name [tile_register_arrival $name]]
 }
 puts $channel [format "top registers at %.1f" [top_register_arrival]]
+puts $channel [format "tiles' registers %.1f after the top's at FF" [tile_lead_at_fast func_fast]]
 dict for {name figures} $alignment {
   lassign $figures arrival target
   puts $channel [format "%s pins clocked at %.1f for %.1f" $name $arrival $target]

@@ -12,7 +12,8 @@ set modes [dict create func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)]
 read_scenes $modes $liberty_files $fast_liberty_files
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-tighten_output_hold $modes clk_core [core_clock_outputs] $output_hold_margin
+set lead [tile_lead_at_fast func_fast]
+tighten_output_hold $modes clk_core [core_clock_outputs] [expr {$output_hold_margin + max(0.0, $lead)}]
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

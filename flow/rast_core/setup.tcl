@@ -121,12 +121,11 @@ set hold_margin 10
 # routed top, for endpoints under this margin.
 set eco_hold_margin 3
 # Flat timing counts the outputs' budgets from the mean over every register,
-# the tiles' included, and at FF that mean lies later than the mean over the
-# top's own registers, which the flow sees. The core clock's outputs are
-# repaired against a hold budget this much tighter (top layout 2: -4.4 ps
-# flat on ser_tdata[109] against +7.2 ps in the flow; top layout 6: -1.3 ps
-# flat on scan_out[59]).
-set output_hold_margin 15
+# the tiles' included, and the flow from the mean over the top's own. The
+# core clock's outputs are repaired against a hold budget tightened by the
+# tiles' lead over the top's registers at FF, as measured at each stage, and
+# by this margin for what the flow's estimates miss.
+set output_hold_margin 5
 set serial_outputs {ser_tdata[*] ser_tlast ser_tvalid}
 set fabric_chains 2
 
