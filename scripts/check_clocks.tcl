@@ -37,6 +37,25 @@ proc late_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
 
+# The register clock pins that a clock pin reaches through buffers and
+# inverters alone.
+proc tree_sinks {pin} {
+  set sinks {}
+  set source [expr {[llength [get_ports -quiet $pin]] ? [get_ports $pin] : [get_pins $pin]}]
+  foreach load [get_pins -of_objects [get_nets -of_objects $source] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend sinks {*}[tree_sinks [get_full_name $output]]
+      }
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      lappend sinks [get_full_name $load]
+    }
+  }
+  return $sinks
+}
+
 proc pin_clocks {pin} {
   lsort -unique [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]
 }
@@ -99,6 +118,44 @@ if {$::env(CHECK_PART) eq "tile"} {
   puts [format "skew across the tiles' registers %.1f ps" $skew]
   if {$skew > $::env(CHECK_CORE_SKEW)} { lappend faults [format "skew %.1f over %s" $skew $::env(CHECK_CORE_SKEW)] }
   verdict tile_skew $faults
+
+  # TOP REGISTERS BY CLOCK GROUP
+  # Each of the top's own registers belongs to the clock gate that its tree
+  # passes, or to a clock's ungated tree. The groups are reported, the core
+  # clock's against the tiles' mean register arrival, and bound by no target.
+  set own [dict merge $all [register_clock_arrivals clk_fab]]
+  set groups [dict create "clk_core ungated" [tree_sinks clk_core] "clk_fab ungated" [tree_sinks clk_fab]]
+  foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    set name [regsub {\.u_icg$} [get_full_name $cell] {}]
+    dict set groups "[pin_clocks [get_full_name $cell]/CLK] $name" [tree_sinks [get_full_name $cell]/GCLK]
+  }
+  set tile_mean [mean [lmap times [dict values $inside] { middle $times }]]
+  set middles_of {clk_core {} clk_fab {}}
+  set means_of {clk_core {} clk_fab {}}
+  dict for {name pins} $groups {
+    set middles {}
+    foreach pin $pins {
+      if {[dict exists $own $pin]} {
+        lappend middles [middle [dict get $own $pin]]
+      }
+    }
+    if {![llength $middles]} continue
+    set clock [lindex $name 0]
+    dict lappend middles_of $clock {*}$middles
+    dict lappend means_of $clock [mean $middles]
+    set against [expr {$clock eq "clk_core" ? [format " (%+.1f against the tiles)" [expr {[mean $middles] - $tile_mean}]] : ""}]
+    puts [format "group %s: %d registers, mean %.1f ps%s, spread %.1f ps" $name [llength $middles] [mean $middles] $against \
+      [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
+  }
+  foreach clock {clk_core clk_fab} {
+    set middles [dict get $middles_of $clock]
+    set means [dict get $means_of $clock]
+    puts [format "top registers of %s at %s: %d in %d groups, mean %.1f ps, group means within %.1f ps, all within %.1f ps" \
+      $clock $corner [llength $middles] [llength $means] [mean $middles] \
+      [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] \
+      [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
+  }
+  puts [format "tiles' registers at %s: mean %.1f ps" $corner $tile_mean]
 
   # MACRO CLOCK PINS
   # Each register file is clocked by clk_core at its tile's mean register
