@@ -177,3 +177,16 @@ show that the fix holds.
      - The core side of the reset handshake also waits for tile 0's
        ``chain_in_ready`` after the reset.
      - bench: core reset run, and the four-state reset simulation
+   * - R18
+     - Fabric reset alone, with the core out of reset: the interface
+       specification set no time for ``fab_tready`` to rise again. A mutant
+       that holds the fabric side of the reset handshake one cycle longer,
+       so that ``fab_tready`` rises up to two ``clk_fab`` cycles late,
+       passed every bench run.
+     - low
+     - The interface specification states that ``fab_tready`` rises on the
+       11th or 12th ``clk_fab`` edge after ``rst_fab_n`` rises, depending on
+       the phase of ``clk_core``. The testbench fails a run in which it has
+       not risen by the 12th.
+     - bench: fab reset run, with four releases on an idle port, one at each
+       phase against ``clk_core``, and the mutation check

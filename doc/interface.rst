@@ -169,6 +169,15 @@ asserted alone, at any time.
        Bands already complete are not affected, and the serializer stream
        keeps running.
 
+A fabric reset alone does not restart the tiles' buffer sweep, and the port
+reopens soon after the pin rises. If ``rst_core_n`` stays high and
+``fab_tready`` has risen since the last core reset, ``fab_tready`` rises on the
+11th or 12th rising edge of ``clk_fab`` after ``rst_fab_n`` rises, where the
+first edge after the rise counts as the first. Which of the two it is depends
+on the phase of ``clk_core``, with the clocks in the ratio of their
+frequencies above. These counts are those of the RTL, in which each
+synchronizer takes its input on the first edge after it changes.
+
 A beat offered in the first cycle after a reset ends is held by the source
 until ``fab_tready`` rises and is then taken normally.
 

@@ -323,6 +323,9 @@ module rast_tb;
   longint core_cycle;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
+  longint fab_cycle;
+  always @(posedge clk_fab) fab_cycle <= fab_cycle + 1;
+
   // BEATS AND EXPECTED BANDS
 
   typedef struct {
@@ -654,6 +657,35 @@ module rast_tb;
     end
   end
 
+  // A fabric reset is timed only while rst_core_n stays high and the port has opened since the last core reset,
+  // because after a core reset the port also waits for the buffer sweep.
+  localparam int FAB_REOPEN_EDGES = 12;
+
+  bit core_side_open;
+  bit fab_reopen_pending;
+  int fab_release_edges;
+
+  always @(posedge clk_fab) begin
+    if (!rst_core_n) begin
+      core_side_open = 1'b0;
+      fab_reopen_pending = 1'b0;
+    end else if (!rst_fab_n) begin
+      fab_reopen_pending = core_side_open;
+      fab_release_edges = 0;
+    end else if (fab_reopen_pending) begin
+      fab_release_edges++;
+      if (fab_tready === 1'b1) begin
+        fab_reopen_pending = 1'b0;
+        $display("[%0t] fab_tready rose on clk_fab edge %0d after rst_fab_n", $realtime, fab_release_edges - 1);
+      end else if (fab_release_edges > FAB_REOPEN_EDGES) begin
+        fab_reopen_pending = 1'b0;
+        fail($sformatf("fab_tready still 0 on clk_fab edge %0d after rst_fab_n rose", FAB_REOPEN_EDGES));
+      end
+    end else if (fab_tready === 1'b1) begin
+      core_side_open = 1'b1;
+    end
+  end
+
   task automatic pulse_core_reset(int cycles);
     #(pick_real(0.1, 0.9) * core_period);
     $display("[%0t] rst_core_n low for %0d cycles, band %0d mid-band %b", $realtime, cycles, band_number, mid_band);
@@ -672,7 +704,9 @@ module rast_tb;
     rst_core_n = 1'b1;
   endtask
 
-  task automatic pulse_fab_reset(int cycles);
+  // With a slot of 0 to 3 the pin rises after a clk_fab edge whose count modulo 4 is the slot. Four successive
+  // clk_fab edges meet clk_core at four different phases, and the port's reopening time depends on that phase.
+  task automatic pulse_fab_reset(int cycles, int slot = -1);
     #(pick_real(0.1, 0.9) * fab_period);
     $display("[%0t] rst_fab_n low for %0d cycles", $realtime, cycles);
     rst_fab_n = 1'b0;
@@ -681,6 +715,11 @@ module rast_tb;
     skip_source_band();
     fabric_reset_model();
     #(real'(cycles) * fab_period + pick_real(0.0, 0.9));
+    if (slot >= 0) begin
+      @(posedge clk_fab);
+      while (fab_cycle % 4 != slot) @(posedge clk_fab);
+      #(pick_real(0.1, 0.9) * fab_period);
+    end
     rst_fab_n = 1'b1;
   endtask
 
@@ -1203,6 +1242,12 @@ module rast_tb;
     put_config_band(3, 2);
     void'(send_band());
     wait_drained(30000);
+
+    // Idle port, one release in each slot
+    for (int slot = 0; slot < 4; slot++) begin
+      pulse_fab_reset(pick(7, 10), slot);
+      repeat (20) @(posedge clk_fab);
+    end
   endtask
 
   // MODEL ACCURACY
@@ -1454,6 +1499,7 @@ module rast_tb;
     watchdog_cycles = 60000;
     errors = 0;
     core_cycle = 0;
+    fab_cycle = 0;
     fab_accepted = 0;
     gap_percent = 0;
     gap_burst = 1;
@@ -1472,6 +1518,8 @@ module rast_tb;
     previous_ready = 1'b0;
     core_low_cycles = 0;
     fab_edges_in_reset = 0;
+    core_side_open = 1'b0;
+    fab_reopen_pending = 1'b0;
     for (int tile = 0; tile < TILES; tile++) begin
       stimulus::plan_origin_x[tile] = '0;
       stimulus::plan_origin_y[tile] = '0;
