@@ -32,7 +32,10 @@ puts [format "eco: routed hold %.1f ps" $hold]
 
 # HOLD ECO
 # Routing takes a few picoseconds of hold from paths that were repaired on
-# global routes. Endpoints left under the ECO margin get delay buffers.
+# global routes. Every endpoint under 10 ps on extracted wires gets a delay
+# buffer, the margin of the earlier stages. At 3 ps the ECO left the routed
+# top at +7.4 ps in the flow and +6.6 ps in sign-off (top layout 11).
+set eco_hold_margin 10
 if {$hold < $eco_hold_margin} {
   lassign [mend_hold $eco_hold_margin] cells nets
   set pin_blockages [block_memory_pin_columns]

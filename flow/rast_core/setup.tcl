@@ -117,9 +117,6 @@ set macro_clock_tolerance 8
 # at SS, and the register files' inputs keep over 30 ps of hold at FF.
 set macro_clock_offset -5
 set hold_margin 10
-# Hold that routing takes after the repair on global routes is mended on the
-# routed top, for endpoints under this margin.
-set eco_hold_margin 3
 # Flat timing counts the outputs' budgets from the mean over every register,
 # the tiles' included, and the flow from the mean over the top's own. The
 # core clock's outputs are repaired against a hold budget tightened by the
