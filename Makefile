@@ -94,13 +94,15 @@ ci:
 # The tile is judged whole before the top, which reads its views. The
 # project's own checks follow, and every step runs, so that one failure does
 # not hide the next.
+# SIGNOFF_FLAGS passes options to both runs, such as --record or -j.
 SIGNOFF_SCRIPTS := check-floorplan check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) final-tile tile-views final-core
 	@status=0; \
-	$(SIGNOFF) run signoff/rast_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/rast_core.toml || status=1; \
+	$(SIGNOFF) run signoff/rast_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/rast_core.toml $(SIGNOFF_FLAGS) || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
