@@ -301,3 +301,63 @@ in the file named in the last column.
      -
      -
      - ``dft-simulations.rst``
+   * - tile layout 6
+     - 741c4ed
+     - route, hold ECO, views
+     - +34.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 4,599
+     - ``tile-eco.rst``
+   * - tile sign-off, whole run 5 (SIGNOFF PASS)
+     - layout of 741c4ed
+     - sign-off
+     - +42.9
+     - 0
+     - +11.4
+     -
+     - 0
+     - 4,574
+     - ``tile-eco.rst``
+   * - top layout 10r (flow of 33ce049 on tile layout 6 before its ECO)
+     - 33ce049
+     - route, hold ECO, GDS, power
+     - +114.9
+     - 0
+     - +9.5
+     -
+     - 0
+     - 76,112
+     - ``top-hold-repair.rst``, ``top-power.rst``
+   * - top layout 11
+     - c21520f
+     - route, hold ECO, GDS, power, sign-off groups but DRC
+     - +97.8
+     - 0
+     - +7.4
+     -
+     - 0
+     - 75,738
+     - ``top-hold-repair.rst``, ``top-power.rst``
+   * - top layout 12
+     - b40953c
+     - route, hold ECO, GDS, slack
+     - +97.8
+     - 0
+     - +12.6
+     -
+     - 0
+     - 75,831
+     - ``top-hold-repair.rst``
+   * - tile sign-off 6 and top sign-off 6 (make signoff, SIGNOFF PASS at both levels)
+     - clean clone of 68ee90a
+     - sign-off, project scripts
+     - +42.9, +119.1
+     - 0
+     - +11.4, +11.6
+     -
+     - 0
+     - 4,574, 4,721
+     - ``signoff-release.rst``, ``worst-paths.rst``

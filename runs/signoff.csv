@@ -1,30 +1,30 @@
 name,figure,value
-rast_tile,bench_cycles,4517
-rast_tile,bench_pixels_per_cycle,63.67
-rast_tile,cell_area_um2,4530.12
-rast_tile,core_area_um2,6992.13
-rast_tile,die_area_um2,7381.12
-rast_tile,excepted_endpoints,0
-rast_tile,exceptions,2
-rast_tile,hold_slack_ns,0.008848
-rast_tile,period_ns,1
-rast_tile,power_mw,12.8717
-rast_tile,setup_slack_ns,0.043052
-rast_tile,synth_cells,24996
-rast_tile,timed_endpoints,22984
-rast_tile,wire_length_um,156045
 rast_core,bench_cycles,4517
 rast_core,bench_pixels_per_cycle,63.67
-rast_core,cell_area_um2,4997.6
+rast_core,cell_area_um2,4721.49
 rast_core,core_area_um2,118886
 rast_core,die_area_um2,124217
 rast_core,excepted_endpoints,592
 rast_core,exceptions,14
-rast_core,hold_slack_ns,0.008746
+rast_core,hold_slack_ns,0.011608
 rast_core,max_delays_ns,1
 rast_core,period_ns,1
-rast_core,power_mw,346.104
-rast_core,setup_slack_ns,0.141335
+rast_core,power_mw,346.405
+rast_core,setup_slack_ns,0.119082
 rast_core,synth_cells,15604
 rast_core,timed_endpoints,43762
-rast_core,wire_length_um,361467
+rast_core,wire_length_um,373241
+rast_tile,bench_cycles,4517
+rast_tile,bench_pixels_per_cycle,63.67
+rast_tile,cell_area_um2,4573.61
+rast_tile,core_area_um2,6992.13
+rast_tile,die_area_um2,7381.12
+rast_tile,excepted_endpoints,0
+rast_tile,exceptions,2
+rast_tile,hold_slack_ns,0.01136
+rast_tile,period_ns,1
+rast_tile,power_mw,12.9035
+rast_tile,setup_slack_ns,0.0429
+rast_tile,synth_cells,24996
+rast_tile,timed_endpoints,22984
+rast_tile,wire_length_um,156646
