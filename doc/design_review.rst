@@ -6,7 +6,8 @@ by reviews that worked concrete cases through it and reported only faults
 that they could show. A second set of cases, found by reading the plan and
 the requirements without running anything, followed (R9 to R13). R14 to R17
 were found later by the testbench and the first layouts, and changed the
-design in the same way. Each fault below has its
+design in the same way. R18 to R23 came from reading the landed design's
+sign-off reports, its mutation check and its flow. Each fault below has its
 failing case, its severity, the fix now in the plan (Valencia-RAST plan and
 specification) or the interface specification, and the test or run that must
 show that the fix holds.
@@ -190,3 +191,49 @@ show that the fix holds.
        not risen by the 12th.
      - bench: fab reset run, with four releases on an idle port, one at each
        phase against ``clk_core``, and the mutation check
+   * - R19
+     - Top sign-off 5 read 346.1 mW for the core, which seemed to leave
+       189 mW for the top's own cells once the tiles and the macros were
+       counted at 103 mW and 54 mW.
+     - low
+     - None in the design. The top's own cells draw 7.1 mW. The other
+       182 mW is the macros' kit views, which charge 1.345 pJ for each clock
+       edge, and which the sign-off command counts on top of the
+       specification's 1.5 mW and 3 mW. The static drop is judged at that
+       pessimistic figure, and passes.
+     - per-instance power of the sign-off command (``runs/top-power.rst``)
+   * - R20
+     - Top layout 9: 9,747 of the top's 34,844 placed cells were hold
+       buffers. 5,532 of them sat on scan paths that hopped between clock
+       gates' branches, and the top's registers ran 20 ps ahead of the
+       tiles' at FF, which the outputs' hold paid for.
+     - medium
+     - Each chain takes its flops clock gate by clock gate, and the top's
+       registers are balanced to the tiles' mean arrival at FF. Hold buffers
+       fell to 4,438 (5,663 once the ECO restores 10 ps on extracted wires),
+       and scan hold buffers from 5,532 to 248.
+     - clock script (groups at SS and FF), top layouts 10r to 12
+       (``runs/top-hold-repair.rst``)
+   * - R21
+     - The tile's flow had no ECO stage, so the hold that routing took from
+       paths repaired on global routes (10 ps down to 7.2 ps) stayed in the
+       hardened tile.
+     - low
+     - A scripted hold ECO on the routed tile, which locks the cells in
+       place and routes again only the nets it touches, as the top's does.
+       Tile hold in sign-off went from +8.8 to +11.4 ps.
+     - tile sign-off 5 (``runs/tile-eco.rst``)
+   * - R22
+     - The run records gave each run's worst slack but not the paths behind
+       it, so the limiting unit and class at each corner were not visible.
+     - low
+     - The five worst paths of every level, mode and check, with their
+       class and the limit and next fix of each class.
+     - ``runs/worst-paths.rst``
+   * - R23
+     - The closest margins (the top's static drop, tile and flat FF hold,
+       macro clock alignment) were spread over several records.
+     - low
+     - The README's targets table names each with its figure and run. None
+       was given up by the changes above.
+     - ``runs/signoff-release.rst``

@@ -113,15 +113,22 @@ before the tree is built and hung on the register tree afterwards, at their
 tile's mean register arrival, aimed 5 ps early. The bin SRAMs' ``clk`` pins
 are hung on a buffer of the core clock's own ungated tree and aimed 5 ps
 ahead of the registers that feed them. ``clk_fab`` has its own small tree in
-the feeder. In the routed top the latest flop sees the clock 513.1 ps after
-the root at SS, the tiles' flops differ by 16.8 ps, and every memory clock pin
-is within 16.7 ps of its target (top layout 10).
+the feeder. In the routed top the latest flop sees the clock 524.4 ps after
+the root at SS, the tiles' flops differ by 20.0 ps, and every memory clock pin
+is within 16.1 ps of its target (top layout 12).
 
-The top's own registers are clocked ahead of the tiles' after routing, by
-about 25 ps at FF. Timed flat, every output's budget counts from the mean over
-all registers, nine in ten of them the tiles', so the hold ECO on the routed
-top repairs the core clock's outputs against a hold budget tightened by that
-lead and 15 ps more.
+The top's own registers are balanced to the tiles' mean register arrival at
+FF, where hold binds. The tiles' path is mostly trunk wire and the top's
+mostly cells, so the two meet at FF only, and at SS the top's registers are
+clocked about 26 ps after the tiles'. Timed flat, every output's budget
+counts from the mean over all registers, nine in ten of them the tiles', so
+each stage repairs the core clock's outputs against a hold budget tightened
+by the lead that it measures and 5 ps more.
+
+The top's scan chains take their flops clock gate by clock gate, so that a
+shift path leaves a gated group only once. Hold is repaired to 10 ps at the
+tree and on global routes, and the ECO on the routed top restores 10 ps on
+extracted wires (``runs/top-hold-repair.rst``).
 
 Power
 ~~~~~
@@ -138,9 +145,11 @@ mesh is dense: M8 and M9 straps 2.0 um wide (the layers' widest), one of
 each net every 10 um, and M7 straps of 0.544 um every 3.6 um. The memories'
 band north of the tiles is the farthest from the VDD bumps, which stand at
 y = 25 and 75 um. With the straps at the bump pitch it dropped 6.2%. The
-routed top drops 1.45% on VDD at the workload's 346 mW, every tile counted at
-its own 12.87 mW (power-and-drop run of top layout 10), which with the tile's
-0.103% stays within the 2% of the specification.
+routed top drops 1.449% on VDD at the workload's 346.4 mW, every tile counted
+at its own 12.90 mW (top sign-off 6), which with the tile's 0.103% stays
+within the 2% of the specification. That power counts each memory's kit view
+as well as its specification figure, 182 mW more than the specification's way
+of counting (``runs/top-power.rst``), so the drop is pessimistic.
 
 Hand-off views
 --------------

@@ -17,12 +17,11 @@ leaves on the east, the four register-file ports are on the north edge, and
 the gray stream, clock and scan pins are on the south edge. The routed top is
 in `doc/images/rast_core_routed.png`.
 
-**Status: not signed off.** The tile gives SIGNOFF PASS. The top's last whole
-run (top sign-off 5, layout 9) passed 28 checks, DRC and levels among them,
-and failed the static drop only: 1.64% on VDD against 1.6%. The flow now
-builds top layout 10 with a denser grid, which drops 1.45% in a power-and-drop
-run, and the clock, channel and flat-timing checks pass on it. Its whole
-sign-off run is the next step (`runs/top-signoff-whole.rst`).
+**Status: signed off.** `make signoff` on a clean checkout of commit 68ee90a
+gave SIGNOFF PASS for `rast_tile` (27 checks) and for `rast_core`
+(29 checks, DRC and the static drop among them), and every project script
+passed on the same layouts (`runs/signoff-release.rst`). The figures below
+come from that run unless a row names another. Nothing is pending.
 
 **RTL freeze** is declared at commit 0dea1c5 (`runs/rtl-freeze.rst`). An RTL
 change after it needs a reason from a report, a review or a failing test.
@@ -37,53 +36,66 @@ views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | tile sign-off 4 (RTL 463530b, bench 79fb33c, layout 9c4f407) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, static drop failed | top sign-off 5 (layout 9, ace3bba) |
-| Clock, tile | 1.0 GHz at SS, hold at SS and FF, 5% OCV | setup +43.1 ps, hold +8.8 ps | tile sign-off 4 |
-| Clock, top | as the tile | setup +141.3 ps, hold +8.7 ps (estimate) | top sign-off 5 |
-| Throughput | at least 63 pixels per cycle | 63.67 | tile sign-off 4 (bench workload) |
-| Tile cells | about 24,000 | 24,996 synthesized, 29,822 placed | tile sign-off 4 |
-| Top own cells | about 12,000 | 15,604 synthesized, 34,844 placed (9,747 hold buffers); 215,497 cells in all levels | top sign-off 5 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off 6 (make signoff at 68ee90a, tile layout 6) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top sign-off 6 (make signoff at 68ee90a, top layout 12) |
+| Clock, tile | 1.0 GHz at SS, hold at SS and FF, 5% OCV | setup +42.9 ps, hold +11.4 ps | tile sign-off 6 |
+| Clock, top | as the tile | setup +119.1 ps, hold +11.6 ps (estimate) | top sign-off 6 |
+| Throughput | at least 63 pixels per cycle | 63.67 | tile and top sign-off 6 (bench workload) |
+| Tile cells | about 24,000 | 24,996 synthesized, 30,371 placed | tile sign-off 6 |
+| Top own cells | about 12,000 | 15,604 synthesized, 31,585 placed (5,663 hold buffers); 215,497 cells in all levels | top sign-off 6; hold buffers counted in top layout 12 |
 | Evaluators per edge | 2 to 4 | 2 | tile synthesis (983bce3) |
-| Tile utilization | 58% | 58.33% at the floorplan, 65.2% routed | tile layout 5, tile sign-off 4 |
-| SLVT share | at most 25% of cells | tile 4.3%, top 0.1% synthesized; 0.9% and 0% routed | CI at 384fb00; tile layout 5, top layout 9 |
-| Tile insertion and skew | 350 ps, 80 ps | 207.4 ps, 11.5 ps at SS (clock script) | tile layout 5 |
-| Root to flop, skew across tiles | 595 ps, 100 ps | 513.1 ps, 16.8 ps at SS | top layout 10 (f5131ab) |
-| Macro clock alignment | 30 ps from the tile's mean register arrival | 16.7 ps at SS, 6.2 ps at FF | top layout 10 (f5131ab) |
-| Tile channels | at most 10 um | 5.22 um | top layouts 9 and 10 |
-| Static drop, tile | 0.4% | 0.103% | tile sign-off 4 |
-| Static drop, top | 1.6% | 1.64% on layout 9 (fails); 1.45% on layout 10 (estimate) | top sign-off 5; power-and-drop run of top layout 10 (f5131ab) |
-| Liberty against the tile's arcs | 5 ps at SS, TT, FF | 0.4, 0.3, 0.3 ps over 1,836 arcs | tile layout 5 |
-| Models against flat timing | 10 ps at every boundary endpoint | 0.5 ps at SS, 0.4 ps at FF over 14,392 figures (both modes) | top layout 10 (f5131ab) |
-| Flat timing | no miss at SS and FF, both modes | setup +35.0 ps, hold +21.1 ps at SS; hold +9.1 ps at FF | top layout 10 (f5131ab) |
-| Scan shift | every chain shifts | 7 tile chains and 65 top chains (50,871 flops) pass | tile layout 5, top layout 9 (ace3bba) |
+| Tile utilization | 58% | 58.33% at the floorplan, 65.8% routed | tile layout 6, tile sign-off 6 |
+| SLVT share | at most 25% of cells | tile 4.3%, top 0.1% synthesized | make signoff at 68ee90a (Vt script) |
+| Tile insertion and skew | 350 ps, 80 ps | 208.1 ps, 12.3 ps at SS (clock script) | tile layout 6 |
+| Root to flop, skew across tiles | 595 ps, 100 ps | 524.4 ps, 20.0 ps at SS | top layout 12 (clock script) |
+| Macro clock alignment | 30 ps from the tile's mean register arrival | 16.1 ps at SS, 5.4 ps at FF | top layout 12 (clock script) |
+| Tile channels | at most 10 um | 5.22 um | top layout 12 (channel script) |
+| Static drop, tile | 0.4% | 0.103% | tile sign-off 6 |
+| Static drop, top | 1.6% | 1.449% on VDD (10.1 mV) at 346.4 mW (estimate) | top sign-off 6 |
+| Liberty against the tile's arcs | 5 ps at SS, TT, FF | 0.4, 0.3, 0.3 ps over 1,836 arcs | tile layout 6 (flat-timing script) |
+| Models against flat timing | 10 ps at every boundary endpoint | 0.5 ps at SS, 0.3 ps at FF over 14,392 figures (both modes) | top layout 12 (flat-timing script) |
+| Flat timing | no miss at SS and FF, both modes | setup +34.4 ps, hold +29.9 ps at SS; hold +12.0 ps at FF | top layout 12 (flat-timing script) |
+| Scan shift | every chain shifts | 7 tile chains and 65 top chains (50,871 flops) pass | tile layout 6, top layout 12 (scan script) |
 | Four-state reset | no control output unknown after reset | pass at the top RTL, the tile RTL and the routed tile | reset simulation (frozen RTL) |
-| Mutants caught | survivors get better tests | tile 90%, top 86.7% (90% in control logic) | tile sign-off 4, top sign-off 5 |
+| Mutants caught | survivors get better tests | tile 90%, top 90% (90% in control logic at both) | tile and top sign-off 6 |
+
+The closest margins are the top's static drop (1.449% against 1.6%), the
+tile's hold (+11.4 ps), the top's and the flat hold at FF (+11.6 ps and
++12.0 ps), and the memory clocks' alignment (16.1 of 30 ps). Each is better
+than in the previous whole runs (`runs/signoff-release.rst`). The worst
+paths of every level, mode and corner, with what limits each class, are in
+`runs/worst-paths.rst`.
 
 ## Open items
 
-`tb/pending` holds one row, the top's static drop, until a whole run of top
-layout 10. Limits of what was checked, and known weaknesses:
+`tb/pending` is empty. Limits of what was checked, and known weaknesses:
 
 - The memories have typical-only views, so timing that touches them, power
-  and the static drop are estimates. The top's drop of 1.45% on layout 10
-  against its 1.6% share is the closest margin of any target, and layout 10
-  has had no DRC run yet.
+  and the static drop are estimates.
+- The sign-off command counts each memory's kit view, which charges
+  1.345 pJ for every clock edge at each clock pin, and adds the
+  specification's 1.5 mW or 3 mW on top. Of the top's 346.4 mW, 182 mW is
+  that view power, and the top's own cells draw 7.1 mW
+  (`runs/top-power.rst`). The drop is judged at the overstated figure, and
+  passes. The command offers no way to count the specification's figure
+  alone, so no check stands for it.
 - The sign-off command's DRC ran on 260 of the top's 1,296 windows and 36 of
   the tile's 91; another `--seed` draws others. Its LVS traces metal to pins
   and extracts no devices, since the kit has no LVS deck.
-- Five tile mutants and six top mutants survive. Each is listed in
+- Five tile mutants and five top mutants survive. Each is listed in
   `tb/README.rst` with the reason that no run sees it: most only widen a
-  clock gate's enable, two are equivalent, and one (the fabric reset's
-  handshake) would need a bound on how soon `fab_tready` reopens, which the
-  interface specification does not give.
-- The top's own cells are 34,844 after routing against the plan's 12,000,
-  9,747 of them hold buffers, most on scan paths between gated groups.
-- Scan shift at the top ran on layout 9; layout 10 differs from it only in
-  the grid and the ECO's buffers.
+  clock gate's enable, and two are equivalent.
+- The top's own cells are 31,585 after routing against the plan's 12,000.
+  5,663 are hold buffers, most of them on transfers between wide gated
+  registers (the join's skid buffer, the lane FIFOs, the fabric FIFO) and on
+  the memories' 50 ps input hold, repaired to a 10 ps margin
+  (`runs/top-hold-repair.rst`).
+- The top's registers are balanced to the tiles' at FF and come 26 ps after
+  them at SS, which costs the top 22 ps of setup against top layout 9.
 - The bank SRAMs and register files are clocked by hand-hung buffers aimed
-  5 ps ahead of their registers, and the hold ECO widens the outputs' hold
-  budget by the tiles' lead at FF, which it measures on each layout.
+  5 ps ahead of their registers, and each stage widens the core clock
+  outputs' hold budget by the tiles' lead at FF, which it measures on each
+  layout.
 
 ## Building
 
