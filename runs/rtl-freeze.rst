@@ -58,3 +58,8 @@ its scan twin, fill 58.33% of that core at the floorplan (tile layout 5). At
 a 2:1 aspect on the 0.27 um row grid, the nearest outlines are 225 rows
 (58.3%, the die used) and 226 rows (122.04 x 61.02 um, 57.8%), so
 121.5 x 60.75 um is the outline for the limits.
+
+Since the freeze. The RTL has not changed. The interface specification now
+bounds how soon ``fab_tready`` reopens after a fabric reset, and the bench
+checks it (commit 2d4d40c), so the top's mutation check catches 90% of all
+mutants and 90% in control logic (top sign-off 6).
