@@ -191,6 +191,7 @@ show that the fix holds.
        not risen by the 12th.
      - bench: fab reset run, with four releases on an idle port, one at each
        phase against ``clk_core``, and the mutation check
+       (``runs/fab-reset-bound.rst``)
    * - R19
      - Top sign-off 5 read 346.1 mW for the core, which seemed to leave
        189 mW for the top's own cells once the tiles and the macros were

@@ -361,3 +361,13 @@ in the file named in the last column.
      - 0
      - 4,574, 4,721
      - ``signoff-release.rst``, ``worst-paths.rst``
+   * - testbench, fabric reset bound and mutation check
+     - 2d4d40c
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fab-reset-bound.rst``
