@@ -124,6 +124,21 @@ midway between early and late arrival:
      - 6.2 ps
      - 5.4 ps
 
+The clock script prints every group. The largest groups of top layout 12
+at FF, from its log in the run of ``signoff-release.rst``::
+
+   group clk_core u_broadcaster.u_group_gate: 274 registers, mean 285.8 ps (+4.1 against the tiles), spread 9.6 ps
+   group clk_core u_collector.u_join.u_out_buffer.g_entry[2].u_gate: 257 registers, mean 275.0 ps (-6.6 against the tiles), spread 8.1 ps
+   group clk_core u_collector.u_join.u_out_buffer.g_entry[1].u_gate: 257 registers, mean 280.6 ps (-1.0 against the tiles), spread 9.3 ps
+   group clk_core u_collector.u_join.u_out_buffer.g_entry[0].u_gate: 257 registers, mean 276.9 ps (-4.7 against the tiles), spread 5.2 ps
+   group clk_core u_loader.g_part_origin[1].u_gate: 256 registers, mean 278.2 ps (-3.4 against the tiles), spread 2.8 ps
+   group clk_core u_loader.u_group_gate: 233 registers, mean 282.1 ps (+0.5 against the tiles), spread 2.3 ps
+   group clk_core ungated: 185 registers, mean 274.3 ps (-7.3 against the tiles), spread 13.0 ps
+   group clk_fab ungated: 167 registers, mean 146.2 ps, spread 19.5 ps
+
+Layout 12 differs from layout 11 only in the ECO's cells, and its clock
+figures are those of layout 11 within 0.1 ps.
+
 Scan hold buffers fell by 5,284 and the balance removed the ECO's buffers
 and the reopened nets. The top's registers now come 25.7 ps after the tiles'
 at SS. That costs setup on the top's paths into the tiles (routed setup fell
