@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -99,7 +100,7 @@ SIGNOFF_SCRIPTS := check-floorplan check-vt check-clocks check-channels flat-tim
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) final-tile tile-views final-core
+	$(MAKE) final-tile tile-views final-core handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/rast_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/rast_core.toml $(SIGNOFF_FLAGS) || status=1; \

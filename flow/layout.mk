@@ -198,6 +198,35 @@ route-core: $(CORE_LAYOUT)/5_route.odb
 
 final-core: $(CORE_LAYOUT)/6_final.gds
 
+# TOP VIEWS
+# The top's views are written as the tile's are, each corner in a session of
+# its own with the tile's view of that corner.
+CORE_ABSTRACT_STAGE := 6_final
+CORE_VIEW_SDC := $(CORE_LAYOUT)/rast_core.views.sdc
+CORE_LIBS := $(foreach view,slow typical fast,$(CORE_LAYOUT)/rast_core_$(view).lib)
+
+.PHONY: core-views
+
+$(CORE_LAYOUT)/rast_core.lef: $(CORE_FLOW)/abstract.tcl $(CORE_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb
+	$(call layout_stage,$<,$(CORE_LAYOUT),,,ABSTRACT_STAGE=$(CORE_ABSTRACT_STAGE))
+
+$(CORE_VIEW_SDC): $(CORE_LAYOUT_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+core_view = $(call layout_stage,$<,$(CORE_LAYOUT),,$(CORE_VIEW_SDC),LAYOUT_CORNER=$(1) VIEW_NAME=$(2) VIEW_STAGE=$(CORE_ABSTRACT_STAGE) TILE_LEF=$(TILE_LAYOUT)/rast_tile.lef)
+
+$(CORE_LAYOUT)/rast_core_slow.lib: $(CORE_FLOW)/views.tcl $(CORE_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb $(CORE_VIEW_SDC) $(TILE_LIBS)
+	$(call core_view,SS,slow)
+
+$(CORE_LAYOUT)/rast_core_typical.lib: $(CORE_FLOW)/views.tcl $(CORE_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb $(CORE_VIEW_SDC) $(TILE_LIBS)
+	$(call core_view,TT,typical)
+
+$(CORE_LAYOUT)/rast_core_fast.lib: $(CORE_FLOW)/views.tcl $(CORE_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb $(CORE_VIEW_SDC) $(TILE_LIBS)
+	$(call core_view,FF,fast)
+
+core-views: $(CORE_LAYOUT)/rast_core.lef $(CORE_LAYOUT)/6_final.gds $(CORE_LIBS)
+
 # PICTURES
 # $(call layout_image,def,png,extra lefs,width in pixels,area in microns)
 define layout_image
@@ -269,31 +298,40 @@ check-channels: $(CORE_LAYOUT)/1_floorplan.odb scripts/check_channels.tcl
 
 # The flat design and the top on the tile's views are timed in sessions of
 # their own, one for each corner and mode, then the flat design again with
-# the port budgets' reference registers of the modelled run, and the tile's
-# own arcs against its view at each corner. Each session leaves its exit
-# status beside its log, and a missing status fails.
+# the port budgets' reference registers of the modelled run, and each level's
+# own arcs against its views at each corner. Each session leaves its exit
+# status beside its log, and a missing status fails. The parts, corners,
+# modes and levels can be narrowed for a single comparison, with the part
+# that it reads from included.
+FLAT_PARTS ?= flat model common arcs liberty
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+VIEW_LEVELS ?= rast_tile rast_core
+VIEW_CORNERS ?= SS TT FF
 flat_env = FLAT_TILE=$(TILE_LAYOUT) FLAT_CORE=$(CORE_LAYOUT) FLAT_CORE_STAGE=$(CORE_TIMING_STAGE) FLAT_RESULTS=$(CHECKS) \
 	FLAT_MODEL_LIMIT=$(MODEL_LIMIT) FLAT_LIBERTY_LIMIT=$(LIBERTY_LIMIT)
 
 # $(call flat_session,log stem,environment)
 define flat_session
 { rm -f $(CHECKS)/$(1).status; $(flat_env) $(2) $(SCRIPT_RUN) scripts/flat_timing.tcl > $(CHECKS)/$(1).log 2>&1; \
-  echo $$? > $(CHECKS)/$(1).status; } &
+  echo $$? > $(CHECKS)/$(1).status; } & sessions=$$((sessions + 1));
 endef
 
-flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/flat_timing.tcl
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/timing_*; \
-	for part in flat model common; do \
-	  for corner in SS FF; do \
-	    for mode in func shift; do \
+flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CORE_LIBS) scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/timing_*; sessions=0; \
+	for part in $(filter flat model common,$(FLAT_PARTS)); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
 	      $(call flat_session,timing_$${part}_$${corner}_$$mode,FLAT_PART=$$part FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	        FLAT_SDC=constraints/rast_core.$$mode.sdc) \
 	    done; \
 	  done; wait; \
 	done; \
-	for part in tile liberty; do \
-	  for corner in SS TT FF; do \
-	    $(call flat_session,timing_$${part}_$$corner,FLAT_PART=$$part FLAT_CORNER=$$corner) \
+	for part in $(filter arcs liberty,$(FLAT_PARTS)); do \
+	  for level in $(VIEW_LEVELS); do \
+	    for corner in $(VIEW_CORNERS); do \
+	      $(call flat_session,timing_$${part}_$${level}_$$corner,FLAT_PART=$$part FLAT_LEVEL=$$level FLAT_CORNER=$$corner) \
+	    done; \
 	  done; wait; \
 	done; \
 	status=0; \
@@ -301,7 +339,8 @@ flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMIN
 	  grep -E '^(PASS|FAIL|Error)|WNS|largest' $$log | sed "s|^|$$(basename $$log .log): |"; \
 	  test "$$(cat $${log%.log}.status 2>/dev/null)" = 0 || status=1; \
 	done; \
-	test $$(ls $(CHECKS)/timing_*.status | wc -l) -eq 18 || status=1; \
+	test $$(ls $(CHECKS)/timing_*.status | wc -l) -eq $$sessions || status=1; \
+	test $$sessions -gt 0 || status=1; \
 	exit $$status
 
 # DFT SIMULATION

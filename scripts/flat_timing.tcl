@@ -207,62 +207,103 @@ switch $part {
     }
   }
 
-  tile - liberty {
-    # TILE VIEW
-    # The tile's own arcs against its view, under constraints that both can
-    # take: each input launched and each output captured at the clock pin.
-    # Both sessions take the constraints' derates, as the top does: the view
-    # holds them in its checks, and its delays take them from the session.
-    if {$part eq "tile"} {
-      foreach file [kit_libraries $corner] {
+  arcs - liberty {
+    # LEVEL VIEW
+    # A level's own arcs against its view, under constraints that both can
+    # take: each input launched and each output captured at its clock pin.
+    # Both sessions take the constraints' derates, as the level above does:
+    # the view holds them in its checks, and its delays take them from the
+    # session. The top's own arcs run through the tiles' views of the same
+    # corner, as its view does.
+    set level $::env(FLAT_LEVEL)
+    set folder [dict get [dict create rast_tile $tile_folder rast_core $core_folder] $level]
+    set view [dict get $tile_views $corner]
+    set libraries [kit_libraries $corner]
+    if {$level eq "rast_core"} {
+      lappend libraries {*}$::memory_libraries $tile_folder/rast_tile_$view.lib
+    }
+    if {$part eq "arcs"} {
+      foreach file $libraries {
         read_liberty $file
       }
-      read_verilog $tile_folder/6_final.v
-      link_design rast_tile
-      read_spef [level_parasitics rast_tile $tile_folder 6_final]
+      read_verilog $folder/6_final.v
+      link_design $level
+      read_spef [level_parasitics $level $folder 6_final]
     } else {
-      foreach file [concat [kit_libraries $corner] $tile_folder/rast_tile_[dict get $tile_views $corner].lib] {
+      foreach file [concat $libraries $folder/${level}_$view.lib] {
         read_liberty $file
       }
-      set channel [open $tile_folder/6_final.v]
+      set channel [open $folder/6_final.v]
       set text [read $channel]
       close $channel
+      set module [regexp -inline "module $level \\((.*?)\\);.*?endmodule" $text]
+      if {![llength $module]} {
+        error "no module $level in $folder/6_final.v"
+      }
       set ports {}
       set declarations {}
-      foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $text] {
+      foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} [lindex $module 0]] {
         lappend ports $name
         lappend declarations "  $direction $range$name;"
       }
       if {![llength $ports]} {
-        error "no ports found in $tile_folder/6_final.v"
+        error "no ports found in $folder/6_final.v"
       }
-      set wrapper $results/rast_tile_harness.v
+      set wrapper $results/${level}_harness.v
       set channel [open $wrapper w]
-      puts $channel "module rast_tile_harness ([join $ports {, }]);"
+      puts $channel "module ${level}_harness ([join $ports {, }]);"
       puts $channel [join $declarations \n]
-      puts $channel "  rast_tile u_tile ([join [lmap port $ports { string cat .$port ($port) }] {, }]);"
+      puts $channel "  $level u_level ([join [lmap port $ports { string cat .$port ($port) }] {, }]);"
       puts $channel "endmodule"
       close $channel
       read_verilog $wrapper
-      link_design rast_tile_harness
+      link_design ${level}_harness
     }
-    create_clock -name clk_core -period 1000 [get_ports clk_core]
+
+    # Every input is launched and every output captured by each clock, and
+    # the clocks are asynchronous, so each port is timed against the clock
+    # of the registers behind it.
+    set clock_ports {}
+    foreach {clock period} {clk_core 1000 clk_fab 1250} {
+      if {[llength [get_ports -quiet $clock]]} {
+        create_clock -name $clock -period $period [get_ports $clock]
+        lappend clock_ports [get_ports $clock]
+      }
+    }
+    if {[llength [all_clocks]] > 1} {
+      set groups {}
+      foreach clock [all_clocks] {
+        lappend groups -group $clock
+      }
+      set_clock_groups -asynchronous {*}$groups
+    }
     set_propagated_clock [all_clocks]
-    set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
-    set_input_delay 0 -clock clk_core $inputs
-    set_output_delay 0 -clock clk_core [all_outputs]
+    set inputs [all_inputs]
+    foreach port $clock_ports {
+      set inputs [lsearch -all -inline -not -exact $inputs $port]
+    }
+    foreach clock [all_clocks] {
+      set_input_delay 0 -clock $clock -add_delay $inputs
+      set_output_delay 0 -clock $clock -add_delay [all_outputs]
+    }
     set_load 10 [all_outputs]
+    # The top's constraints waive hold on the asynchronous reset pins, so its
+    # view has no hold check there.
+    set resets [get_ports -quiet {rst_core_n rst_fab_n}]
+    if {[llength $resets]} {
+      set_false_path -hold -from $resets
+    }
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
-    report_slack "$part $corner"
+    report_slack "$part $level $corner"
 
     set ports {}
     foreach port [concat $inputs [all_outputs]] {
       dict set ports [get_full_name $port] [slacks $port]
     }
-    write_slacks $results/ports_${part}_$corner.txt $ports
+    write_slacks $results/ports_${part}_${level}_$corner.txt $ports
     if {$part eq "liberty"} {
-      compare liberty_against_arcs_$corner $ports [read_slacks $results/ports_tile_$corner.txt] $::env(FLAT_LIBERTY_LIMIT)
+      compare liberty_against_arcs_${level}_$corner $ports [read_slacks $results/ports_arcs_${level}_$corner.txt] $::env(FLAT_LIBERTY_LIMIT)
     }
   }
 
