@@ -45,7 +45,7 @@ check-vt: $(TILE_NETLIST) $(CORE_NETLIST)
 	  awk -v limit=$(SLVT_LIMIT) -v name=$$netlist ' \
 	    $$1 ~ /_ASAP7_75t_[A-Z]+$$/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
 	    END { if (!cells) { print name ": no kit cells found"; exit 1 } \
-	          share = 100 * slvt / cells; printf "%s: %d cells, %d SLVT (%.1f%%, limit %d%%)\n", name, cells, slvt, share, limit; \
+	          share = 100 * slvt / cells; printf "%s %s: %d cells, %d SLVT (%.1f%%, limit %d%%)\n", (share > limit ? "FAIL" : "PASS"), name, cells, slvt, share, limit; \
 	          exit share > limit }' $$netlist || exit 1; \
 	done
 
