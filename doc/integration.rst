@@ -1,10 +1,19 @@
 Valencia-RAST integration notes
 ===============================
 
-These notes derive the floorplan, the clock plan and the power plan of both
-levels from the data flow and the targets, and tell chip integration what
-the hand-off views assume. Figures name the layout run that gave them (see
-the run records in ``runs/``).
+The core goes to the chip as one hardened block, ``rast_core``, of
+1078.272 x 115.2 um. It holds eight copies of the hardened tile ``rast_tile``
+(121.5 x 60.75 um, all in R0) in one row, the 32 register files
+(``fakeregfile_128x64``) and two bin SRAMs (``fakeram_256x128``) around them,
+and the feeder, collector and reset logic of the top. ``clk_core`` runs at
+1.0 GHz and ``clk_fab`` at 800 MHz, and one supply pair, VDD and VSS, feeds
+both levels. Both levels are signed off, the tile by tile sign-off 6 on tile
+layout 6 and the top by top sign-off 6 on top layout 12, both from commit
+68ee90a.
+
+Every figure names the run that made it, by its name in the run table
+(``runs/README.rst``). A figure that rests on the memories' typical-only views
+is marked as an estimate.
 
 Tile
 ----
@@ -13,77 +22,169 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The first synthesis of the tile gave 24,978 cells (``QUAD_EVALS`` = 2, see the
-plan, Sizing), 3,668 um2 of cell area, about 4,070 um2 once every flop is
+plan, Sizing) and 3,668 um2 of cell area, about 4,070 um2 once every flop is
 counted at the size of its scan twin. At 58% utilization the core needs
 7,016 um2. With a 2:1 outline and 1.08 um core margins the flow set the die to
-121.5 x 60.75 um (core 119.34 x 58.59 um). The die is now held at that size,
-so the pins stay where the top's floorplan expects them. The netlist of the
-frozen RTL (24,996 cells) starts at 58.33% and is 65.2% after routing, with
-the scan flops, clock tree, hold and repair buffers (tile sign-off run 4).
-This die is the outline for the limits.
+121.5 x 60.75 um (core 119.34 x 58.59 um). We hold the die at that size, so
+the pins stay where the top's floorplan expects them, and it is the outline
+for the limits. The netlist of the frozen RTL (24,996 cells) fills 58.33% of the
+core at the floorplan and 65.8% after routing, with the scan flops, clock
+tree, hold and repair buffers (30,371 placed cells, tile sign-off 6).
 
-Edges and pins
-~~~~~~~~~~~~~~
+Pins
+~~~~
+
+The tile has 919 signal pins and the two supply nets. Positions are pin
+centres in um from the tile's lower-left corner, as the LEF abstract gives
+them. The abstract blocks M1 to M6 over the whole die, so the top crosses a
+tile on M7 only.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 34 8 48
 
    * - Edge
      - Pins
      - Layer
-     - Placement
+     - Position
    * - West
-     - ``chain_in_data``, ``chain_in_valid``, ``chain_in_ready``
+     - ``chain_in_ready``, ``chain_in_valid``, ``chain_in_data[135:0]``
+       (138 pins)
      - M6
-     - one 136-bit lane in the lower half of the edge
+     - y = 5.712 to 30.224, in that order upwards, on every second track
+       between the supply straps
    * - East
-     - ``chain_out_data``, ``chain_out_valid``, ``chain_out_ready``
+     - ``chain_out_ready``, ``chain_out_valid``, ``chain_out_data[135:0]``
      - M6
-     - each pin at the same y as its west twin, so tiles abut in a row
+     - each pin at the y of its west twin, so tiles abut in a row
    * - North
      - ``mem_*`` (592 pins)
      - M5
-     - ports 0 and 1 under the channel of macro pair 0 (west half), ports 2
-       and 3 under pair 1 (east half)
+     - port 0 at x = 20.03 to 30.35, port 1 at 30.40 to 40.28, port 2 at
+       80.75 to 91.07, port 3 at 91.12 to 101.05, on every free track. Each
+       port runs ``ren``, ``wen``, ``raddr``, ``waddr``, ``wmask``,
+       ``wdata``, ``rdata`` from west to east
    * - South
-     - ``gray_*``, ``clk_core``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk_core``
      - M5
-     - clock in the middle, gray pins under the collector lane slice, every
-       pin four tracks from the next, since the top drops each net to M4 at
-       its pin
+     - x = 60.54, the track nearest the middle
+   * - South
+     - ``gray_data[31:0]``, ``gray_valid``, ``gray_ready``, ``rst_n``,
+       ``scan_en``
+     - M5
+     - x = 55.88 to 65.53, around the clock pin, at least four tracks apart
+   * - South
+     - ``scan_in[i]``, ``scan_out[i]`` (i = 0 to 6)
+     - M5
+     - at a quarter and three quarters of the i-th seventh of the width,
+       from ``scan_in[0]`` at 4.43 to ``scan_out[6]`` at 117.23
+   * - Supply
+     - ``VDD``, ``VSS``
+     - M6
+     - 22 straps of each net across the core (x = 1.08 to 120.43),
+       0.288 um wide, VSS at y = 1.593 + 2.7 k and VDD at 1.977 + 2.7 k
+       (k = 0 to 21)
 
-The chain crosses the tile on M6 between the west capture flops and the
-east output flops. The cells behind the north pins are held north of the
-chain lane during placement, so the 592 memory nets leave the lane's M6
-tracks to the chain.
+Ports 0 and 1 sit under the channel of macro pair 0 (west half) and ports 2
+and 3 under pair 1 (east half). The chain crosses the tile on M6 between the
+west capture flops and the east output flops. The cells behind the north
+pins are held north of the chain lane during placement, so the 592 memory
+nets leave the lane's M6 tracks to the chain. The south pins stand four
+tracks apart because the top drops each of their nets to M4 right at the pin.
 
-North-port budget
-~~~~~~~~~~~~~~~~~
+Port budgets
+~~~~~~~~~~~~
 
-Port budgets count from the mean register clock arrival. The tile has
-1000 - 650 - 30 = 320 ps, less OCV, for its flop-to-pin and pin-to-flop paths.
-At the top, read data is the macro's 218 ps clock-to-output (240 ps with the
-10% derate for a typical-only view) plus the wire, which must stay within
-650 ps. The macros need 50 ps of setup and 50 ps of hold on their inputs
-(55 ps derated). This holds only while every macro clock pin sees its tile's
-mean register arrival, which the top aligns within 30 ps.
+Every budget counts from the mean clock arrival at the tile's registers, as
+the sign-off command counts it, and not from the clock pin. Once the tree is
+built, the constraints name the register nearest that mean as the reference
+of every budget (``u_front.u_stepper.span_gap[9]``, as ``make handoff``
+resolves it at SS). In tile sign-off 6 the mean arrival is 183.2 ps after the
+clock pin at SS, 134.1 ps at TT and 106.1 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Max (ps)
+     - Min (ps)
+   * - ``chain_in_data``, ``chain_in_valid``, ``chain_out_ready``
+     - in
+     - 350
+     - 0
+   * - ``chain_in_ready``, ``chain_out_data``, ``chain_out_valid``
+     - out
+     - 350
+     - 0
+   * - ``mem_rdata``
+     - in
+     - 650
+     - 150
+   * - ``mem_ren``, ``mem_raddr``, ``mem_wen``, ``mem_waddr``, ``mem_wmask``,
+       ``mem_wdata``
+     - out
+     - 650
+     - -50
+   * - ``gray_ready``
+     - in
+     - 450
+     - 0
+   * - ``gray_data``, ``gray_valid``
+     - out
+     - 450
+     - 0
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 500
+     - 0
+   * - ``scan_out``
+     - out
+     - 500
+     - 0
+   * - every port, shift mode
+     - both
+     - 2000
+     - 0
+
+In the functional mode ``scan_en`` is held at 0, so its budget is not timed.
+Every input is driven by a BUFx4 cell, the chain outputs carry 4 fF and every
+other output 10 fF.
+
+North edge. The tile has 1000 - 650 - 30 = 320 ps, less OCV, for its
+flop-to-pin and pin-to-flop paths. At the top, read data is the macro's
+218 ps clock-to-output (240 ps with the 10% derate for a typical-only view)
+plus the wire, which must stay within 650 ps. The register files need 50 ps
+of setup and 50 ps of hold on their inputs (55 ps derated). The tile holds its
+memory outputs 50 ps past its mean clock arrival (the -50 ps minimum), so the
+hold buffers for the macros sit in the tile and not in the top's macro
+channels. All of this holds only while every macro clock pin sees its tile's
+mean register arrival, which the top aligns within 30 ps. The macro figures
+are estimates.
 
 Clock
 ~~~~~
 
-One tree from the south clock pin, built with the wire resistance of M5,
-on which it is routed. Targets: 350 ps insertion and 80 ps skew. The signed-off
-tile has 184.6 ps and 11.6 ps at SS.
+The tile has one clock tree from the south clock pin, built with the wire
+resistance of M5, on which it is routed. The targets are 350 ps insertion and
+80 ps skew. With its clock pin ideal the tile has 208.1 ps insertion and
+12.3 ps skew at SS, and 122.1 ps and 11.9 ps at FF (clock script, tile
+layout 6). The mean late
+arrival at its registers, counted from the pin, is 186.9 ps at SS, 137.2 ps at
+TT and 109.0 ps at FF (tile layout 6, written with its timing views). The top
+clocks each register file at that arrival behind its tile's clock pin.
 
 Power
 ~~~~~
 
-M1 and M2 rails, with M5 straps at 1.35 um and M6 straps. The supply pins are
-the M6 straps. The static drop budget of 2% is shared out as 0.4% in the tile
-(from its pins) and 1.6% at the top (from the bumps), since the two add. Most
-of the tile's drop is in the rails between strap vias, which is why the M5
-straps are 1.35 um apart. The signed-off tile drops 0.103% at its workload's
-12.9 mW (tile sign-off 3).
+The tile's grid has M1 and M2 rails on every row, M5 straps 0.12 um wide with
+a VDD and VSS pair every 1.35 um, and M6 straps 0.288 um wide with a pair
+every 2.7 um. The M6
+straps are the supply pins. The static drop budget of 2% is shared as 0.4% in
+the tile (from its pins) and 1.6% at the top (from the bumps), since the two
+add. Most of the tile's drop is in the rails between strap vias, which is why
+the M5 straps are 1.35 um apart. At its workload the tile draws 12.90 mW at
+TT, 18.4 mA from 0.7 V, and drops 0.103% (0.72 mV) (tile sign-off 6).
 
 Top
 ---
@@ -91,75 +192,719 @@ Top
 Row and channels
 ~~~~~~~~~~~~~~~~
 
-The die is 1078.3 x 115.2 um. Eight tiles stand in one row, all in R0, with
-plain channels of 5.22 um. Each tile's four register files stand 2.61 um north
-of it as two mirrored pairs (MY and R0), pins facing a shared channel of
-about 25 um, which carries the tile's memory nets. The top's M6 straps follow
-the tile's M6 supply pins, and no top M6 shape stays in the channels between
-tiles, where the chain crosses on M6. During detailed routing M5 is blocked
-over the register files' pin columns, which keeps their M4 pins reachable. The feeder and both bin SRAMs sit at the west end next to
-tile 0's chain input, with the ``fab_*`` pins on the west edge. The collector
-strip runs under the tiles. All ``ser_*`` pins and ``clk_core`` are at the
-middle of the south edge, beside the join's output register.
+The die is 1078.272 x 115.2 um with a core margin of 2.16 um. Eight tiles
+stand in one row, all in R0, with plain channels of 5.22 um. Each tile's four
+register files stand 2.61 um north of it as two mirrored pairs (MY and R0),
+pins facing a shared channel of 25.05 um (pair 0) or 24.47 um (pair 1), which
+carries the tile's memory nets. The feeder and both bin SRAMs sit at the west
+end next to tile 0's chain input, with the ``fab_*`` pins on the west edge.
+The collector strip, 13.4 um high, runs under the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_tile0`` to ``u_tile7``
+     - ``rast_tile``
+     - x = 67.392 + 126.72 k, y = 15.552
+     - R0
+   * - ``u_tile_memk.u_port0``, ``u_port2``
+     - ``fakeregfile_128x64``
+     - x = 76.608 and 137.664, plus 126.72 k, y = 78.912
+     - MY
+   * - ``u_tile_memk.u_port1``, ``u_port3``
+     - ``fakeregfile_128x64``
+     - x = 110.016 and 170.496, plus 126.72 k, y = 78.912
+     - R0
+   * - ``u_bank0.u_macro``
+     - ``fakeram_256x128``
+     - 14.4, 15.552
+     - MY
+   * - ``u_bank1.u_macro``
+     - ``fakeram_256x128``
+     - 44.928, 15.552
+     - R0
+
+The top's M6 straps follow the tiles' M6 supply pins, and no top M6 shape
+stays in the channels between tiles, where the chain crosses on M6. During
+detailed routing M5 is blocked over the register files' pin columns, which
+keeps their M4 pins reachable.
+
+Pins
+~~~~
+
+The top has 529 signal pins. Positions are pin centres in um from the die's
+lower-left corner (top layout 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 8 42
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position
+   * - West
+     - ``clk_fab``, ``rst_fab_n``, ``fab_tdata[127:0]``, ``fab_tdest[2:0]``,
+       ``fab_tlast``, ``fab_tready``, ``fab_tuser``, ``fab_tvalid``
+     - M4
+     - y = 51.04 to 64.09, two tracks apart, beside the bin SRAMs
+   * - South, middle
+     - ``clk_core``
+     - M5
+     - x = 539.10
+   * - South, middle
+     - ``ser_tdata[255:0]``, ``ser_tlast``, ``ser_tvalid``, ``ser_tready``,
+       ``rst_core_n``, ``scan_en``
+     - M5
+     - x = 524.65 to 554.08, around the clock pin, beside the join's output
+       register
+   * - South
+     - ``scan_in[7k+i]``, ``scan_out[7k+i]`` (tile chains 0 to 55)
+     - M5
+     - straight below tile k's ``scan_in[i]`` and ``scan_out[i]``
+   * - South
+     - ``scan_in``, ``scan_out`` 56 to 64 (the top's chains)
+     - M5
+     - below the part of the row that each chain serves, between x = 13.98
+       and 725.72
+   * - Supply
+     - ``VDD``, ``VSS``
+     - M9
+     - the M9 straps (2.0 um wide, full core height) and the bump pads, see
+       Power
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets count from the mean clock arrival at the top's registers of
+each port's clock, as the sign-off command counts it. The command times the
+tiles by their views, so each mean is over the top's registers of that clock
+(5,440 on ``clk_core`` and 1,231 on ``clk_fab``). In top sign-off 6 the
+``clk_core`` mean lies 482.6 ps after its pin at SS, 357.0 ps at TT and
+284.8 ps at FF, and the ``clk_fab`` mean 261.4 ps, 191.0 ps and 150.6 ps after
+its pin. The reference registers, as ``make handoff`` resolves them at SS, are
+``u_broadcaster.u_out_buffer.g_entry[0].word[92]`` for ``clk_core`` and
+``u_fifo.g_entry[7].word[7]`` for ``clk_fab``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``fab_tdata``, ``fab_tdest``, ``fab_tuser``, ``fab_tlast``,
+       ``fab_tvalid``
+     - in
+     - ``clk_fab``
+     - 500
+     - 0
+   * - ``fab_tready``
+     - out
+     - ``clk_fab``
+     - 500
+     - 0
+   * - ``ser_tready``
+     - in
+     - ``clk_core``
+     - 450
+     - 0
+   * - ``ser_tdata``, ``ser_tlast``, ``ser_tvalid``
+     - out
+     - ``clk_core``
+     - 450
+     - 0
+   * - ``scan_en``, ``scan_in[62:0]``
+     - in
+     - ``clk_core``
+     - 500
+     - 0
+   * - ``scan_out[62:0]``
+     - out
+     - ``clk_core``
+     - 500
+     - 0
+   * - ``scan_in[64:63]``, ``scan_out[64:63]``
+     - in, out
+     - ``clk_fab``
+     - 500
+     - 0
+   * - ``rst_core_n``, ``rst_fab_n``
+     - in
+     -
+     - 1000 to the synchronizers' first stage, no hold check
+     -
+   * - every port but the resets, shift mode
+     - both
+     - its chain's or its own
+     - 2000
+     - 0
+
+For example, a ``fab_*`` input may reach its pin up to 500 ps after the
+``clk_fab`` edge reaches the reference register, and must not change before
+that edge, which at SS comes 261.4 ps after the edge at the ``clk_fab`` pin.
+In the functional mode ``scan_en`` is held at 0, so its budget is not timed.
+Every input is driven by a BUFx4 cell and every output carries 10 fF.
+
+Timed flat, with the tiles as routed netlists, every output's budget counts
+from the mean over all registers, nine in ten of them the tiles', which at SS
+lies about 23 ps ahead of the mean over the top's registers. The project's
+flat-timing script times the design both ways.
 
 Clock
 ~~~~~
 
 A balanced trunk runs from ``clk_core`` at the middle of the south edge to
-the eight tile clock pins. Root to tile pin is at most 245 ps, so root to any
-flop is at most 595 ps with the tile's 350 ps. Skew across all tiles' flops
-is at most 100 ps. The register files' ``rclk`` and ``wclk`` are disconnected
-before the tree is built and hung on the register tree afterwards, at their
-tile's mean register arrival, aimed 5 ps early. The bin SRAMs' ``clk`` pins
-are hung on a buffer of the core clock's own ungated tree and aimed 5 ps
-ahead of the registers that feed them. ``clk_fab`` has its own small tree in
-the feeder. In the routed top the latest flop sees the clock 524.4 ps after
-the root at SS, the tiles' flops differ by 20.0 ps, and every memory clock pin
-is within 16.1 ps of its target (top layout 12).
+the eight tile clock pins on M6 and M7, with a buffer at least every 150 um.
+With the tile's 350 ps, the 595 ps that the specification allows from the
+root to any flop left 245 ps to the tile pin. The routed trunk reaches the
+tile pins at 285.1 to 291.7 ps at SS, over that share, but the tile's tree
+takes at most 208.1 ps, so the latest flop sees the clock 524.4 ps after the
+root (top layout 12).
 
-The top's own registers are balanced to the tiles' mean register arrival at
-FF, where hold binds. The tiles' path is mostly trunk wire and the top's
-mostly cells, so the two meet at FF only, and at SS the top's registers are
-clocked about 26 ps after the tiles'. Timed flat, every output's budget
-counts from the mean over all registers, nine in ten of them the tiles', so
-each stage repairs the core clock's outputs against a hold budget tightened
-by the lead that it measures and 5 ps more.
+The register files' ``rclk`` and ``wclk`` are disconnected before the tree is
+built and hung on the register tree afterwards, at their tile's mean register
+arrival, aimed 5 ps early. The bin SRAMs' ``clk`` pins are hung on a buffer of
+the core clock's ungated tree and aimed 5 ps ahead of the registers that
+feed them. ``clk_fab`` has a small tree of its own in the feeder.
 
-The top's scan chains take their flops clock gate by clock gate, so that a
-shift path leaves a gated group only once. Hold is repaired to 10 ps at the
-tree and on global routes, and the ECO on the routed top restores 10 ps on
-extracted wires (``runs/top-hold-repair.rst``).
+The top's registers are balanced to the tiles' mean register arrival at FF,
+where hold binds. The tiles' path is mostly trunk wire and the top's mostly
+cells, so the two meet at FF only, and at SS the top's registers are clocked
+about 26 ps after the tiles'. Because flat timing counts the outputs' budgets
+from the mean over all registers, each stage repairs the core clock's
+outputs against a hold budget tightened by the tiles' lead at FF, as it
+measures it, and 5 ps more. Hold is repaired to 10 ps at the tree and on
+global routes, and the ECO on the routed top restores 10 ps on extracted
+wires (``runs/top-hold-repair.rst``).
+
+The table below gives the late clock arrival from the pins at each corner.
+The figures for the top's registers and the tile pins were taken on top
+layout 12 with the tiles by their views of the same corner, in the sessions
+that write the top's timing views. The tile's share comes from its own views
+(tile layout 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival (ps), min / mean / max
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` to the top's 5,440 registers
+     - 473.5 / 495.1 / 509.9
+     - 348.0 / 365.5 / 380.1
+     - 276.3 / 291.3 / 307.0
+   * - ``clk_fab`` to the top's 1,231 registers
+     - 230.0 / 252.8 / 264.1
+     - 166.3 / 187.6 / 198.2
+     - 130.3 / 150.0 / 160.7
+   * - ``clk_core`` to the eight tile clock pins
+     - 269.4 / 272.5 / 276.0
+     - 211.6 / 214.2 / 217.1
+     - 178.9 / 181.2 / 183.8
+   * - tile clock pin to the tile's registers, mean
+     - 186.9
+     - 137.2
+     - 109.0
+   * - ``clk_core`` to the tiles' registers, mean (the two rows above added)
+     - 459.4
+     - 351.4
+     - 290.2
+
+The clock script times the chip's tree flat, with the tiles as their routed
+netlists, at SS and FF (top layout 12, in the run of top sign-off 6). It has
+no TT run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - Target
+   * - ``clk_core`` to the latest flop
+     - 524.4
+     - 313.8
+     - 595
+   * - ``clk_core`` to the tile clock pins
+     - 285.1 to 291.7
+     - 186.8 to 191.6
+     -
+   * - ``clk_core`` to the tiles' registers, late mean of each tile
+     - 479.7 to 487.8
+     - 298.8 to 304.2
+     -
+   * - skew across the tiles' registers
+     - 20.0
+     - 17.0
+     - 100
+   * - skew within a tile
+     - 12.3
+     - 11.9
+     - 80
+   * - the tiles' registers, mean midway between early and late
+     - 451.0
+     - 281.6
+     -
+   * - the top's ``clk_core`` registers, mean midway and spread
+     - 476.7, 31.9
+     - 279.7, 27.9
+     -
+   * - the top's ``clk_fab`` registers, mean midway and spread
+     - 262.5, 31.1
+     - 150.6, 28.0
+     -
+   * - memory clock pins, worst offset from their target
+     - 16.1
+     - 5.4
+     - 30
+
+The sum taken from the views comes out 23.6 ps under the mean of the flat
+figures for the tiles' registers at SS and 10.9 ps under at FF. At TT only
+the sum exists.
 
 Power
 ~~~~~
 
-Signals route up to M7, and M8 and M9 carry the power mesh. The top is fed
-from the chip's bumps, VDD and VSS each on a 50 um grid offset by half a
-pitch, with 16 um pads. The sign-off's drop analysis takes the strap points
-under each pad as sources, never the whole straps, and a pad that overhangs
-the core's east edge still feeds the part of its strap inside. Each register
-file counts 1.5 mW and each bin SRAM 3 mW.
+Signals route up to M7, and M8 and M9 carry the power mesh. The design has
+one power domain. The tiles' M6 supply pins are joined from the M7 straps
+above them, and the memories' M4 supply pins from the M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top
+     - Tile
+   * - M1, M2
+     - rails 0.018 um wide on every row
+     - the same
+   * - M5
+     - 0.12 um straps, a pair every 2.7 um, north-south
+     - 0.12 um straps, a pair every 1.35 um, north-south
+   * - M6
+     - 0.288 um straps, a pair every 2.7 um, east-west, in line with the
+       tiles' supply pins
+     - 0.288 um straps, a pair every 2.7 um, east-west (the supply pins)
+   * - M7
+     - 0.544 um straps, a pair every 3.6 um, north-south
+     -
+   * - M8
+     - 2.0 um straps, east-west, VDD at y = 5 + 10 j and VSS 5 um above
+     -
+   * - M9
+     - 2.0 um straps, north-south, VDD at x = 5 + 10 j and VSS 5 um east
+     -
+
+The top is fed from the chip's bumps, which stand on a 50 um grid with 16 um
+square pads. VDD pads are at (25 + 50 i, 25) and (25 + 50 i, 75) for
+i = 0 to 21, 44 pads, and VSS pads at (50 + 50 i, 50) and (50 + 50 i, 100) for
+i = 0 to 20, 42 pads. Each pad lands on an M9 strap of its net, and the pin is
+the strap's length under the pad. The column at x = 1075 um overhangs the
+die's east edge, and its pads still feed the part of their strap that lies
+inside. The drop analysis takes the current in at eight points on the M9
+strap under each pad, 2 um apart, 352 for VDD and 336 for VSS, never at the
+whole straps. The sign-off configuration's copy
+(``signoff/rast_core.sources.toml``) must equal the one that the grid stage
+writes, or the stage fails.
 
 Every metal above M4 has about 0.4 ohm a square in the drop analysis, so the
-mesh is dense: M8 and M9 straps 2.0 um wide (the layers' widest), one of
-each net every 10 um, and M7 straps of 0.544 um every 3.6 um. The memories'
-band north of the tiles is the farthest from the VDD bumps, which stand at
-y = 25 and 75 um. With the straps at the bump pitch it dropped 6.2%. The
-routed top drops 1.449% on VDD at the workload's 346.4 mW, every tile counted
-at its own 12.90 mW (top sign-off 6), which with the tile's 0.103% stays
-within the 2% of the specification. That power counts each memory's kit view
-as well as its specification figure, 182 mW more than the specification's way
-of counting (``runs/top-power.rst``), so the drop is pessimistic.
+mesh is dense. M8 and M9 are at the layers' widest, 2.0 um. The memories' band
+north of the tiles is the farthest from the VDD pads at y = 25 and 75 um. With
+the M8 and M9 straps at the bump pitch it dropped 6.2% (top sign-off 2).
+
+The power corner is TT at 0.7 V, and each current below is the power over
+that voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load at the workload (TT, 0.7 V)
+     - Power (mW)
+     - Current (mA)
+     - Run
+   * - tile
+     - 12.90
+     - 18.4
+     - tile sign-off 6
+   * - whole top, as signed off (estimate)
+     - 346.4
+     - 494.9
+     - top sign-off 6
+   * - of it, the eight tiles
+     - 103.2
+     - 147.4
+     - ``runs/top-power.rst``
+   * - of it, the 34 memories' kit views (estimate)
+     - 182.0
+     - 260.0
+     - ``runs/top-power.rst``
+   * - of it, the 34 memories at the specification's figures (estimate)
+     - 54.0
+     - 77.1
+     - ``runs/top-power.rst``
+   * - of it, the top's own cells
+     - 7.1
+     - 10.1
+     - ``runs/top-power.rst``
+   * - whole top, memories at the specification's figures only (estimate)
+     - 164.3
+     - 234.7
+     - ``runs/top-power.rst``
+
+The breakdown was taken on top layout 11 and agrees with top layout 12
+within 0.05 mW. At the signed-off figure each VDD pad carries 11.2 mA on
+average. The routed top drops 1.449% (10.1 mV) on VDD at 346.4 mW, every tile
+counted at its own 12.90 mW (top sign-off 6, estimate). With the tile's
+0.103% that is 1.552%, within the specification's 2%. The figure counts each
+memory's kit view as well as its specification figure, so the drop is
+pessimistic (see Known limits).
+
+Reset
+-----
+
+``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous at the pins.
+Each goes through a two-flop synchronizer in its own domain and another in
+the other domain, and every flop behind them resets synchronously. The core
+reset reaches the tiles as ``rst_n`` through a registered tree (root, halves,
+quarters and a leaf for each tile), all leaves equally deep, so every tile
+leaves reset on the same edge (the plan, Resets). What each port shows during
+and after a reset is given in the interface specification, Reset.
+
+Chip integration must keep to these rules:
+
+- Each pin must stay low for at least 8 ns, which is 8 ``clk_core`` and
+  6 ``clk_fab`` cycles. Both clocks must run while a pin is low, because the
+  pins act only through synchronizers and synchronous resets.
+- Either pin can be asserted alone and at any time. The two need no order.
+- The pins have no input budget. Inside the top each is bounded to 1 ns from
+  the pin to the first stage of its synchronizers, with no hold check, so the
+  reset source needs no timing relation to either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Port behaviour
+     - Checked by
+   * - either pin falls
+     - ``fab_tready`` is 0 within 4 ``clk_fab`` cycles
+     - testbench, core and fabric reset runs
+   * - ``rst_core_n`` low
+     - ``ser_tvalid`` is 0 from the 13th ``clk_core`` edge of the pulse
+     - testbench, core reset run
+   * - ``rst_core_n`` rises
+     - ``fab_tready`` stays 0 until the core side has left reset and the
+       tiles have swept their buffers. It rose 149 ``clk_core`` cycles after
+       release in the reset simulation of the top RTL
+     - testbench (at least 128 cycles), reset simulation
+       (``runs/dft-simulations.rst``)
+   * - ``rst_fab_n`` rises, ``rst_core_n`` high
+     - ``fab_tready`` rises on the 11th or 12th ``clk_fab`` edge, counting
+       the first edge after the rise as the first, if it had risen since the
+       last core reset
+     - testbench, fabric reset run (``runs/fab-reset-bound.rst``)
+
+After a core reset alone the fabric source has these duties:
+
+- It waits for ``fab_tready``. A beat offered in the first cycle after the
+  reset is held until ``fab_tready`` rises and is then taken normally.
+- It finishes a band that it had partly sent when the reset came, up to and
+  including its ``fab_tlast`` beat, and then sends that band again from its
+  first beat. The feeder takes and drops those beats, because the fabric side
+  keeps a mid-band flag through a core reset.
+- It sends again every band whose 128 serializer beats had not all left the
+  core. The output restarts at a band boundary.
+- It sends again the origin and mask packets that the next bands need,
+  because every origin is (0, 0) again and the enable mask is 0xFF.
+
+After a fabric reset alone, beats still in the FIFO are lost and the band
+being loaded ends. If any part of that band had been broadcast, the core
+completes it with the records loaded so far and still sends its 128 beats.
+Otherwise the band is dropped. Bands already complete are not affected, the
+serializer stream keeps running, and the tiles do not sweep their buffers
+again. The source decides which records to send again.
+
+Inside the top, each tile's ``rst_n`` is a synchronous, active-low reset held
+low for at least two cycles. After it rises the tile writes zero to every
+word of both buffers, and ``chain_in_ready`` stays low during the reset and
+the sweep (132 cycles after release in the reset simulation of the routed
+tile of tile layout 5).
+
+Scan
+----
+
+Every flop is a scan flop (SDFH) with a synchronous reset and a QN output
+only, so every stage of a chain inverts. ``scan_en`` is active high, with 1
+for shift and 0 for functional operation. The top has 65 chains between
+``scan_in[64:0]`` and ``scan_out[64:0]``. No chain crosses clocks, and none
+ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops from
+     - Clock
+     - Length
+     - At ``scan_out``
+   * - 7k + i (0 to 55)
+     - chain i of tile k (k = 0 to 7, i = 0 to 6)
+     - ``clk_core``
+     - 789 (i = 0, 1, 2, 4, 5)
+     - inverted
+   * - 7k + 3, 7k + 6
+     - chains 3 and 6 of tile k
+     - ``clk_core``
+     - 790
+     - true
+   * - 56 to 61
+     - the top
+     - ``clk_core``
+     - 777
+     - inverted
+   * - 62
+     - the top
+     - ``clk_core``
+     - 778
+     - true
+   * - 63
+     - the top
+     - ``clk_fab``
+     - 615
+     - inverted
+   * - 64
+     - the top
+     - ``clk_fab``
+     - 616
+     - true
+
+The chains hold 50,871 flops. After L shift cycles, ``scan_out`` shows the bit
+that entered ``scan_in`` inverted L times, where L is the chain's length, so
+chains of odd length invert and chains of even length do not. Flop n of a
+chain, counted from ``scan_in``, takes the ``scan_in`` bit inverted n - 1
+times. The scan descriptions mark each flop on that rule.
+
+Each tile chain's ports stand on the south edge straight below the tile pins
+to which the RTL wires them. The top's own chains take their flops clock gate
+by clock gate, so that a shift path leaves a gated group only once.
+
+The shift mode is defined by these conditions:
+
+- ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
+- Every port but the resets has 2.0 ns of input and output delay from the
+  mean register arrival of its clock, with the functional mode's uncertainty
+  and derates.
+- A full load or unload takes 790 shift cycles, the length of the longest
+  chain.
+
+Both modes hold ``scan_en`` constant by case analysis, so no timing check
+covers its change between shift and capture. The test program must give it
+time to settle, which no run has measured. The project's scan shift
+simulation shifted a walking 1, alternating bits and a random word through
+every chain and found each at its length with its inversion, 7 chains on
+tile layout 6 and 65 chains on top layout 12 with the tiles as routed
+netlists (894 shift cycles, in the run of top sign-off 6).
+
+Corners, derates and uncertainty
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Used for
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold in both modes, and every flow stage
+   * - FF
+     - 0.77 V, 0 C
+     - hold in both modes, and hold repair in the flow
+   * - TT
+     - 0.7 V, 25 C
+     - power and static drop, and a timing run in sign-off
+
+- Every cell and net carries 5% OCV (early 0.95, late 1.05).
+- Both clocks carry 30 ps of setup and 8 ps of hold uncertainty, in both
+  modes.
+- The memories have one view, typical at 0.7 V and 25 C, which serves every
+  corner. Their cell delays carry a 10% derate (early 0.90, late 1.10).
+- The kit has one set of RC extraction rules, which serves every corner, so
+  the parasitics of SS, TT and FF are one extraction.
+
+The sign-off runs give this worst slack over both modes at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - SS setup, hold (ps)
+     - TT setup, hold (ps)
+     - FF setup, hold (ps)
+   * - tile (tile sign-off 6)
+     - +42.9, +28.4
+     - +141.9, +17.8
+     - +186.8, +11.4
+   * - top, tiles by their views (top sign-off 6, estimate)
+     - +119.1, +32.5
+     - +225.7, +19.0
+     - +285.3, +11.6
+
+Flat, the top gives setup +34.4 ps and hold +29.9 ps at SS, and hold +12.0 ps
+at FF, and the top on the tiles' views agrees with flat timing within 0.5 ps
+at SS and 0.3 ps at FF over 14,392 boundary figures (flat-timing script, top
+layout 12).
 
 Hand-off views
 --------------
 
-The tile is delivered as LEF, GDS and Liberty at SS, TT and FF. Each Liberty
-view is written in a timer session with only its corner loaded, from the
-constraints without the driving-cell lines, because with several corners
-loaded the fast view gets the slow clock-to-output. All eight instances use
-the same views, which hold wherever a tile sits in the row because the tile
-has no identity pins and every port is registered.
+``make handoff`` builds every view of both levels from the committed files,
+into ``build/handoff/rast_tile/`` and ``build/handoff/rast_core/``. The small
+text views are also committed, under ``handoff/rast_tile`` and
+``handoff/rast_core``. ``handoff/MANIFEST`` gives the size and checksum of
+every view, whether it is committed or kept in the build folder, and the
+commit and run that built them. In the table NAME is ``rast_tile`` or
+``rast_core``.
 
-Macro figures rest on the kit's abstract SRAM views, which have a typical
-corner only, so every figure that includes them is an estimate.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 50
+
+   * - View
+     - Files
+     - Committed
+     - Contents
+   * - Netlist
+     - ``NAME.v``
+     - no
+     - the final Verilog netlist. The top's instantiates ``rast_tile`` as a
+       hardened block
+   * - Abstract
+     - ``NAME.lef``
+     - yes
+     - pins, supply pins and obstructions of the routed block
+   * - Timing
+     - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - yes
+     - one model per corner, each written in a timer session with only that
+       corner loaded (the top with the tile's view of the same corner), on
+       the block's extracted wires, from constraints without the
+       driving-cell lines, with ``scan_en`` left free so that the shift arcs
+       stay
+   * - Constraints
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - yes
+     - standalone, written by the timer with the tree built, each budget's
+       reference register named
+   * - Parasitics
+     - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - no
+     - the three files are one extraction, since the kit has one rule set
+   * - Layout
+     - ``NAME.def``, ``NAME.gds``
+     - no
+     - the routed database and the merged stream
+   * - Supply plan
+     - ``NAME.supply.txt``
+     - yes
+     - the supply nets, their pins and straps by layer, and at the top the
+       bumps and their feed points
+   * - Scan description
+     - ``NAME.scan.txt``
+     - yes
+     - each chain with its ports, length and clock, the order of its flops
+       and the inversion of each from ``scan_in``, and the polarity of
+       ``scan_en``
+   * - Cell counts
+     - ``NAME.cells.txt``
+     - yes
+     - placed cells by kind (logic, scan, clock tree, repair, hold, taps,
+       fill)
+
+A timing model is written with one corner loaded, because with several
+loaded the fast view gets the slow clock-to-output. The driving-cell lines
+are left out, because the model would count the driving cell into every
+input arc. All eight tile instances use the same views, which hold wherever a
+tile sits in the row, because the tile has no identity pins and every port is
+registered.
+
+Both sign-off configurations name the committed views as rebuilt views, so
+the sign-off command holds each equal to a fresh build (Liberty within 1%).
+The flat-timing script holds each level's Liberty views to that level's own
+arcs within 5 ps at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views against the level's own arcs
+     - Figures
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``rast_tile`` (tile layout 6)
+     - 1,836
+     - 0.4
+     - 0.3
+     - 0.3
+   * - ``rast_core``, tiles by their views (top layout 12)
+     - 1,052
+     - 1.2
+     - 0.6
+     - 0.6
+
+Known limits
+------------
+
+- The memories have typical-only views, and the kit's SRAM views are
+  abstracts. Every figure that includes them is an estimate, which covers
+  timing on the paths to and from the memories, all power of the top, and the
+  top's static drop. The memories have no layout in the kit, so the top's GDS
+  holds their cells empty, and DRC and LVS take them as their LEF pins.
+- DRC runs the flow's deck on sampled windows. The sign-off command checks 36
+  of a die's 10 um windows or a fifth of them, whichever is more, which was 36
+  of the tile's 91 (tile sign-off 6) and 260 of the top's 1,296 (top sign-off
+  6). Another seed draws other windows. Markers in rules that stock blocks
+  also break are counted and not judged (35,054 in the tile and 399,187 at
+  the top).
+- LVS traces the metal and vias of the GDS to every pin and extracts no
+  device, since the kit has no LVS deck. At the top the tiles are traced to
+  their pins only, having passed at their own level.
+- Five tile mutants and five top mutants survive the mutation check. The
+  testbench notes (Known weaknesses) list each with the reason that no run
+  sees it. Most only widen a clock gate's enable, and two are equivalent.
+- The power figure counts each memory's kit view, which charges 1.345 pJ for
+  every clock edge at each clock pin, and adds the specification's 1.5 mW or
+  3 mW on top. Of the top's 346.4 mW, 182.0 mW is that view power, so the
+  figure and the drop judged at it are pessimistic (``runs/top-power.rst``).
+  We keep the figure because the sign-off command offers no way to count the
+  specification's figure alone, so no check stands for that figure.
+- The sign-off command times the top with the tiles' Liberty views and does
+  not time the design flat. Flat timing, the models' agreement with it and
+  the clock targets are checked by the project's own scripts.
+- Tile sign-off 6 and top sign-off 6 were run before the views were
+  committed, so their rebuilt check had nothing to judge. The next whole
+  run judges them.
+
+Open items
+----------
+
+Nothing is pending in ``tb/pending``. The README's open items are the limits
+above and these:
+
+- The top has 31,585 placed cells after routing against the plan's 12,000.
+  5,663 of them are hold buffers, most on transfers between wide gated
+  registers (the join's skid buffer, the lane FIFOs, the fabric FIFO) and on
+  the memories' 50 ps input hold, repaired to a 10 ps margin
+  (``runs/top-hold-repair.rst``).
+- The top's registers are balanced to the tiles' at FF (Top, Clock), which
+  costs the top 22 ps of setup at SS against top layout 9.
+- The memories' clocks hang on hand-hung buffers, and the hold budget of the
+  core clock's outputs follows the tiles' lead at FF as each stage measures
+  it on its layout (Top, Clock).

@@ -518,6 +518,61 @@ whole tile at 1.0 GHz (SS, LVT and SLVT) gave these counts, and we set it to
 With 2, an edge that crosses three columns within a row costs one extra
 pass, so the full rate needs edges no flatter than two columns per row.
 
+Placed size. The specification estimates about 204,000 placed cells, 24,000
+for each tile and 12,000 for the top's own logic. That estimate matches what
+synthesis gives, and it leaves out the cells that the layout flow adds:
+buffers at the ports and on long and heavily loaded nets, the clock trees,
+the scan chains' end buffers and the ``scan_en`` trees, and hold buffers.
+The routed levels hold these cells (``NAME.cells.txt`` of ``make handoff``,
+tile layout 6 and top layout 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Tile
+     - Top's own
+     - Whole core
+   * - synthesized logic
+     - 24,713
+     - 15,465
+     - 213,169
+   * - scan (chain end buffers, ``scan_en`` tree)
+     - 560
+     - 618
+     - 5,098
+   * - clock tree
+     - 254
+     - 966
+     - 2,998
+   * - repair (port, slew, length and timing buffers, tie cells)
+     - 2,281
+     - 8,873
+     - 27,121
+   * - hold buffers
+     - 2,563
+     - 5,663
+     - 26,167
+   * - placed, without taps
+     - 30,371
+     - 31,585
+     - 274,553
+   * - tap cells
+     - 872
+     - 9,029
+     - 16,005
+
+Synthesized logic counts the cells of the synthesized netlist that are
+still in the layout, the scan flops that replaced its flops among them.
+Fill and decap cells are not counted. We therefore correct the planned
+size to about 275,000 placed cells, 30,400 for each tile and 31,600 for the
+top, of which about 213,000 are synthesized logic. The top grows most, by
+its hold buffers and repair: its nets run long between the tiles, the
+memories and the collector, and its wide gated transfers and the memories'
+50 ps input hold are repaired to a 10 ps margin (``runs/top-hold-repair.rst``).
+The design is neither padded nor cut to meet the estimate, and
+``QUAD_EVALS`` stays at its lowest setting.
+
 Throughput
 ----------
 

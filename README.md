@@ -113,7 +113,8 @@ OpenROAD, Verilator and ImageMagick's `convert`; and the ASAP7 platform under
 | `make place-core`, `make cts-core`, `make grt-core`, `make route-core`, `make final-core` | top layout stages, the hold ECO on the routed top, and the merged GDS |
 | `make check-clocks`, `make check-channels`, `make flat-timing` | clock, channel and flat-timing checks that the sign-off command does not make |
 | `make scan-sim-tile`, `make scan-sim-core`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at both levels, and the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, with their manifest; `make handoff-commit` copies the small text views and the manifest into `handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, the hand-off views, the sign-off command at both levels, and the project's own checks |
 | `make doc-images` | the pictures in `doc/images` |
 
 ## Documents
@@ -121,8 +122,9 @@ OpenROAD, Verilator and ImageMagick's `convert`; and the ASAP7 platform under
 - `doc/plan.rst`: the specification, with the formats, the area arithmetic,
   the tile and top, resets, sizing and throughput.
 - `doc/interface.rst`: what the ports show, fully enough to verify from.
-- `doc/integration.rst`: floorplan, clocking and power of both levels, and
-  the hand-off views.
+- `doc/integration.rst`: the hand-off notes: pins, budgets, clock latency,
+  reset, scan, power, corners, the views and the known limits.
+- `handoff/`: the committed text views of both levels and their manifest.
 - `doc/design_review.rst`: faults found in the plan and their fixes.
 - `tb/README.rst`: the testbench, its runs and its known weaknesses.
 - `runs/`: the run table, a record of each run that decided something, and
