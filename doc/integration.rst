@@ -7,9 +7,11 @@ The core goes to the chip as one hardened block, ``rast_core``, of
 (``fakeregfile_128x64``) and two bin SRAMs (``fakeram_256x128``) around them,
 and the feeder, collector and reset logic of the top. ``clk_core`` runs at
 1.0 GHz and ``clk_fab`` at 800 MHz, and one supply pair, VDD and VSS, feeds
-both levels. Both levels are signed off, the tile by tile sign-off 6 on tile
-layout 6 and the top by top sign-off 6 on top layout 12, both from commit
-68ee90a.
+both levels. Both levels are signed off at the release bars, the tile by tile
+sign-off 7 and the top by top sign-off 7, release 1.0 from commit 19eb87c
+(``runs/release-1.0.rst``). Their layouts, tile layout 7 and top layout 13,
+are the same DEF for DEF as tile layout 6 and top layout 12, which the
+figures below also name.
 
 Every figure names the run that made it, by its name in the run table
 (``runs/README.rst``). A figure that rests on the memories' typical-only views
@@ -29,7 +31,7 @@ counted at the size of its scan twin. At 58% utilization the core needs
 the pins stay where the top's floorplan expects them, and it is the outline
 for the limits. The netlist of the frozen RTL (24,996 cells) fills 58.33% of the
 core at the floorplan and 65.8% after routing, with the scan flops, clock
-tree, hold and repair buffers (30,371 placed cells, tile sign-off 6).
+tree, hold and repair buffers (30,371 placed cells, tile sign-off 7).
 
 Pins
 ~~~~
@@ -99,7 +101,7 @@ Every budget counts from the mean clock arrival at the tile's registers, as
 the sign-off command counts it, and not from the clock pin. Once the tree is
 built, the constraints name the register nearest that mean as the reference
 of every budget (``u_front.u_stepper.span_gap[9]``, as ``make handoff``
-resolves it at SS). In tile sign-off 6 the mean arrival is 183.2 ps after the
+resolves it at SS). In tile sign-off 7 the mean arrival is 183.2 ps after the
 clock pin at SS, 134.1 ps at TT and 106.1 ps at FF.
 
 .. list-table::
@@ -184,7 +186,7 @@ straps are the supply pins. The static drop budget of 2% is shared as 0.4% in
 the tile (from its pins) and 1.6% at the top (from the bumps), since the two
 add. Most of the tile's drop is in the rails between strap vias, which is why
 the M5 straps are 1.35 um apart. At its workload the tile draws 12.90 mW at
-TT, 18.4 mA from 0.7 V, and drops 0.103% (0.72 mV) (tile sign-off 6).
+TT, 18.4 mA from 0.7 V, and drops 0.103% (0.72 mV) (tile sign-off 7).
 
 Top
 ---
@@ -283,7 +285,7 @@ Port budgets
 The top's budgets count from the mean clock arrival at the top's registers of
 each port's clock, as the sign-off command counts it. The command times the
 tiles by their views, so each mean is over the top's registers of that clock
-(5,440 on ``clk_core`` and 1,231 on ``clk_fab``). In top sign-off 6 the
+(5,440 on ``clk_core`` and 1,231 on ``clk_fab``). In top sign-off 7 the
 ``clk_core`` mean lies 482.6 ps after its pin at SS, 357.0 ps at TT and
 284.8 ps at FF, and the ``clk_fab`` mean 261.4 ps, 191.0 ps and 150.6 ps after
 its pin. The reference registers, as ``make handoff`` resolves them at SS, are
@@ -418,7 +420,7 @@ that write the top's timing views. The tile's share comes from its own views
      - 290.2
 
 The clock script times the chip's tree flat, with the tiles as their routed
-netlists, at SS and FF (top layout 12, in the run of top sign-off 6). It has
+netlists, at SS and FF (top layout 13, in the release 1.0 run). It has
 no TT run.
 
 .. list-table::
@@ -532,11 +534,11 @@ that voltage.
    * - tile
      - 12.90
      - 18.4
-     - tile sign-off 6
+     - tile sign-off 7
    * - whole top, as signed off (estimate)
      - 346.4
      - 494.9
-     - top sign-off 6
+     - top sign-off 7
    * - of it, the eight tiles
      - 103.2
      - 147.4
@@ -561,7 +563,7 @@ that voltage.
 The breakdown was taken on top layout 11 and agrees with top layout 12
 within 0.05 mW. At the signed-off figure each VDD pad carries 11.2 mA on
 average. The routed top drops 1.449% (10.1 mV) on VDD at 346.4 mW, every tile
-counted at its own 12.90 mW (top sign-off 6, estimate). With the tile's
+counted at its own 12.90 mW (top sign-off 7, estimate). With the tile's
 0.103% that is 1.552%, within the specification's 2%. The figure counts each
 memory's kit view as well as its specification figure, so the drop is
 pessimistic (see Known limits).
@@ -709,8 +711,8 @@ covers its change between shift and capture. The test program must give it
 time to settle, which no run has measured. The project's scan shift
 simulation shifted a walking 1, alternating bits and a random word through
 every chain and found each at its length with its inversion, 7 chains on
-tile layout 6 and 65 chains on top layout 12 with the tiles as routed
-netlists (894 shift cycles, in the run of top sign-off 6).
+tile layout 7 and 65 chains on top layout 13 with the tiles as routed
+netlists (894 shift cycles, in the release 1.0 run).
 
 Corners, derates and uncertainty
 --------------------------------
@@ -748,11 +750,11 @@ The sign-off runs give this worst slack over both modes at each corner.
      - SS setup, hold (ps)
      - TT setup, hold (ps)
      - FF setup, hold (ps)
-   * - tile (tile sign-off 6)
+   * - tile (tile sign-off 7)
      - +42.9, +28.4
      - +141.9, +17.8
      - +186.8, +11.4
-   * - top, tiles by their views (top sign-off 6, estimate)
+   * - top, tiles by their views (top sign-off 7, estimate)
      - +119.1, +32.5
      - +225.7, +19.0
      - +285.3, +11.6
@@ -869,7 +871,7 @@ Known limits
   holds their cells empty, and DRC and LVS take them as their LEF pins.
 - DRC runs the flow's deck on sampled windows. The sign-off command checks 36
   of a die's 10 um windows or a fifth of them, whichever is more, which was 36
-  of the tile's 91 (tile sign-off 6) and 260 of the top's 1,296 (top sign-off
+  of the tile's 91 (tile sign-off 7) and 260 of the top's 1,296 (top sign-off
   6). Another seed draws other windows. Markers in rules that stock blocks
   also break are counted and not judged (35,054 in the tile and 399,187 at
   the top).
@@ -888,9 +890,9 @@ Known limits
 - The sign-off command times the top with the tiles' Liberty views and does
   not time the design flat. Flat timing, the models' agreement with it and
   the clock targets are checked by the project's own scripts.
-- Tile sign-off 6 and top sign-off 6 were run before the views were
-  committed, so their rebuilt check had nothing to judge. The next whole
-  run judges them.
+- The GDS carries the time at which it was written, so its checksum in the
+  manifest changes with every build. The other views are the same from one
+  clean build to the next.
 
 Open items
 ----------
