@@ -371,3 +371,33 @@ in the file named in the last column.
      -
      -
      - ``fab-reset-bound.rst``
+   * - planted faults and rebuilt views, partial sign-off runs
+     - working tree before 4ca8fdb
+     - rebuilt, faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.0.rst``
+   * - tile layout 7, top layout 13, tile sign-off 7 and top sign-off 7 (release 1.0, SIGNOFF PASS at the release bars)
+     - clean clone of 19eb87c
+     - sign-off, hand-off views, project scripts
+     - +42.9, +119.1
+     - 0
+     - +11.4, +11.6
+     -
+     - 0
+     - 4,574, 4,721
+     - ``release-1.0.rst``
+   * - review draws, seeds 2 and 3 at both levels
+     - release build of 19eb87c
+     - drc, mutants
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``release-1.0.rst``, ``review-draws.csv``

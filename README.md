@@ -17,10 +17,11 @@ leaves on the east, the four register-file ports are on the north edge, and
 the gray stream, clock and scan pins are on the south edge. The routed top is
 in `doc/images/rast_core_routed.png`.
 
-**Status: signed off.** `make signoff` on a clean checkout of commit 68ee90a
-gave SIGNOFF PASS for `rast_tile` (27 checks) and for `rast_core`
-(29 checks, DRC and the static drop among them), and every project script
-passed on the same layouts (`runs/signoff-release.rst`). The figures below
+**Status: signed off, release 1.0.** On a clean checkout of commit 19eb87c,
+`make signoff` with the release bars gave SIGNOFF PASS for `rast_tile`
+(30 checks) and for `rast_core` (32 checks, DRC, the static drop, the
+rebuilt hand-off views and the planted faults among them), and every project
+script passed on the same layouts (`runs/release-1.0.rst`). The figures below
 come from that run unless a row names another. Nothing is pending.
 
 **RTL freeze** is declared at commit 0dea1c5 (`runs/rtl-freeze.rst`). An RTL
@@ -36,28 +37,32 @@ views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off 6 (make signoff at 68ee90a, tile layout 6) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top sign-off 6 (make signoff at 68ee90a, top layout 12) |
-| Clock, tile | 1.0 GHz at SS, hold at SS and FF, 5% OCV | setup +42.9 ps, hold +11.4 ps | tile sign-off 6 |
-| Clock, top | as the tile | setup +119.1 ps, hold +11.6 ps (estimate) | top sign-off 6 |
-| Throughput | at least 63 pixels per cycle | 63.67 | tile and top sign-off 6 (bench workload) |
-| Tile cells | about 24,000 | 24,996 synthesized, 30,371 placed | tile sign-off 6 |
-| Top own cells | about 12,000 | 15,604 synthesized, 31,585 placed (5,663 hold buffers); 215,497 cells in all levels | top sign-off 6; hold buffers counted in top layout 12 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | tile sign-off 7 (release 1.0, 19eb87c, tile layout 7) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS at the release bars, 32 checks | top sign-off 7 (release 1.0, 19eb87c, top layout 13) |
+| Clock, tile | 1.0 GHz at SS, hold at SS and FF, 5% OCV | setup +42.9 ps, hold +11.4 ps | tile sign-off 7 |
+| Clock, top | as the tile | setup +119.1 ps, hold +11.6 ps (estimate) | top sign-off 7 |
+| Throughput | at least 63 pixels per cycle | 63.67 | tile and top sign-off 7 (bench workload) |
+| Tile cells | about 24,000 | 24,996 synthesized, 30,371 placed | tile sign-off 7 |
+| Top own cells | about 12,000 | 15,604 synthesized, 31,585 placed (5,663 hold buffers) | top sign-off 7; hold buffers counted by `make handoff` on top layout 13 |
+| Placed cells, whole core | about 204,000, corrected to about 275,000 (plan, Sizing) | 274,553 placed without taps, of them 213,169 synthesized logic | `make handoff` cell counts, tile layout 7 and top layout 13 |
 | Evaluators per edge | 2 to 4 | 2 | tile synthesis (983bce3) |
-| Tile utilization | 58% | 58.33% at the floorplan, 65.8% routed | tile layout 6, tile sign-off 6 |
-| SLVT share | at most 25% of cells | tile 4.3%, top 0.1% synthesized | make signoff at 68ee90a (Vt script) |
-| Tile insertion and skew | 350 ps, 80 ps | 208.1 ps, 12.3 ps at SS (clock script) | tile layout 6 |
-| Root to flop, skew across tiles | 595 ps, 100 ps | 524.4 ps, 20.0 ps at SS | top layout 12 (clock script) |
-| Macro clock alignment | 30 ps from the tile's mean register arrival | 16.1 ps at SS, 5.4 ps at FF | top layout 12 (clock script) |
-| Tile channels | at most 10 um | 5.22 um | top layout 12 (channel script) |
-| Static drop, tile | 0.4% | 0.103% | tile sign-off 6 |
-| Static drop, top | 1.6% | 1.449% on VDD (10.1 mV) at 346.4 mW (estimate) | top sign-off 6 |
-| Liberty against the tile's arcs | 5 ps at SS, TT, FF | 0.4, 0.3, 0.3 ps over 1,836 arcs | tile layout 6 (flat-timing script) |
-| Models against flat timing | 10 ps at every boundary endpoint | 0.5 ps at SS, 0.3 ps at FF over 14,392 figures (both modes) | top layout 12 (flat-timing script) |
-| Flat timing | no miss at SS and FF, both modes | setup +34.4 ps, hold +29.9 ps at SS; hold +12.0 ps at FF | top layout 12 (flat-timing script) |
-| Scan shift | every chain shifts | 7 tile chains and 65 top chains (50,871 flops) pass | tile layout 6, top layout 12 (scan script) |
-| Four-state reset | no control output unknown after reset | pass at the top RTL, the tile RTL and the routed tile | reset simulation (frozen RTL) |
-| Mutants caught | survivors get better tests | tile 90%, top 90% (90% in control logic at both) | tile and top sign-off 6 |
+| Tile utilization | 58% | 58.33% at the floorplan, 65.8% routed | tile layout 7, tile sign-off 7 |
+| SLVT share | at most 25% of cells | tile 4.3%, top 0.1% synthesized | release 1.0 (Vt script) |
+| Tile insertion and skew | 350 ps, 80 ps | 208.1 ps, 12.3 ps at SS (clock script) | tile layout 7 |
+| Root to flop, skew across tiles | 595 ps, 100 ps | 524.4 ps, 20.0 ps at SS | top layout 13 (clock script) |
+| Macro clock alignment | 30 ps from the tile's mean register arrival | 16.1 ps at SS, 5.4 ps at FF | top layout 13 (clock script) |
+| Tile channels | at most 10 um | 5.22 um | top layout 13 (channel script) |
+| Static drop, tile | 0.4% | 0.103% | tile sign-off 7 |
+| Static drop, top | 1.6% | 1.449% on VDD (10.1 mV) at 346.4 mW (estimate) | top sign-off 7 |
+| Liberty against the tile's arcs | 5 ps at SS, TT, FF | 0.4, 0.3, 0.3 ps over 1,836 figures | tile layout 7 (flat-timing script) |
+| Liberty against the top's own arcs | 5 ps at SS, TT, FF (as the tile's) | 1.2, 0.6, 0.6 ps over 1,052 figures | top layout 13 (flat-timing script) |
+| Models against flat timing | 10 ps at every boundary endpoint | 0.5 ps at SS, 0.3 ps at FF over 14,392 figures (both modes) | top layout 13 (flat-timing script) |
+| Flat timing | no miss at SS and FF, both modes | setup +34.4 ps, hold +29.9 ps at SS; hold +12.0 ps at FF | top layout 13 (flat-timing script) |
+| Scan shift | every chain shifts | 7 tile chains and 65 top chains (50,871 flops) pass | tile layout 7, top layout 13 (scan script) |
+| Four-state reset | no control output unknown after reset | pass at the top RTL, the tile RTL and the routed tile | reset simulation, release 1.0 (frozen RTL, tile layout 7) |
+| Hand-off views | rebuilt from committed files | LEF, Liberty, SDC, scan, supply and cell counts equal to a fresh build, 9 of 9 at each level | tile and top sign-off 7 (rebuilt check) |
+| Own checks seen to fail | a planted fault for each | 4 of 4 at the tile, 5 of 5 at the top, nine checks in all | tile and top sign-off 7 (faults check) |
+| Mutants caught | survivors get better tests | tile 90%, top 90% (90% in control logic at both) | tile and top sign-off 7 (default draw); other draws in Release 1.0 |
 
 The closest margins are the top's static drop (1.449% against 1.6%), the
 tile's hold (+11.4 ps), the top's and the flat hold at FF (+11.6 ps and
@@ -65,6 +70,59 @@ tile's hold (+11.4 ps), the top's and the flat hold at FF (+11.6 ps and
 than in the previous whole runs (`runs/signoff-release.rst`). The worst
 paths of every level, mode and corner, with what limits each class, are in
 `runs/worst-paths.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit 19eb87c. The tag `v1.0` marks the commit that adds
+its records, whose design, testbench and flow files are those of 19eb87c. It
+adds to the design signed off at 68ee90a the hand-off views of both levels,
+the top's own timing views and their check, a planted fault for each of the
+project's own checks, the completed integration notes and the corrected
+planned size. The RTL, constraints and layout scripts did not change, and the
+release's layouts (tile layout 7, top layout 13) equal tile layout 6 and top
+layout 12 DEF for DEF.
+
+- **Clean build.** On a fresh clone of 19eb87c with an empty build folder,
+  `make signoff` built both levels to GDS, ECOs included, with every view,
+  and every project script passed. Its first call asked the sign-off command
+  for `--record` with `--release`, which the command refuses ("write it in a
+  run of your own"), so its two sign-off calls stopped at once. The second
+  call, `make signoff SIGNOFF_FLAGS="--release -j 10"`, found nothing to
+  rebuild, ran the sign-off command with the release bars on both levels and
+  the scripts again.
+- **Verdicts.** SIGNOFF PASS `rast_tile`, 30 checks (tile sign-off 7), and
+  SIGNOFF PASS `rast_core`, 32 checks (top sign-off 7). Under the release
+  bars nothing may stand open and every planted fault is tried: 4 of 4 at the
+  tile and 5 of 5 at the top failed their check. The committed hand-off
+  views equalled the fresh build, 9 of 9 at each level. The record check
+  found every main figure within 2% of `runs/signoff.csv`, and they are the
+  same to the digits recorded there, so that file stands as the release's
+  record.
+- **Hand-off.** `make handoff` builds every view of both levels from the
+  committed files (`doc/integration.rst`, Hand-off views). The text views
+  and `handoff/MANIFEST`, with every view's checksum and the commit and run
+  that built it, are committed under `handoff/`.
+- **Review draws.** Each level was also run with `--only drc,mutants` at
+  `--seed 2` and `--seed 3`, each with its own output folder. The windows and
+  mutants that each draw covered are listed in `runs/review-draws.csv`
+  (written by `scripts/review_draws.py`). The three draws of each level
+  together covered 67 of the tile's 91 windows and about 473 of the top's
+  1,296.
+
+| Draw | DRC windows | Mutants caught, all | Mutants caught, control | Verdict |
+|---|---|---|---|---|
+| tile, release draw | 36 of 91, no violation | 27 of 30 (90%) | 18 of 20 (90%) | pass |
+| tile, seed 2 | 36 of 91, no violation | 26 of 30 (86.7%), 1 more proved equivalent | 20 of 20 (100%) | pass |
+| tile, seed 3 | 36 of 91, no violation | 24 of 30 (80%, under the 85% bar), 1 more proved equivalent | 19 of 20 (95%) | fail (mutants) |
+| top, release draw | 260 of 1,296, no violation | 27 of 30 (90%), 1 more proved equivalent | 18 of 20 (90%) | pass |
+| top, seed 2 | 260 of 1,296, no violation | 29 of 30 (96.7%), 1 more proved equivalent | 18 of 20 (90%), 1 more proved equivalent | pass |
+| top, seed 3 | 260 of 1,296, no violation | 26 of 30 (86.7%), 2 more set aside by rule, 1 proved equivalent | 18 of 20 (90%) | pass |
+
+Closed at this release: both levels signed off at the release bars from a
+clean checkout, the hand-off views and notes, a planted fault for every
+project check, and the placed size against the estimate. Open: the items
+below, and the survivors of the seed 3 draw at the tile, which the testbench
+does not yet catch.
 
 ## Open items
 
@@ -85,6 +143,9 @@ paths of every level, mode and corner, with what limits each class, are in
 - Five tile mutants and five top mutants survive. Each is listed in
   `tb/README.rst` with the reason that no run sees it: most only widen a
   clock gate's enable, and two are equivalent.
+- The review draw with `--seed 3` at the tile fails the mutation bar: the
+  testbench catches 24 of its 30 mutants (80%, the bar is 85%). Its seven
+  survivors are listed in `runs/release-1.0.rst`.
 - The top's own cells are 31,585 after routing against the plan's 12,000.
   5,663 are hold buffers, most of them on transfers between wide gated
   registers (the join's skid buffer, the lane FIFOs, the fabric FIFO) and on
