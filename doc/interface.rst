@@ -155,8 +155,12 @@ asserted alone, at any time.
      - What the ports show
    * - ``rst_core_n`` low
      - within 4 ``clk_fab`` cycles ``fab_tready`` is 0, and it stays 0 until the
-       core side and the tiles are ready again. ``ser_tvalid`` is 0 while the
-       core is in reset. Every band not yet fully sent is lost. If a band was
+       core side and the tiles are ready again. The core enters reset on
+       the 12th ``clk_core`` edge after the pin falls at the latest, and
+       ``ser_tvalid`` is 0 from the 13th edge on. Up to then a beat that was
+       offered before the fall can still be taken, also after a pulse that
+       has already ended. Such a beat belongs to a band that the reset loses.
+       Every band not yet fully sent is lost. If a band was
        partly received, the beats up to and including the next ``fab_tlast``
        are taken and dropped, so the source must finish that band and send
        it again. The output restarts at a band boundary with ``ser_tvalid`` = 0

@@ -28,7 +28,10 @@ package rast_model_pkg;
     int passes;           // stepper passes at QUAD_EVALS per edge
     int empty;            // visited spans with no covered pixel
     int max_columns;      // most quadratic boundaries of one edge in one span
+    int ties;             // linear terms whose dropped bits are exactly one half
+    int near_ties;        // linear terms whose dropped bits are one unit below one half
     bit valid;            // every stepped x within the 24-bit range
+    bit [ROWS-1:0][SPANS-1:0] spans;  // visited spans by row
   } record_stats_t;
 
   // Static methods, so that simulators compile each once rather than at every call.
@@ -150,7 +153,7 @@ package rast_model_pkg;
       bit first_row;
 
       foreach (coverage[i, j]) coverage[i][j] = 0;
-      stats = '{visited: 0, passes: 0, empty: 0, max_columns: 0, valid: 1'b1};
+      stats = '{visited: 0, passes: 0, empty: 0, max_columns: 0, ties: 0, near_ties: 0, valid: 1'b1, spans: '0};
 
       yt = local16(record.y_top, origin_y);
       yb = local16(record.y_bot, origin_y);
@@ -193,6 +196,18 @@ package rast_model_pkg;
           xmax[side] = max64(xt[side], xb[side]);
         end
         first_row = 1'b0;
+
+        // Rounding of the linear terms
+        for (int side = 0; side < 2; side++) begin
+          longint linear;
+          longint remainder;
+          linear = (xmax[side] + 4095) >>> 12;
+          if (linear >= 0 && linear <= COLUMNS) begin
+            remainder = (height * (8192 * linear - xt[side] - xb[side])) & 127;
+            if (remainder == 64) stats.ties++;
+            if (remainder == 63) stats.near_ties++;
+          end
+        end
 
         least = min64(xmin[0], xmin[1]);
         most = max64(xmax[0], xmax[1]);
@@ -259,6 +274,7 @@ package rast_model_pkg;
             if (value != 0) covered = 1'b1;
           end
           carry = sum;
+          stats.spans[row][span] = 1'b1;
           stats.visited++;
           stats.passes += passes;
           if (!covered) stats.empty++;

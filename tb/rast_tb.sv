@@ -8,8 +8,8 @@ module rast_tb;
 
   localparam int TILES = 8;
   localparam int PART = 256;
-  // The plan's 64 pixels per cycle, less room for the band changes inside the measured window
-  localparam real LEAST_PIXELS_PER_CYCLE = 60.0;
+  // The specification's locked goal for the workload figure
+  localparam real LEAST_PIXELS_PER_CYCLE = 63.0;
 
   // PORTS
 
@@ -269,6 +269,180 @@ module rast_tb;
         if (stats.valid && stats.passes <= max_passes) return record;
       end
       return local_record(bin, 0, 64, 0, 64, 0, 0);
+    endfunction
+
+    // GRAY STEPS
+
+    static int probe_count;
+
+    // Small record for the gray step run. The boundary positions cycle through every span
+    // position, so that each edge meets each position of the prefix.
+    static function record_t step_probe(int bin, int family);
+      int position;
+      int row;
+      int height;
+      int y_top;
+      int y_bot;
+      int left;
+      int right;
+      int slope_left;
+      int slope_right;
+      record_t record;
+      record_stats_t stats;
+      position = probe_count % 9;
+      probe_count++;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        row = pick(0, ROWS - 2);
+        height = chance(60) ? 64 : pick(8, 63);
+        y_top = 64 * row + pick(0, 64 - height);
+        y_bot = y_top + height;
+        left = pick(0, 1700);
+        right = left + pick(40, 400);
+        slope_left = 0;
+        slope_right = 0;
+        case (family)
+          // Row clip at the bin's top and bottom edges
+          0: begin
+            case (pick(0, 7))
+              0: begin
+                y_top = -pick(0, 200);
+                y_bot = 1;
+              end
+              1: begin
+                y_top = 2047;
+                y_bot = 2047 + pick(1, 200);
+              end
+              2: begin
+                y_top = pick(-64, 2046);
+                y_bot = y_top + 1;
+              end
+              3: begin
+                y_top = 2048 - pick(1, 64);
+                y_bot = 2048;
+              end
+              4: begin
+                y_top = -pick(1, 200);
+                y_bot = pick(1, 64);
+              end
+              // Empty in this bin, each by one unit
+              5: begin
+                y_top = -pick(1, 200);
+                y_bot = 0;
+              end
+              6: begin
+                y_top = 2048;
+                y_bot = 2048 + pick(1, 200);
+              end
+              default: begin
+                y_top = pick(0, 2047);
+                y_bot = y_top;
+              end
+            endcase
+            slope_left = pick(-6000, 6000);
+            slope_right = pick(-6000, 6000);
+          end
+          // Vertical edges, the right edge's linear boundary at the cycled position
+          1: begin
+            int boundary;
+            boundary = 8 * pick(0, 3) + position;
+            if (boundary < 1) boundary = 1;
+            if (boundary > COLUMNS) boundary = COLUMNS;
+            right = 64 * boundary - pick(0, 63);
+            left = right - pick(8, 600);
+          end
+          // Each edge crosses one boundary in the row, the left edge at the cycled position
+          2: begin
+            int boundary;
+            int lead;
+            int trail;
+            height = chance(70) ? 64 : pick(16, 63);
+            y_top = 64 * row + pick(0, 64 - height);
+            y_bot = y_top + height;
+            boundary = 8 * pick(0, 3) + position;
+            if (boundary < 1) boundary = 1;
+            if (boundary > COLUMNS - 2) boundary = COLUMNS - 2;
+            lead = pick(1, 63);
+            trail = pick(1, 63);
+            left = 64 * boundary - lead;
+            slope_left = 4096 * (lead + trail) / height;
+            if (chance(50)) begin
+              left = 64 * boundary + trail;
+              slope_left = -slope_left;
+            end
+            boundary = boundary + pick(1, 9);
+            if (boundary > COLUMNS) boundary = COLUMNS;
+            lead = pick(1, 63);
+            trail = pick(1, 63);
+            right = 64 * boundary - lead;
+            slope_right = 4096 * (lead + trail) / height;
+            if (chance(50)) begin
+              right = 64 * boundary + trail;
+              slope_right = -slope_right;
+            end
+            if (chance(25)) slope_right = 0;
+          end
+          // Sloped edges, kept when a linear term lies at a rounding tie, or one unit below one. The
+          // latter needs an odd strip height.
+          default: begin
+            if (position % 2 == 1) begin
+              height = 2 * pick(4, 31) + 1;
+              y_top = 64 * row + pick(0, 64 - height);
+              y_bot = y_top + height;
+            end
+            slope_left = pick(-8192, 8192);
+            slope_right = pick(-8192, 8192);
+          end
+        endcase
+        record = local_record(bin, y_top, y_bot, left, right, slope_left, slope_right);
+        stats = stats_of(bin, record);
+        if (stats.valid && (family != 3 || (position % 2 == 1 ? stats.near_ties : stats.ties) > 0)) return record;
+      end
+      return local_record(bin, 0, 64, 0, 64, 0, 0);
+    endfunction
+
+    // Coverage to add to a pixel so that it lies exactly on a gray step, or one unit below one
+    // when `rising` is set. Negative when there is no such step above the pixel, and for an
+    // uncovered pixel on a falling step, where an error would be clamped away.
+    static function int step_pad(int value, bit rising);
+      if (!rising && value == 0) return -1;
+      for (int level = value; level < FULL; level++) begin
+        if (rising && rast_model::gray(level + 1) != rast_model::gray(level)) return level - value;
+        if (!rising && level > 0 && rast_model::gray(level) != rast_model::gray(level - 1)) return level - value;
+      end
+      return -1;
+    endfunction
+
+    // Vertical-edged rectangles inside one pixel that add exactly `amount` units to it.
+    static function void pad_pixel(int bin, int row, int column, int amount, ref record_t pads [$]);
+      for (int width = 64; width >= 1; width--)
+        if (amount % width == 0 && amount / width <= 64) begin
+          pads.push_back(local_record(bin, 64 * row, 64 * row + amount / width, 64 * column, 64 * column + width,
+                                      0, 0));
+          return;
+        end
+      pads.push_back(local_record(bin, 64 * row, 64 * row + amount / 64, 64 * column, 64 * column + 64, 0, 0));
+      pads.push_back(local_record(bin, 64 * row + 63, 64 * row + 64, 64 * column, 64 * column + amount % 64, 0, 0));
+    endfunction
+
+    // Pads that put every visited pixel of the probes' merged coverage on a gray step.
+    static function void step_pads(int bin, const ref record_t probes [$], input bit rising, ref record_t pads [$]);
+      image_t merged;
+      bit [ROWS-1:0][SPANS-1:0] spans;
+      pads.delete();
+      spans = '0;
+      foreach (merged[i, j]) merged[i][j] = 0;
+      foreach (probes[k]) begin
+        rast_model::merge_record(merged, probes[k], plan_origin_x[bin], plan_origin_y[bin]);
+        spans |= stats_of(bin, probes[k]).spans;
+      end
+      for (int row = 0; row < ROWS; row++)
+        for (int span = 0; span < SPANS; span++)
+          if (spans[row][span])
+            for (int column = 8 * span; column < 8 * span + 8; column++) begin
+              int amount;
+              amount = step_pad(merged[row][column], rising);
+              if (amount > 0) pad_pixel(bin, row, column, amount, pads);
+            end
     endfunction
 
   endclass
@@ -555,6 +729,8 @@ module rast_tb;
   logic [255:0] previous_data;
   logic previous_last;
   int core_low_cycles;
+  int core_fall_edges = 1000;      // clk_core edges since rst_core_n fell, the first edge after the fall being 1
+  bit core_reset_window;           // within the 12 edges in which ser_tvalid may still show a beat from before
   longint last_beat_cycle;
   bit ready_random;
   int ready_percent;
@@ -562,18 +738,21 @@ module rast_tb;
 
   always @(posedge clk_core) begin
     core_low_cycles = rst_core_n ? 0 : core_low_cycles + 1;
+    if (core_low_cycles == 1) core_fall_edges = 1;
+    else if (core_fall_edges < 1000) core_fall_edges++;
+    core_reset_window = (core_fall_edges <= 12);
 
-    if (rst_core_n && previous_valid && !previous_ready) begin
+    if (rst_core_n && !core_reset_window && previous_valid && !previous_ready) begin
       if (ser_tvalid !== 1'b1 || ser_tdata !== previous_data || ser_tlast !== previous_last)
         fail($sformatf("ser beat %0d of band %0d changed while stalled", beat_index, bands_received));
     end
     if (core_low_cycles > 12 && ser_tvalid !== 1'b0) fail("ser_tvalid is not 0 during core reset");
-    if (rst_core_n && beat_index > 0 && ser_tvalid !== 1'b1)
+    if (rst_core_n && !core_reset_window && beat_index > 0 && ser_tvalid !== 1'b1)
       fail($sformatf("gap after beat %0d of band %0d", beat_index - 1, bands_received));
 
-    // Beats seen while rst_core_n is low are not judged: the core's reset acts some cycles after the pin, and every
-    // band not yet sent is lost by then.
-    if (rst_core_n && ser_tvalid === 1'b1 && ser_tready === 1'b1) check_beat();
+    // Beats within 12 edges of the pin's fall are not judged, even once the pin has risen again: the core's reset
+    // acts some cycles after the pin, so a short pulse can end before it, and every band not yet sent is lost.
+    if (rst_core_n && !core_reset_window && ser_tvalid === 1'b1 && ser_tready === 1'b1) check_beat();
 
     previous_valid = (ser_tvalid === 1'b1);
     previous_ready = (ser_tready === 1'b1);
@@ -659,6 +838,7 @@ module rast_tb;
 
   // A fabric reset is timed only while rst_core_n stays high and the port has opened since the last core reset,
   // because after a core reset the port also waits for the buffer sweep.
+  localparam int FAB_REOPEN_FIRST = 11;
   localparam int FAB_REOPEN_EDGES = 12;
 
   bit core_side_open;
@@ -677,6 +857,9 @@ module rast_tb;
       if (fab_tready === 1'b1) begin
         fab_reopen_pending = 1'b0;
         $display("[%0t] fab_tready rose on clk_fab edge %0d after rst_fab_n", $realtime, fab_release_edges - 1);
+        if (fab_release_edges - 1 < FAB_REOPEN_FIRST)
+          fail($sformatf("fab_tready rose on clk_fab edge %0d after rst_fab_n rose, before edge %0d",
+                         fab_release_edges - 1, FAB_REOPEN_FIRST));
       end else if (fab_release_edges > FAB_REOPEN_EDGES) begin
         fab_reopen_pending = 1'b0;
         fail($sformatf("fab_tready still 0 on clk_fab edge %0d after rst_fab_n rose", FAB_REOPEN_EDGES));
@@ -935,6 +1118,59 @@ module rast_tb;
     wait_drained(30000);
   endtask
 
+  // Every visited pixel of the probes sits on a gray step, one unit below it in the rising tiles and
+  // exactly on it in the others, so that an error of one unit in any of them changes the gray value.
+  // Tiles 2k and 2k + 1 take the same kind of probe in opposite directions.
+  task automatic test_steps();
+    int probes_sent;
+    int pads_sent;
+    int ties;
+    int near_ties;
+    probes_sent = 0;
+    pads_sent = 0;
+    ties = 0;
+    near_ties = 0;
+    for (int band = 0; band < 24; band++) begin
+      put_all_origins();
+      for (int tile = 0; tile < TILES; tile++) begin
+        record_t probes [$];
+        record_t pads [$];
+        int family;
+        bit rising;
+        family = (band + tile / 2) % 4;
+        rising = 1'((tile + band) % 2);
+
+        // Probes while the tile's share of the band has room for their pads
+        for (int k = 0; k < 3; k++) begin
+          record_t trial [$];
+          record_t trial_pads [$];
+          trial = probes;
+          trial.push_back(stimulus::step_probe(tile, family));
+          stimulus::step_pads(tile, trial, rising, trial_pads);
+          if (k > 0 && trial.size() + trial_pads.size() > PART / TILES) break;
+          probes = trial;
+          pads = trial_pads;
+        end
+
+        foreach (probes[k]) begin
+          record_stats_t stats;
+          stats = stimulus::stats_of(tile, probes[k]);
+          put_record(tile, probes[k]);
+          ties += stats.ties;
+          near_ties += stats.near_ties;
+        end
+        foreach (pads[k]) put_record(tile, pads[k]);
+        probes_sent += probes.size();
+        pads_sent += pads.size();
+      end
+      void'(send_band());
+    end
+    wait_drained(30000);
+    $display("gray steps: %0d probes, %0d pads, %0d linear terms at a rounding tie, %0d one unit below one",
+             probes_sent, pads_sent, ties, near_ties);
+    if (ties == 0 || near_ties == 0) fail("gray steps: no linear term at a rounding tie or one unit below one");
+  endtask
+
   // Same words merged back to back, at every distance in the span stream.
   task automatic test_overlap();
     int gaps [int];
@@ -1025,6 +1261,21 @@ module rast_tb;
     end
     put_noop(4'd0, 1'b1);
     void'(send_band());
+
+    // A full part and two empty ones, twice, so that each bank takes an empty part after a full one
+    for (int round = 0; round < 2; round++) begin
+      put_all_origins();
+      for (int k = 0; k < PART; k++) begin
+        int tile;
+        tile = (k * TILES) / PART;
+        put_record(tile, stimulus::random_word_record(tile, 1));
+      end
+      void'(send_band());
+      for (int band = 0; band < 2; band++) begin
+        put_noop(4'd0, 1'b1);
+        void'(send_band());
+      end
+    end
     wait_drained(30000);
   endtask
 
@@ -1494,6 +1745,7 @@ module rast_tb;
     fab_period = 1.25 * core_period;
     stimulus::random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     stimulus::timing_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
+    stimulus::probe_count = 0;
     void'(next_random());
     fab_phase = pick_real(0.0, 1.0) * fab_period;
     watchdog_cycles = 60000;
@@ -1553,6 +1805,7 @@ module rast_tb;
       "workload": test_workload();
       "geometry": test_geometry();
       "wide": test_wide();
+      "steps": test_steps();
       "overlap": test_overlap();
       "oversize": test_oversize();
       "stalls": test_stalls();
