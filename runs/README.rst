@@ -401,3 +401,13 @@ in the file named in the last column.
      - 0
      -
      - ``release-1.0.rst``, ``review-draws.csv``
+   * - testbench after release 1.0: gate-level runs and review draws again
+     - 768cdc3
+     - bench, coverage, mutants, gatesim
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-after-release.rst``

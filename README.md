@@ -124,6 +124,20 @@ project check, and the placed size against the estimate. Open: the items
 below, and the survivors of the seed 3 draw at the tile, which the testbench
 does not yet catch.
 
+## After release 1.0
+
+The testbench gained a gray step run, a stricter throughput bar (the locked
+63 pixels per cycle), a lower bound on the fabric port's reopen edge and a
+second core reset draw (commit 768cdc3, `runs/bench-after-release.rst`).
+A probe had found that the testbench judged a beat that a short core reset
+pulse still lets out after the pin rises. The design was right, and the
+interface specification now gives the edge count. With the new testbench
+the tile's `--seed 3` draw catches 27 of 30 mutants (90%) and its
+`--seed 2` draw 29 of 30, and the default draws, the bench and the gate-level
+runs pass at both levels (`make ci` on a clean clone, 11 passed in
+19 minutes, and `--only gatesim`). The RTL, the flow and
+the layouts are those of release 1.0, and so are its sign-off figures.
+
 ## Open items
 
 `tb/pending` is empty. Limits of what was checked, and known weaknesses:
@@ -143,9 +157,10 @@ does not yet catch.
 - Five tile mutants and five top mutants survive. Each is listed in
   `tb/README.rst` with the reason that no run sees it: most only widen a
   clock gate's enable, and two are equivalent.
-- The review draw with `--seed 3` at the tile fails the mutation bar: the
-  testbench catches 24 of its 30 mutants (80%, the bar is 85%). Its seven
-  survivors are listed in `runs/release-1.0.rst`.
+- The review draw with `--seed 3` at the tile failed the mutation bar at
+  release 1.0 (24 of 30, 80%). With the testbench of 768cdc3 it catches 27
+  of 30 (90%). Its survivors, and those of the other draws, are listed in
+  `tb/README.rst` with the reason that no run sees them.
 - The top's own cells are 31,585 after routing against the plan's 12,000.
   5,663 are hold buffers, most of them on transfers between wide gated
   registers (the join's skid buffer, the lane FIFOs, the fabric FIFO) and on
