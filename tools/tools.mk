@@ -98,3 +98,7 @@ cd $$(realpath $(2)) && { \
 	echo "budget_wall_s: 1200"; \
 	} > job.yaml && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log; exit $$status; }
 endef
+
+# ECO HOOKS
+# The functional ECO stages take the router's repair options from here.
+PNR_ECO_HOOKS := tools/eco_hooks.tcl
