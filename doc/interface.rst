@@ -112,7 +112,10 @@ Configuration packets apply to the band that follows them:
 - a later packet of the same kind for the same tile overrides an earlier one
   before they take effect;
 - an origin stays in force for its tile until replaced. After a core reset
-  every origin is (0, 0) and the mask is 0xFF.
+  every origin is (0, 0) and the mask is 0xFF;
+- from release 1.1 a mask packet also carries the tone mask in bits 23:16,
+  which follows the same rules as the enable mask in the same packet. After
+  a core reset the tone mask is 0x00, every tile in normal tone.
 
 ``fab_tready`` may be low at any time. It is low while either reset is
 asserted and until the core side has finished its reset, including the
@@ -133,8 +136,13 @@ computed as the plan (Area arithmetic) states with the tile's origin in force
 for the band. Merging is a saturating add at 4096, so the result does not
 depend on the order of the records. Every pixel starts each band at zero.
 
-A lane whose tile is disabled for the band is zero. A band with every tile
-disabled still gives 128 beats of zero. ``ser_tready`` may fall at any time.
+From release 1.1, where bit k of the band's tone mask is 1, lane k carries
+``min(15, floor((15 (4096 - c) + 2048) / 4096))`` instead (reverse tone). Both
+tones give 8 at c = 2048. At every other c the reverse value is 15 minus the
+normal one, so c = 0 gives 15 and c = 4096 gives 0.
+
+A lane whose tile is disabled for the band is zero in either tone. A band
+with every tile disabled still gives 128 beats of zero. ``ser_tready`` may fall at any time.
 No beat is lost or repeated, and the core resumes one beat a cycle when
 ``ser_tready`` is high again.
 
@@ -164,14 +172,17 @@ asserted alone, at any time.
        partly received, the beats up to and including the next ``fab_tlast``
        are taken and dropped, so the source must finish that band and send
        it again. The output restarts at a band boundary with ``ser_tvalid`` = 0
-       until a new band is ready.
+       until a new band is ready. The tone mask and every tile's tone return
+       to normal tone (0x00).
    * - ``rst_fab_n`` low
      - ``fab_tready`` is 0 until both sides of the FIFO have left reset. Beats in
        the FIFO are lost. The band being loaded ends. If any part of it has
        been broadcast, it is completed with the records loaded so far and
        still gives 128 beats. If none has, it is dropped and gives no beats.
        Bands already complete are not affected, and the serializer stream
-       keeps running.
+       keeps running. The tone mask and the tiles' tones are kept. A dropped
+       band's mask packet stays in force for the next band, tone mask
+       included.
 
 A fabric reset alone does not restart the tiles' buffer sweep, and the port
 reopens soon after the pin rises. If ``rst_core_n`` stays high and
@@ -209,6 +220,14 @@ only by configuration packets.
    * - enable mask (8 bits)
      - feeder and collector
      - 0xFF
+     - mask packet
+   * - tone (from release 1.1)
+     - each tile
+     - 0 (normal)
+     - mask packet, through an enable flit
+   * - tone mask (8 bits, from release 1.1)
+     - feeder
+     - 0x00
      - mask packet
 
 Tile ports
@@ -277,7 +296,12 @@ writes one word twice on one edge. After reset it writes zero to every word
 of both buffers before it raises ``chain_in_ready``.
 
 Gray port. After each swap the tile sends the finished buffer as 128 beats in
-word-address order. Word w holds row floor(w / 4), span w mod 4.
+word-address order. Word w holds row floor(w / 4), span w mod 4. From release
+1.1 each beat is quantized in the tone that the band's last enable flit
+before its end-of-band flit gave the tile (payload bit 1, 1 for reverse
+tone), or normal tone if no enable flit has come since reset. The tone flits
+of later bands never change a band that has already ended, whether it is
+waiting for its swap or its drain.
 
 Where requests meet
 -------------------
@@ -309,6 +333,13 @@ Where requests meet
    * - origin change between bands
      - applies to every record of the band after the packet, whatever the
        tile is doing when the packet arrives
+   * - tone change between bands, enable mask unchanged (from release 1.1)
+     - the feeder sends the eight enable flits, and the band after the packet
+       drains in the new tone. A change back to normal tone is sent the same
+       way
+   * - tone change while the previous band waits for its swap or its drain
+     - the finished band drains in its own tone, and the next band in the new
+       one
    * - records for a disabled tile
      - dropped by the feeder, and by the tile if one arrives
    * - ``ser_tready`` low while a lane has data

@@ -148,12 +148,17 @@ A beat with ``fab_tuser`` = 1 is a configuration packet.
        treated as no operation
    * - 15:8
      - enable mask, bit k for tile k (type 2)
+   * - 23:16
+     - tone mask, bit k for tile k, 1 for reverse tone (type 2, from release
+       1.1)
    * - 31:16
      - origin x, 1/64 pixel (type 1; the tile is ``fab_tdest``)
    * - 47:32
      - origin y, 1/64 pixel (type 1)
 
-Every other bit is reserved and must be zero. ``fab_tlast`` on any beat,
+Every other bit is reserved and must be zero. Release 1.0 treats bits 23:16
+as reserved and ignores them, so every stream written for it keeps normal
+tone in release 1.1. ``fab_tlast`` on any beat,
 record or packet, ends the band after that beat. A no-operation packet with
 ``fab_tlast`` set is the flush: it ends a band without adding a record, so the
 fabric can close a band early or send a band with no records.
@@ -180,8 +185,9 @@ Chain flit
 A record flit carries the record as its payload. An end-of-band flit is
 broadcast with a zero payload. An origin flit carries origin x in payload
 bits 15:0 and origin y in bits 31:16. An enable flit carries the enable bit
-in payload bit 0. Origin, enable and record flits are addressed by hop count
-and never broadcast.
+in payload bit 0 and, from release 1.1, the tile's tone in payload bit 1 (1
+for reverse tone). Release 1.0 sends bit 1 as zero and ignores it. Origin,
+enable and record flits are addressed by hop count and never broadcast.
 
 Area arithmetic
 ---------------
@@ -266,6 +272,20 @@ Merge, gray and error bound
 A span's clamped coverage merges into the accumulating buffer by saturating
 add, ``min(4096, old + c)``. The drain turns each stored value into gray
 ``min(15, floor((15 c + 2048) / 4096))`` and writes the word back as zero.
+
+From release 1.1 a tile can drain a band in reverse tone, so that a mask of
+either polarity is written from the same fractured data. The drain then
+quantizes 4096 - c in place of c:
+
+    gray = min(15, floor((15 (4096 - c) + 2048) / 4096))
+
+Merge, clamp, clear and the collector are the same in both tones. The reverse
+level is not 15 minus the normal one. Worked case, c = 2048: the reverse rule
+gives floor((15 x 2048 + 2048) / 4096) = floor(32768 / 4096) = 8. The normal
+rule also gives 8, and 15 minus that is 7. Every other c from 0 to 4096 gives
+exactly 15 minus the normal level, since 15 c + 2048 is a multiple of 4096
+only at c = 2048. At the ends, c = 0 gives 15 in reverse tone (0 in normal)
+and c = 4096 gives 0 (15 in normal).
 
 Errors against exact geometry:
 
@@ -396,6 +416,29 @@ follows a busy band waits until that band has been merged and swapped. The
 drain's gate closes only when no drain runs. After reset every tile is
 enabled with origin (0, 0).
 
+Tone (from release 1.1). Each enable flit also sets the tile's tone. The
+tone must stay with the band that it was sent for, and two events can
+separate them:
+
+- enable flits are popped at once, also while a finished band's end-of-band
+  flit waits at the stepper for the swap, so the next band's tone can arrive
+  before the finished band is drained;
+- after the swap the drain may start up to 11 cycles later, and a next band
+  with few or no records for the tile can end within that time.
+
+The tile therefore keeps three tone registers in its control, which is
+always clocked. The tone register takes payload bit 1 of every enable flit.
+When an enabled tile pops an end-of-band flit, the tone is copied into the
+held register, since the band's enable decision is made at the same flit.
+At the swap the held copy moves into the band register. When the drain
+starts it loads its own tone register from the band register, or from the
+held register when the drain starts on the swap's own edge. Nothing is
+loaded into the drain at the swap itself, where the drain's clock gate is
+normally closed. The drain's tone selects the gray rule for the whole band
+in the quantizer after the read-word register, so the tone adds nothing to
+the path from ``mem_rdata``. A disabled tile neither swaps nor drains, and
+its lane is zero in either tone.
+
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -429,9 +472,21 @@ each with a valid bit) and binds it to a band at the band's first record or,
 in a band without records, at its ``fab_tlast``. The mask stays in force until
 a later packet changes it, and is 0xFF after reset.
 
+From release 1.1 the mask packet also carries the tone mask, which binds to a
+band by the enable mask's rule and is 0x00 (every tile in normal tone) after
+a core reset. The loader keeps it in one register, which a mask packet
+writes at once, and copies it into the loading bank's tone mask when the
+band binds. A packet after a band's first record therefore reaches the next
+band, a later packet overrides an earlier one, and a dropped band leaves its
+tone mask in force for the next band, exactly as for the enable mask. Only a
+band's first part reads its bank's tone mask.
+
 The broadcaster sends a band part by part. Before the first part's records it
 sends eight enable flits when the band's mask differs from the last mask
-sent, then one origin flit for each tile whose origin the band's set holds.
+sent or, from release 1.1, the band's tone mask differs from the last tone
+mask sent. The last pair sent resets to 0xFF and 0x00, the values that the
+tiles take at reset. Enable flit k carries bit k of both masks. Then it sends
+one origin flit for each tile whose origin the band's set holds.
 It then deals the records in round-robin order over the enabled bins that
 have records left, one flit a cycle, and skips the records of disabled bins.
 After the last part it sends the end-of-band flit. At the start of each band
@@ -485,9 +540,13 @@ deep, so all groups leave reset on the same edge.
   loaded. A band of which any part has been broadcast is completed: the
   records of the loading part are broadcast and followed by the end-of-band
   flit, so no partial band stays in a tile's buffer. A band of which nothing
-  has been broadcast is dropped.
+  has been broadcast is dropped. A fabric reset alone changes no tone
+  register. The tone mask of a dropped band stays in force for the next
+  band, and the tiles keep their tones.
 - A core reset alone clears the feeder, collector and tiles, and the tiles
-  sweep their buffers again. The fab domain keeps a mid-band flag that a core
+  sweep their buffers again. Every tone register returns to normal tone: the
+  loader's tone mask and both banks' copies, the broadcaster's last tone mask
+  sent, and each tile's tone, held, band and drain registers. The fab domain keeps a mid-band flag that a core
   reset does not clear. If a band was partly received when the core reset
   came, the feeder discards beats up to and including the next ``fab_tlast``,
   so the source must finish that band and then send it again.
