@@ -6,7 +6,7 @@ TILE_LAYOUT_SHIFT_SDC := constraints/rast_tile.shift.sdc
 TILE_FLOW := flow/rast_tile
 # The ECO procedures are read by the ECO stages alone.
 ECO_LIBRARY := flow/lib/eco.tcl
-LAYOUT_LIBRARY := $(filter-out $(ECO_LIBRARY),$(wildcard flow/lib/*.tcl))
+LAYOUT_LIBRARY := $(filter-out flow/lib/eco%,$(wildcard flow/lib/*.tcl))
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -270,8 +270,17 @@ CHANNEL_LIMIT := 10
 MODEL_LIMIT := 10
 LIBERTY_LIMIT := 5
 CORE_TIMING_STAGE ?= 6_final
-CHECKS := build/layout/checks
 SCRIPT_RUN = $(PNR_RUN)
+
+# CHECK INPUTS
+# The checks read the released layouts unless pointed at another set with
+# the same file names. Only the check targets take these variables, so the
+# layout rules keep to their own folders.
+CHECK_TILE_LAYOUT ?= $(TILE_LAYOUT)
+CHECK_CORE_LAYOUT ?= $(CORE_LAYOUT)
+CHECK_RESULTS ?= build/layout/checks
+CHECK_TILE_LIBS = $(foreach view,slow typical fast,$(CHECK_TILE_LAYOUT)/rast_tile_$(view).lib)
+CHECK_CORE_LIBS = $(foreach view,slow typical fast,$(CHECK_CORE_LAYOUT)/rast_core_$(view).lib)
 
 .PHONY: check-clocks check-channels flat-timing
 
@@ -280,20 +289,24 @@ define run_check
 $(3) $(SCRIPT_RUN) $(1) > $(2) 2>&1 || status=1; grep -E '^(PASS|FAIL|Error)' $(2) | sed "s|^|$$(basename $(2) .log): |"
 endef
 
-check-clocks: $(TILE_LAYOUT)/6_final.odb $(CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/check_clocks.tcl
-	@mkdir -p $(CHECKS); status=0; \
+check-clocks: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/check_clocks.tcl
+	@mkdir -p $(CHECK_RESULTS); status=0; \
 	for corner in SS FF; do \
-	  $(call run_check,scripts/check_clocks.tcl,$(CHECKS)/clocks_tile_$$corner.log,CHECK_PART=tile CHECK_CORNER=$$corner \
-	    CHECK_TILE=$(TILE_LAYOUT) CHECK_CORE=$(CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_TILE_SDC=$(TILE_LAYOUT_SDC) \
+	  $(call run_check,scripts/check_clocks.tcl,$(CHECK_RESULTS)/clocks_tile_$$corner.log,CHECK_PART=tile CHECK_CORNER=$$corner \
+	    CHECK_TILE=$(CHECK_TILE_LAYOUT) CHECK_CORE=$(CHECK_CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_TILE_SDC=$(TILE_LAYOUT_SDC) \
 	    CHECK_TILE_INSERTION=$(TILE_MAX_INSERTION) CHECK_TILE_SKEW=$(TILE_MAX_SKEW)); \
-	  $(call run_check,scripts/check_clocks.tcl,$(CHECKS)/clocks_flat_$$corner.log,CHECK_PART=flat CHECK_CORNER=$$corner \
-	    CHECK_TILE=$(TILE_LAYOUT) CHECK_CORE=$(CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_CORE_SDC=$(CORE_LAYOUT_SDC) \
+	  $(call run_check,scripts/check_clocks.tcl,$(CHECK_RESULTS)/clocks_flat_$$corner.log,CHECK_PART=flat CHECK_CORNER=$$corner \
+	    CHECK_TILE=$(CHECK_TILE_LAYOUT) CHECK_CORE=$(CHECK_CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_CORE_SDC=$(CORE_LAYOUT_SDC) \
 	    CHECK_CORE_INSERTION=$(CORE_MAX_INSERTION) CHECK_CORE_SKEW=$(CORE_MAX_SKEW) CHECK_MACRO_WINDOW=$(MACRO_CLOCK_WINDOW)); \
 	done; exit $$status
 
-check-channels: $(CORE_LAYOUT)/1_floorplan.odb scripts/check_channels.tcl
-	@mkdir -p $(CHECKS); status=0; \
-	$(call run_check,scripts/check_channels.tcl,$(CHECKS)/channels.log,CHECK_LAYOUT=$< CHECK_CHANNEL_LIMIT=$(CHANNEL_LIMIT)); \
+# The channels are set at the floorplan, and an ECO'd top, which keeps the
+# released placement, is read whole.
+CHECK_CHANNEL_LAYOUT ?= $(CHECK_CORE_LAYOUT)/1_floorplan.odb
+
+check-channels: $(CHECK_CHANNEL_LAYOUT) scripts/check_channels.tcl
+	@mkdir -p $(CHECK_RESULTS); status=0; \
+	$(call run_check,scripts/check_channels.tcl,$(CHECK_RESULTS)/channels.log,CHECK_LAYOUT=$< CHECK_CHANNEL_LIMIT=$(CHANNEL_LIMIT)); \
 	exit $$status
 
 # The flat design and the top on the tile's views are timed in sessions of
@@ -308,17 +321,17 @@ FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 VIEW_LEVELS ?= rast_tile rast_core
 VIEW_CORNERS ?= SS TT FF
-flat_env = FLAT_TILE=$(TILE_LAYOUT) FLAT_CORE=$(CORE_LAYOUT) FLAT_CORE_STAGE=$(CORE_TIMING_STAGE) FLAT_RESULTS=$(CHECKS) \
+flat_env = FLAT_TILE=$(CHECK_TILE_LAYOUT) FLAT_CORE=$(CHECK_CORE_LAYOUT) FLAT_CORE_STAGE=$(CORE_TIMING_STAGE) FLAT_RESULTS=$(CHECK_RESULTS) \
 	FLAT_MODEL_LIMIT=$(MODEL_LIMIT) FLAT_LIBERTY_LIMIT=$(LIBERTY_LIMIT)
 
 # $(call flat_session,log stem,environment)
 define flat_session
-{ rm -f $(CHECKS)/$(1).status; $(flat_env) $(2) $(SCRIPT_RUN) scripts/flat_timing.tcl > $(CHECKS)/$(1).log 2>&1; \
-  echo $$? > $(CHECKS)/$(1).status; } & sessions=$$((sessions + 1));
+{ rm -f $(CHECK_RESULTS)/$(1).status; $(flat_env) $(2) $(SCRIPT_RUN) scripts/flat_timing.tcl > $(CHECK_RESULTS)/$(1).log 2>&1; \
+  echo $$? > $(CHECK_RESULTS)/$(1).status; } & sessions=$$((sessions + 1));
 endef
 
-flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CORE_LIBS) scripts/flat_timing.tcl
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/timing_*; sessions=0; \
+flat-timing: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_TILE_LIBS) $(CHECK_CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CHECK_CORE_LIBS) scripts/flat_timing.tcl
+	@mkdir -p $(CHECK_RESULTS); rm -f $(CHECK_RESULTS)/timing_*; sessions=0; \
 	for part in $(filter flat model common,$(FLAT_PARTS)); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    for mode in $(FLAT_MODES); do \
@@ -335,34 +348,78 @@ flat-timing: $(TILE_LAYOUT)/6_final.odb $(TILE_LIBS) $(CORE_LAYOUT)/$(CORE_TIMIN
 	  done; wait; \
 	done; \
 	status=0; \
-	for log in $(CHECKS)/timing_*.log; do \
-	  grep -E '^(PASS|FAIL|Error)|WNS|largest' $$log | sed "s|^|$$(basename $$log .log): |"; \
+	for log in $(CHECK_RESULTS)/timing_*.log; do \
+	  grep -E '^(PASS|FAIL|Error)|WNS|largest|for comparison' $$log | sed "s|^|$$(basename $$log .log): |"; \
 	  test "$$(cat $${log%.log}.status 2>/dev/null)" = 0 || status=1; \
 	done; \
-	test $$(ls $(CHECKS)/timing_*.status | wc -l) -eq $$sessions || status=1; \
+	test $$(ls $(CHECK_RESULTS)/timing_*.status | wc -l) -eq $$sessions || status=1; \
 	test $$sessions -gt 0 || status=1; \
 	exit $$status
 
 # DFT SIMULATION
-DFT_DIR := build/dftsim
+# CHECK_SOURCE is the folder that holds rtl, tb and models, and the design
+# files give the RTL of each level. The registers named in CHECK_KNOWN_TILE
+# (inside the tile) and CHECK_KNOWN_CORE (the top's own) must be known after
+# reset in every run that holds them.
+CHECK_DFT ?= build/dftsim
+CHECK_SOURCE ?= .
+CHECK_TILE_DESIGN ?= designs/rast_tile.json
+CHECK_CORE_DESIGN ?= designs/rast_core.json
+CHECK_KNOWN_TILE ?=
+CHECK_KNOWN_CORE ?=
 CORE_SCAN_STAGE ?= 6_final
+check_sources = $(if $(filter .,$(CHECK_SOURCE)),$(1),$(addprefix $(CHECK_SOURCE)/,$(1)))
+reset_sim = python3 scripts/reset_sim.py --sim '$(DFT_SIM)' $(if $(filter .,$(CHECK_SOURCE)),,--source $(CHECK_SOURCE)) \
+	$(addprefix --tile-known ,$(CHECK_KNOWN_TILE))
+
 .PHONY: scan-sim-tile scan-sim-core reset-sim
 
-scan-sim-tile: $(TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
-	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(TILE_LAYOUT)/6_final.v --chains $(TILE_LAYOUT)/scan_chains.txt --out $(DFT_DIR)/scan_tile
+scan-sim-tile: $(CHECK_TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
+	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(CHECK_TILE_LAYOUT)/6_final.v --chains $(CHECK_TILE_LAYOUT)/scan_chains.txt --out $(CHECK_DFT)/scan_tile
 
 # The tiles run as their routed netlist inside the top.
-scan-sim-core: $(CORE_LAYOUT)/$(CORE_SCAN_STAGE).odb $(TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
-	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(CORE_LAYOUT)/$(CORE_SCAN_STAGE).v --chains $(CORE_LAYOUT)/scan_chains.txt \
-		--tile-chains $(CORE_LAYOUT)/tile_chains.txt --tile-netlist $(TILE_LAYOUT)/6_final.v --tile-order $(TILE_LAYOUT)/scan_chains.txt \
-		$(addprefix --extra ,tb/rast_sim_pkg.sv $(MODELS)) --out $(DFT_DIR)/scan_core
+scan-sim-core: $(CHECK_CORE_LAYOUT)/$(CORE_SCAN_STAGE).odb $(CHECK_TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
+	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(CHECK_CORE_LAYOUT)/$(CORE_SCAN_STAGE).v --chains $(CHECK_CORE_LAYOUT)/scan_chains.txt \
+		--tile-chains $(CHECK_CORE_LAYOUT)/tile_chains.txt --tile-netlist $(CHECK_TILE_LAYOUT)/6_final.v --tile-order $(CHECK_TILE_LAYOUT)/scan_chains.txt \
+		$(addprefix --extra ,$(call check_sources,tb/rast_sim_pkg.sv $(MODELS))) --out $(CHECK_DFT)/scan_core
 
-reset-sim: $(TILE_LAYOUT)/6_final.odb scripts/reset_sim.py scripts/reset_sim_tb.sv.in
+reset-sim: $(CHECK_TILE_LAYOUT)/6_final.odb scripts/reset_sim.py scripts/reset_sim_tb.sv.in
 	@status=0; \
-	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design core --out $(DFT_DIR)/reset_core || status=1; \
-	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design tile --out $(DFT_DIR)/reset_tile || status=1; \
-	python3 scripts/reset_sim.py --sim '$(DFT_SIM)' --design tile --netlist $(TILE_LAYOUT)/6_final.v --out $(DFT_DIR)/reset_tile_routed || status=1; \
+	$(reset_sim) --design core --files $(CHECK_CORE_DESIGN) $(addprefix --known ,$(CHECK_KNOWN_CORE)) --out $(CHECK_DFT)/reset_core || status=1; \
+	$(reset_sim) --design tile --files $(CHECK_TILE_DESIGN) --out $(CHECK_DFT)/reset_tile || status=1; \
+	$(reset_sim) --design tile --netlist $(CHECK_TILE_LAYOUT)/6_final.v --out $(CHECK_DFT)/reset_tile_routed || status=1; \
 	exit $$status
+
+# REVERSE-TONE ECO
+# The same checks on the ECO's layouts, with the patched RTL and its tone
+# registers. Every step runs, so that one failure does not hide the next.
+# The steps are told not to remake the inputs that this target has brought
+# up to date, since make does not hand its -o options down to them.
+ECO_CHECK_TILE := build/eco/reverse_tone/layout/rast_tile
+ECO_CHECK_CORE := build/eco/reverse_tone/layout/rast_core
+ECO_CHECK_SOURCE := build/eco/reverse_tone/source
+ECO_CHECK_RESULTS := build/eco/reverse_tone/checks
+ECO_CHECK_DFT := build/eco/reverse_tone/dftsim
+ECO_CHECK_STEPS := check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
+ECO_CHECK_VARIABLES := CHECK_TILE_LAYOUT=$(ECO_CHECK_TILE) CHECK_CORE_LAYOUT=$(ECO_CHECK_CORE) CHECK_CHANNEL_LAYOUT=$(ECO_CHECK_CORE)/6_final.odb \
+	CHECK_RESULTS=$(ECO_CHECK_RESULTS) CHECK_DFT=$(ECO_CHECK_DFT) \
+	CHECK_VT_NETLISTS='$(ECO_CHECK_TILE)/6_final.v $(ECO_CHECK_CORE)/6_final.v' \
+	CHECK_SOURCE=$(ECO_CHECK_SOURCE) CHECK_TILE_DESIGN=designs/rast_tile-tone.json CHECK_CORE_DESIGN=designs/rast_core-tone.json \
+	CHECK_KNOWN_TILE='u_ctrl.tone u_ctrl.tone_held u_ctrl.band_tone u_drain.reverse' \
+	CHECK_KNOWN_CORE='u_loader.tone_next u_loader.part_tone u_broadcaster.tone_sent u_broadcaster.issue_tone'
+
+.PHONY: eco-checks
+
+eco-checks: $(ECO_CHECK_TILE)/6_final.odb $(foreach view,slow typical fast,$(ECO_CHECK_TILE)/rast_tile_$(view).lib) \
+	$(ECO_CHECK_CORE)/6_final.odb $(foreach view,slow typical fast,$(ECO_CHECK_CORE)/rast_core_$(view).lib) \
+	build/eco/reverse_tone/applied
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECK_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $(addprefix -o ,$^) $$step $(ECO_CHECK_VARIABLES); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # DOCUMENT PICTURES
 # The pictures in doc/images are reduced copies of the layout pictures.

@@ -295,13 +295,16 @@ switch $part {
     }
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
-    report_slack "$part $level $corner"
 
+    # Every port starts and ends at the clock pin here, so the slacks are only
+    # compared between the two sessions and no worst slack is printed, since
+    # a negative hold figure would read as a miss.
     set ports {}
     foreach port [concat $inputs [all_outputs]] {
       dict set ports [get_full_name $port] [slacks $port]
     }
     write_slacks $results/ports_${part}_${level}_$corner.txt $ports
+    puts "$part $level $corner: [dict size $ports] port slacks at the clock pins, for comparison only"
     if {$part eq "liberty"} {
       compare liberty_against_arcs_${level}_$corner $ports [read_slacks $results/ports_arcs_${level}_$corner.txt] $::env(FLAT_LIBERTY_LIMIT)
     }

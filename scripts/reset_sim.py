@@ -19,10 +19,17 @@ repository:
   reset_sim.py --design tile --netlist build/layout/rast_tile/6_final.v --out build/dftsim/reset_tile_routed
 
 --swap ORIGINAL=COPY runs with COPY in place of one source file.
+
+--known names a register of the design's top level, and --tile-known one
+inside the tile, which the top checks in every tile instance. Each must be
+found and must hold no unknown bit from the first output check to the end.
+In RTL a name is a path of instances ending in a signal (u_ctrl.tone), and
+in a netlist it stands for the flops whose instance names begin with it.
 """
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
+FLOP = re.compile(r"^\s*((?:DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_(?:R|L|SL))\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 MODELS = ["tb/rast_sim_pkg.sv", "models/fakeregfile_128x64.sv", "models/fakeram_256x128.sv"]
 MEMORY = ["rtl/common/rast_regfile.sv", "rtl/top/rast_tile_mem.sv"]
 TILES = 8
@@ -71,8 +78,8 @@ def tile_checks(prefix=""):
     return checks
 
 
-def core_fields():
-    scan_width = rtl_port_width(ROOT / "rtl" / "top" / "rast_core.sv", "scan_in")
+def core_fields(source):
+    scan_width = rtl_port_width(source / "rtl" / "top" / "rast_core.sv", "scan_in")
     signals = CORE_SIGNALS + [("scan_in", scan_width, "'0"), ("scan_out", scan_width, None)]
     checks = [always_known("fab_tready"), always_known("ser_tvalid"), always_known("ser_tlast"),
               known_while("ser_tdata", "ser_tvalid")]
@@ -131,9 +138,117 @@ def tile_fields(scan_width, routed):
     }
 
 
+# NAMED REGISTERS
+
+def rtl_modules(sources):
+    modules = {}
+    for path in sources:
+        text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            modules[match[1]] = match[2]
+    return modules
+
+
+# An instance is its module name, an optional parameter list and its name.
+def rtl_instance(body, name):
+    parameters = r"(?:#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\)\s*)?"
+    match = re.search(rf"\b(\w+)\s*{parameters}\b{re.escape(name)}\s*\(", body, re.S)
+    return match[1] if match else None
+
+
+def rtl_signal(body, name):
+    return re.search(rf"\b(?:logic|reg|bit)\b[^;()]*?\b{re.escape(name)}\b", body) is not None
+
+
+def rtl_registers(known, sources, top):
+    modules = rtl_modules(sources)
+    found = {}
+    missing = []
+    for label, names in known.items():
+        for name in names:
+            *path, signal = name.split(".")
+            module = top
+            for instance in path:
+                module = rtl_instance(modules.get(module, ""), instance)
+                if module is None:
+                    break
+            if module is None or module not in modules or not rtl_signal(modules[module], signal):
+                missing.append(name)
+        found[label] = [f"dut.{name}" for name in names]
+    if missing:
+        raise Failure(f"registers not found in the RTL of {top}: {' '.join(missing)}")
+    return found
+
+
+def netlist_registers(known, netlist, top):
+    text = Path(netlist).read_text()
+    start = re.search(rf"^module\s+{top}\b", text, re.M)
+    if start is None:
+        raise Failure(f"{netlist}: no module {top}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    flops = []
+    for master, instance, pins in FLOP.findall(body):
+        outputs = [pin for pin in ("QN", "Q") if re.search(rf"\.{pin}\s*\(", pins)]
+        if not outputs:
+            raise Failure(f"{netlist}: flop {instance} has no output pin")
+        flops.append((instance.lstrip("\\"), outputs[0]))
+    found = {}
+    missing = []
+    for label, names in known.items():
+        found[label] = []
+        for name in names:
+            matches = [(instance, pin) for instance, pin in flops
+                       if instance.startswith(name) and not re.match(r"\w", instance[len(name):len(name) + 1])]
+            if not matches:
+                missing.append(name)
+            found[label] += [f"dut.\\{instance} .{pin}" for instance, pin in matches]
+    if missing:
+        raise Failure(f"registers not found among the flops of {netlist}: {' '.join(missing)}")
+    return found
+
+
+def register_fields(registers, kind):
+    checks = []
+    reports = []
+    for index, (name, signals) in enumerate(registers.items()):
+        checks += [f"    if ($isunknown({signal})) register_unknown({index});" for signal in signals]
+        label = f"{name} ({len(signals)} {kind}{'' if len(signals) == 1 else 's'})"
+        reports += [
+            f"    if (register_unknowns[{index}] != 0) begin",
+            f"      $display(\"register {label} unknown in %0d samples, first at %.3f ns\", "
+            f"register_unknowns[{index}], register_first[{index}]);",
+            "      failed++;",
+            "    end else begin",
+            f"      $display(\"register {label} known after reset\");",
+            "    end",
+        ]
+    if not registers:
+        return {"REGISTERS": "", "REGISTER_SAMPLE": "", "REGISTER_REPORT": ""}
+    declarations = f"""  // NAMED REGISTERS
+  int register_unknowns [{len(registers)}];
+  realtime register_first [{len(registers)}];
+
+  function automatic void register_unknown(int index);
+    if (register_unknowns[index] == 0) register_first[index] = $realtime;
+    register_unknowns[index]++;
+  endfunction
+
+  function automatic void check_registers();
+{chr(10).join(checks)}
+  endfunction
+"""
+    return {
+        "REGISTERS": declarations,
+        "REGISTER_SAMPLE": "    if (checking) check_registers();",
+        "REGISTER_REPORT": "\n".join(reports),
+    }
+
+
 def fill_testbench(fields, target):
     text = (SCRIPTS / "reset_sim_tb.sv.in").read_text()
     for key, value in fields.items():
+        if not value:
+            text = re.sub(rf"^@{key}@\n", "", text, flags=re.M)
         text = text.replace(f"@{key}@", value)
     leftover = re.findall(r"@[A-Z_]+@", text)
     if leftover:
@@ -141,8 +256,8 @@ def fill_testbench(fields, target):
     Path(target).write_text(text)
 
 
-def design_files(design):
-    return json.loads((ROOT / "designs" / f"{design}.json").read_text())["files"]
+def design_files(path):
+    return json.loads(Path(path).read_text())["files"]
 
 
 def main():
@@ -150,6 +265,10 @@ def main():
                                      epilog=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--design", choices=("core", "tile"), required=True)
     parser.add_argument("--netlist", help="routed tile in place of its RTL")
+    parser.add_argument("--files", help="design description whose file list is simulated, designs/rast_DESIGN.json by default")
+    parser.add_argument("--source", default=str(ROOT), help="folder holding the rtl, tb and models that the run adds")
+    parser.add_argument("--known", action="append", default=[], metavar="NAME", help="register of the design's top level")
+    parser.add_argument("--tile-known", action="append", default=[], metavar="NAME", help="register inside the tile")
     parser.add_argument("--swap", action="append", default=[], metavar="ORIGINAL=COPY")
     parser.add_argument("--out", required=True)
     parser.add_argument("--sim", default=os.environ.get("DFT_SIM"))
@@ -159,21 +278,33 @@ def main():
 
     folder = Path(options.out)
     folder.mkdir(parents=True, exist_ok=True)
+    source = Path(options.source)
+    added = [str(source / path) if source != ROOT else path for path in MODELS]
+    memory = [str(source / path) if source != ROOT else path for path in MEMORY]
+    design = f"rast_{options.design}"
     try:
+        if options.netlist and options.files:
+            raise Failure("a netlist run takes no design file list")
+        description = options.files or ROOT / "designs" / f"{design}.json"
         if options.design == "core":
             if options.netlist:
                 raise Failure("the top runs from its RTL only")
-            sources = design_files("rast_core") + MODELS
-            fields = core_fields()
+            sources = design_files(description) + added
+            fields = core_fields(source)
+            known = {name: [name] for name in options.known}
+            for name in options.tile_known:
+                known[f"{name} of each tile"] = [f"u_tile{tile}.{name}" for tile in range(TILES)]
         elif options.netlist:
             widths = {name: width for _, width, name in module_ports(options.netlist, "rast_tile")}
             if not widths.get("scan_in"):
                 raise Failure(f"{options.netlist} has no scan ports")
-            sources = [options.netlist] + MEMORY + MODELS
+            sources = [options.netlist] + memory + added
             fields = tile_fields(widths["scan_in"], True)
+            known = {name: [name] for name in options.known + options.tile_known}
         else:
-            sources = design_files("rast_tile") + MEMORY + MODELS
-            fields = tile_fields(rtl_port_width(ROOT / "rtl" / "tile" / "rast_tile.sv", "scan_in"), False)
+            sources = design_files(description) + memory + added
+            fields = tile_fields(rtl_port_width(source / "rtl" / "tile" / "rast_tile.sv", "scan_in"), False)
+            known = {name: [name] for name in options.known + options.tile_known}
 
         for swap in options.swap:
             original, _, copy = swap.partition("=")
@@ -184,6 +315,12 @@ def main():
         for path in sources:
             if not Path(path).is_file():
                 raise Failure(f"no file {path}")
+
+        if options.netlist:
+            registers = netlist_registers(known, options.netlist, design)
+        else:
+            registers = rtl_registers(known, sources, design)
+        fields.update(register_fields(registers, "flop" if options.netlist else "signal"))
 
         write_cell_library(sources, options.kit, folder / "cells.v")
         fill_testbench(fields, folder / "reset_sim_tb.sv")
@@ -206,6 +343,9 @@ def main():
     faults = []
     if re.findall(r"^RESET (PASS|FAIL)", log, re.M) != ["PASS"]:
         faults.append("the testbench gave no pass")
+    verdicts = [line for line in report if re.match(r"register .* (known after reset|unknown in \d+ samples)", line)]
+    if len(verdicts) != len(registers):
+        faults.append(f"{len(verdicts)} register reports for {len(registers)} named registers")
     if status != 0:
         faults.append(f"simulator exit status {status}")
     print(f"run time {seconds:.0f} s")
