@@ -11,86 +11,108 @@ HANDOFF_COMMITTED := *.lef *.lib *.sdc *.scan.txt *.supply.txt *.cells.txt
 # name no tool and stay equal from one build to the next.
 unstamp = sed -i -e '/generated-by:/d' -e '/^\# libraries:/d' $(1)
 
-# $(call handoff_session,script,level,environment)
+# $(call handoff_session,script,level,layout folder,tile layout folder,environment)
 define handoff_session
 mkdir -p $(@D) $(HANDOFF_LOGS)
-HANDOFF_LEVEL=$(2) HANDOFF_LAYOUT=build/layout/$(2) HANDOFF_TILE_LAYOUT=$(TILE_LAYOUT) LAYOUT_RESULTS=build/layout/$(2) \
-	TILE_LEF=$(TILE_LAYOUT)/rast_tile.lef HANDOFF_OUTPUT=$@ $(3) $(PNR_RUN) $(1) > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 \
-	|| { tail -20 $(HANDOFF_LOGS)/$(notdir $@).log; rm -f $@; exit 1; }
+HANDOFF_LEVEL=$(2) HANDOFF_LAYOUT=$(3) HANDOFF_TILE_LAYOUT=$(4) LAYOUT_RESULTS=$(3) \
+	TILE_LEF=$(4)/rast_tile.lef HANDOFF_OUTPUT=$@ $(5) $(PNR_RUN) $(1) > $(HANDOFF_LOGS)/$(subst /,_,$@).log 2>&1 \
+	|| { tail -20 $(HANDOFF_LOGS)/$(subst /,_,$@).log; rm -f $@; exit 1; }
 endef
 
-# $(call handoff_level,level,further inputs of the timer sessions)
+# $(call handoff_level,level,views folder,layout folder,tile layout folder,synthesized netlists,further inputs of the timer sessions,
+#   further options of the cell count)
 define handoff_level
-$(HANDOFF)/$(1)/$(1).v: build/layout/$(1)/6_final.odb
+$(2)/$(1)/$(1).v: $(3)/6_final.odb
 	mkdir -p $$(@D)
-	cp build/layout/$(1)/6_final.v $$@
+	cp $(3)/6_final.v $$@
 
-$(HANDOFF)/$(1)/$(1).def: build/layout/$(1)/6_final.odb
+$(2)/$(1)/$(1).def: $(3)/6_final.odb
 	mkdir -p $$(@D)
-	cp build/layout/$(1)/6_final.def $$@
+	cp $(3)/6_final.def $$@
 
-$(HANDOFF)/$(1)/$(1).gds: build/layout/$(1)/6_final.gds
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).lef: build/layout/$(1)/$(1).lef
+$(2)/$(1)/$(1).gds: $(3)/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
-	$$(call unstamp,$$@)
 
-$(HANDOFF)/$(1)/$(1)_ss.lib: build/layout/$(1)/$(1)_slow.lib
+$(2)/$(1)/$(1).lef: $(3)/$(1).lef
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call unstamp,$$@)
 
-$(HANDOFF)/$(1)/$(1)_tt.lib: build/layout/$(1)/$(1)_typical.lib
+$(2)/$(1)/$(1)_ss.lib: $(3)/$(1)_slow.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call unstamp,$$@)
 
-$(HANDOFF)/$(1)/$(1)_ff.lib: build/layout/$(1)/$(1)_fast.lib
+$(2)/$(1)/$(1)_tt.lib: $(3)/$(1)_typical.lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call unstamp,$$@)
+
+$(2)/$(1)/$(1)_ff.lib: $(3)/$(1)_fast.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call unstamp,$$@)
 
 # The kit has one set of extraction rules, so every corner's file is the
 # same extraction.
-$(HANDOFF)/$(1)/$(1)_%.spef: build/layout/$(1)/6_final.odb
+$(2)/$(1)/$(1)_%.spef: $(3)/6_final.odb
 	mkdir -p $$(@D)
-	cp build/layout/$(1)/6_final.spef $$@
+	cp $(3)/6_final.spef $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc build/layout/$(1)/6_final.odb flow/handoff/constraints.tcl $(2)
-	$$(call handoff_session,flow/handoff/constraints.tcl,$(1),HANDOFF_SDC=$$<)
+$(2)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/6_final.odb flow/handoff/constraints.tcl $(6)
+	$$(call handoff_session,flow/handoff/constraints.tcl,$(1),$(3),$(4),HANDOFF_SDC=$$<)
 	$$(call unstamp,$$@)
 
-$(HANDOFF)/$(1)/$(1).scan.txt: build/layout/$(1)/6_final.odb constraints/$(1).func.sdc flow/handoff/scan.tcl $(2)
-	$$(call handoff_session,flow/handoff/scan.tcl,$(1),HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_TILE_SCAN=$(HANDOFF)/rast_tile/rast_tile.scan.txt)
+$(2)/$(1)/$(1).scan.txt: $(3)/6_final.odb constraints/$(1).func.sdc flow/handoff/scan.tcl $(6)
+	$$(call handoff_session,flow/handoff/scan.tcl,$(1),$(3),$(4),HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_TILE_SCAN=$(2)/rast_tile/rast_tile.scan.txt)
 
-$(HANDOFF)/$(1)/$(1).supply.txt: build/layout/$(1)/6_final.odb flow/handoff/supply.tcl
-	$$(call handoff_session,flow/handoff/supply.tcl,$(1))
+$(2)/$(1)/$(1).supply.txt: $(3)/6_final.odb flow/handoff/supply.tcl
+	$$(call handoff_session,flow/handoff/supply.tcl,$(1),$(3),$(4))
 
-$(HANDOFF)/$(1)/$(1).cells.txt: build/layout/$(1)/6_final.odb build/synth/$(1)/$(1).v flow/handoff/cells.py
+$(2)/$(1)/$(1).cells.txt: $(3)/6_final.odb $(5) flow/handoff/cells.py
 	mkdir -p $$(@D)
-	python3 flow/handoff/cells.py --def build/layout/$(1)/6_final.def --synth build/synth/$(1)/$(1).v --out $$@
+	python3 flow/handoff/cells.py --def $(3)/6_final.def --synth $(5) $(7) --out $$@
 
-HANDOFF_VIEWS += $(foreach view,.v .def .gds .lef _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc \
-	.scan.txt .supply.txt .cells.txt,$(HANDOFF)/$(1)/$(1)$(view))
+HANDOFF_VIEWS_$(subst /,_,$(2)) += $(foreach view,.v .def .gds .lef _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc \
+	.scan.txt .supply.txt .cells.txt,$(2)/$(1)/$(1)$(view))
 endef
 
-$(eval $(call handoff_level,rast_tile,))
-$(eval $(call handoff_level,rast_core,$(TILE_LIBS) $(HANDOFF)/rast_tile/rast_tile.scan.txt))
+# RELEASE 1.0
+$(eval $(call handoff_level,rast_tile,$(HANDOFF),build/layout/rast_tile,$(TILE_LAYOUT),build/synth/rast_tile/rast_tile.v,))
+$(eval $(call handoff_level,rast_core,$(HANDOFF),build/layout/rast_core,$(TILE_LAYOUT),build/synth/rast_core/rast_core.v,$(TILE_LIBS) $(HANDOFF)/rast_tile/rast_tile.scan.txt))
+HANDOFF_VIEWS := $(HANDOFF_VIEWS_$(subst /,_,$(HANDOFF)))
+
+# REVERSE-TONE ECO
+# The ECO's views have a folder of their own, so that release 1.0's views
+# stay as they were handed off.
+TONE_HANDOFF := $(HANDOFF)-$(ECO)
+TONE_HANDOFF_COMMITTED := handoff/$(ECO)
+# Its cells come from both syntheses, and the cones that the ECO brought in
+# are counted apart.
+$(eval $(call handoff_level,rast_tile,$(TONE_HANDOFF),$(TONE_TILE),$(TONE_TILE),build/synth/rast_tile/rast_tile.v $(TONE_TILE_NETLIST),,\
+	--eco-prefix $(ECO_PREFIX)))
+$(eval $(call handoff_level,rast_core,$(TONE_HANDOFF),$(TONE_CORE),$(TONE_TILE),build/synth/rast_core/rast_core.v $(TONE_CORE_NETLIST),\
+	$(TONE_TILE_LIBS) $(TONE_HANDOFF)/rast_tile/rast_tile.scan.txt,--eco-prefix $(ECO_PREFIX)))
+TONE_HANDOFF_VIEWS := $(HANDOFF_VIEWS_$(subst /,_,$(TONE_HANDOFF)))
 
 .PHONY: handoff handoff-commit
 
-# The manifest is written on every call, since it names the commit and run.
-handoff: $(HANDOFF_VIEWS) flow/handoff/manifest.py
+# The manifests are written on every call, since they name the commit and run.
+handoff: $(HANDOFF_VIEWS) $(TONE_HANDOFF_VIEWS) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py --views $(HANDOFF) --committed $(addprefix ',$(addsuffix ',$(HANDOFF_COMMITTED))) \
 		--run '$(HANDOFF_RUN)' --out $(HANDOFF)/MANIFEST
+	python3 flow/handoff/manifest.py --views $(TONE_HANDOFF) --committed $(addprefix ',$(addsuffix ',$(HANDOFF_COMMITTED))) \
+		--run '$(HANDOFF_RUN)' --out $(TONE_HANDOFF)/MANIFEST
 
 # The small views and the manifest of a release are copied into handoff/ to
-# be committed.
+# be committed, release 1.0's at the top and the ECO's in a folder of its
+# own. HANDOFF_RELEASE names the set to copy.
+HANDOFF_RELEASE ?= $(ECO)
+
 handoff-commit: handoff
-	@for level in rast_tile rast_core; do \
-	  mkdir -p handoff/$$level; rm -f handoff/$$level/*; \
-	  for pattern in $(HANDOFF_COMMITTED); do cp $(HANDOFF)/$$level/$$pattern handoff/$$level/; done; \
-	done; cp $(HANDOFF)/MANIFEST handoff/MANIFEST
+	@if [ "$(HANDOFF_RELEASE)" = "$(ECO)" ]; then from=$(TONE_HANDOFF); to=$(TONE_HANDOFF_COMMITTED); else from=$(HANDOFF); to=handoff; fi; \
+	for level in rast_tile rast_core; do \
+	  mkdir -p $$to/$$level; rm -f $$to/$$level/*; \
+	  for pattern in $(HANDOFF_COMMITTED); do cp $$from/$$level/$$pattern $$to/$$level/; done; \
+	done; cp $$from/MANIFEST $$to/MANIFEST
