@@ -1,5 +1,10 @@
 include tools/tools.mk
+
+# A design's file lists, read from its JSON description.
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
+
 -include flow/layout.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 
 SHELL := /bin/bash
@@ -8,7 +13,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 # SOURCES
-design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
 TILE_RTL := $(call design_list,rast_tile,["files"])
 CORE_RTL := $(call design_list,rast_core,["files"])
 BENCH_FILES := $(call design_list,rast_core,["bench"]["files"])
@@ -40,10 +44,15 @@ $(CORE_NETLIST): $(CORE_RTL) constraints/rast_core.func.sdc tools/synth.tcl tool
 	$(call synthesize,rast_core,$(@D),constraints/rast_core.func.sdc,$(CORE_RTL),rast_tile,,$(MACRO_LIBS))
 
 # VT MIX
-check-vt: $(TILE_NETLIST) $(CORE_NETLIST)
+# Other netlists, such as routed ones, can be given. Tap, filler and decap
+# cells are left out of the count, since a routed netlist holds tens of
+# thousands of them and they carry no logic.
+CHECK_VT_NETLISTS ?= $(TILE_NETLIST) $(CORE_NETLIST)
+
+check-vt: $(CHECK_VT_NETLISTS)
 	@for netlist in $^; do \
 	  awk -v limit=$(SLVT_LIMIT) -v name=$$netlist ' \
-	    $$1 ~ /_ASAP7_75t_[A-Z]+$$/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	    $$1 ~ /_ASAP7_75t_[A-Z]+$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
 	    END { if (!cells) { print name ": no kit cells found"; exit 1 } \
 	          share = 100 * slvt / cells; printf "%s %s: %d cells, %d SLVT (%.1f%%, limit %d%%)\n", (share > limit ? "FAIL" : "PASS"), name, cells, slvt, share, limit; \
 	          exit share > limit }' $$netlist || exit 1; \
@@ -77,7 +86,11 @@ early-core: $(CORE_NETLIST) tile-views
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the next, and any failure fails the whole.
-CI_STEPS := tools lint synth-tile synth-core check-vt place-tile equiv-tile check-floorplan early-tile early-core bench
+# The released RTL is frozen and its bench figures are recorded, so the testbench, coverage and
+# mutants run on the reverse-tone ECO's patched sources in place of the released ones. The
+# released design keeps its synthesis, placement, equivalence, floorplan and early checks.
+CI_STEPS := tools lint eco-source lint-tone synth-tile synth-core synth-tone check-vt place-tile equiv-tile check-floorplan \
+	early-tile early-core bench-tone
 
 tools:
 	@$(check_tools)
@@ -92,18 +105,23 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# The tile is judged whole before the top, which reads its views. The
-# project's own checks follow, and every step runs, so that one failure does
-# not hide the next.
-# SIGNOFF_FLAGS passes options to both runs, such as --record or -j.
-SIGNOFF_SCRIPTS := check-floorplan check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
+# Release 1.0 is built first, then the reverse-tone ECO's stages on its
+# routed databases, and the hand-off views of both. Each tile is judged whole
+# before its top, which reads its views. The project's own checks follow on
+# both sets of layouts, and every step runs, so that one failure does not
+# hide the next.
+# SIGNOFF_FLAGS passes options to every run, such as --release or -j.
+SIGNOFF_CONFIGS := rast_tile rast_core rast_tile-tone rast_core-tone
+SIGNOFF_SCRIPTS := check-floorplan check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim \
+	eco-frozen eco-checks
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) final-tile tile-views final-core handoff
+	$(MAKE) final-tile tile-views final-core eco-tile tone-tile-views eco-core tone-core-views handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/rast_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/rast_core.toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "=== $$step failed"; }; \
@@ -111,4 +129,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout
+	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout build/eco
