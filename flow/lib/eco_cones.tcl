@@ -136,7 +136,9 @@ proc import_cones {prefix} {
     if {$twin eq ""} {
       error "register $name ($master) has no scan twin"
     }
-    set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    # Brackets in the name are escaped, as in the released instances' names,
+    # so that the DEF and the netlist do not read them as bus bits.
+    set flop [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
     dict set cone_registers_found [lindex [split $name $] 0] $flop
     lappend added $flop
   }
