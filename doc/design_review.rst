@@ -238,3 +238,94 @@ show that the fix holds.
      - The README's targets table names each with its figure and run. None
        was given up by the changes above.
      - ``runs/signoff-release.rst``
+
+Reverse-tone ECO (release 1.1)
+------------------------------
+
+The ECO section of the plan (reverse tone on the released databases) was
+reviewed in the same way, with the requirements, the plan and the released
+project to read. It reported five faults (E1 to E5), and the plan was fixed
+before the ECO was written. E6 was found by reasoning while the tile's
+change was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After a core reset the fabric sends a mask packet with enables 0xFF and
+       tones 0xFF, then band 1. The enable flits go out only when the enable
+       mask differs from the last mask sent (0xFF after reset), so no flit is
+       sent and every tile drains band 1 in normal tone. A later packet that
+       changes only the tone is lost the same way.
+     - serious
+     - The eight enable flits go out when the enable mask or the tone mask
+       differs from the pair last sent. The last tone mask sent resets to
+       0x00, as the tiles' tones do.
+     - bench: ``tone`` (every tile reversed in the first band after reset, a
+       tone change with the enable mask unchanged and back), and the reverse
+       ``workload``, ``stalls``, ``core_reset`` and ``fab_reset`` runs, which fail
+       with enable flits sent only on an enable-mask change
+   * - E2
+     - Band 1 in normal tone, then a packet that reverses tile 0 for band 2.
+       Tile 0 pops band 1's end-of-band flit and holds it at the stepper. Band
+       2's enable flit is popped at once and sets the tone, and the swap comes
+       about 12 cycles later. Taking the tone at the swap drains band 1
+       reversed.
+     - serious
+     - The tone is copied into a held register when the end-of-band flit is
+       popped, and the drain takes it when it starts the band. Nothing is
+       loaded into the drain at the swap.
+     - bench: ``tone`` (tones flipped between bands of short bins with
+       ``ser_tready`` held low), ``stalls``, ``config`` and ``core_reset``, which
+       fail with the tone taken at the swap
+   * - E3
+     - A new tone flop is stitched into tile chain 0 (789 to 790 flops, and
+       with QN-only scan flops the chain's output polarity flips). If the
+       ECO's views replace release 1.0's committed views, the base
+       configurations' rebuilt check fails. If not, integration gets a scan
+       description one bit short, with the wrong polarity, for the 1.1
+       layout.
+     - serious
+     - Release 1.0's committed views stay. The ECO's views have a folder of
+       their own, held by the ECO configurations' rebuilt check, and
+       ``make handoff`` builds both.
+     - the rebuilt check of all four configurations; scan shift through every
+       chain of the ECO'd layouts (tile chains 1 and 4 grow to 792 and 790
+       flops and change polarity)
+   * - E4
+     - CI took 19 min 6 s. Adding the ECO's bench, coverage and mutants to the
+       released ones passes 20 minutes, and leaving them out lets a broken
+       patch land.
+     - minor
+     - CI runs the ECO configurations' design, bench, coverage and mutant
+       checks in place of the released ones. The released design keeps its
+       synthesis, placement, equivalence and early checks, and the patches
+       must apply.
+     - CI time in ``runs/eco-reverse-tone.rst``
+   * - E5
+     - A testbench author reads the packet format (every other bit reserved and
+       zero) and the enable flit (payload bit 0 only), and never drives a
+       tone.
+     - minor
+     - The plan's packet and flit formats, the feeder's enable-flit rule and
+       the drain's gray rule give the tone field as present from release 1.1.
+     - the specification and this table
+   * - E6
+     - Band 1 ends and swaps at once while the drain start still waits its
+       11 cycles for the last merge write. Band 2 reverses the tile and has
+       no record for it, so band 2's end-of-band flit is popped within those
+       cycles. A held copy taken at that flit replaces band 1's before the
+       drain takes it, and band 1 drains reversed.
+     - serious
+     - The held copy moves into a band register at the swap, in the always
+       clocked control. The drain takes the band register, or the held copy
+       when it starts on the swap's own edge.
+     - bench: ``tone`` (a band with an empty bin or one short record after
+       each busy band in the other tone), which fails with the drain taking
+       the held copy at every start

@@ -861,6 +861,30 @@ arcs within 5 ps at SS, TT and FF.
      - 0.6
      - 0.6
 
+Release 1.1 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds reverse tone by an ECO on release 1.0's routed levels
+(``eco/reverse_tone/README.rst``). ``make handoff`` builds its views beside
+release 1.0's, into ``build/handoff-reverse_tone/``, and the small text views
+and their manifest are committed under ``handoff/reverse_tone/``. Release
+1.0's committed views stay as they were handed off. Each release's sign-off
+configurations hold their own views as rebuilt views (``rast_tile`` and
+``rast_core`` release 1.0's, ``rast_tile-tone`` and ``rast_core-tone`` the
+ECO's). What changes for integration:
+
+- the tile's LEF is release 1.0's, byte for byte once the tool's stamp is
+  dropped, so the top's floorplan, pins and channels stand;
+- the tile's and the top's Liberty views are written again from the ECO'd
+  layouts, and hold to each level's own arcs as release 1.0's do (tile 0.4,
+  0.3 and 0.3 ps, top 1.2, 0.6 and 0.6 ps at SS, TT and FF);
+- tile chains 1 and 4 gain the new tone flops (792 and 790 flops) and their
+  scan outputs change polarity, and the top's own chains gain its 33 new
+  flops, so the scan descriptions of release 1.1 are its own;
+- the mask packet's bits 23:16 and the enable flit's payload bit 1 carry the
+  tone (plan, Configuration packet and Chain flit). A stream that leaves
+  them zero runs in normal tone on either release.
+
 Known limits
 ------------
 

@@ -183,14 +183,17 @@ OpenROAD, Verilator and ImageMagick's `convert`; and the ASAP7 platform under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, synthesis, Vt mix, tile placement, equivalence of the placed tile, floorplan check, constraint checks before routing at both levels, and the lock, design, bench, coverage and mutant checks at both levels |
+| `make ci` | the test command: lint, synthesis, Vt mix, tile placement, equivalence of the placed tile, floorplan check, constraint checks before routing at both levels, the ECO patches applied, linted and synthesized, and the ECO configurations' lock, design, bench, coverage and mutant checks at both levels |
 | `make synth-tile`, `make synth-core` | synthesis at 1.0 GHz |
 | `make place-tile`, `make final-tile`, `make tile-views` | tile layout, GDS, LEF and Liberty at SS, TT and FF |
 | `make place-core`, `make cts-core`, `make grt-core`, `make route-core`, `make final-core` | top layout stages, the hold ECO on the routed top, and the merged GDS |
 | `make check-clocks`, `make check-channels`, `make flat-timing` | clock, channel and flat-timing checks that the sign-off command does not make |
 | `make scan-sim-tile`, `make scan-sim-core`, `make reset-sim` | scan shift through every chain, and the four-state reset simulation |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, with their manifest; `make handoff-commit` copies the small text views and the manifest into `handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, the hand-off views, the sign-off command at both levels, and the project's own checks |
+| `make eco-source`, `make synth-tone` | the reverse-tone ECO's patched sources and their synthesis |
+| `make eco-tile`, `make tone-tile-views`, `make eco-core`, `make tone-core-views` | the ECO stages on the released routed tile and top, and the ECO'd levels' GDS, LEF and Liberty |
+| `make eco-checks`, `make eco-frozen` | the project's own checks on the ECO'd layouts, and the frozen tables held to the ECO stages' lists |
+| `make signoff` | release 1.0 and the ECO from a clean checkout to GDS, the hand-off views of both, the sign-off command on all four configurations, and the project's own checks on both sets of layouts |
 | `make doc-images` | the pictures in `doc/images` |
 
 ## Documents
@@ -200,7 +203,11 @@ OpenROAD, Verilator and ImageMagick's `convert`; and the ASAP7 platform under
 - `doc/interface.rst`: what the ports show, fully enough to verify from.
 - `doc/integration.rst`: the hand-off notes: pins, budgets, clock latency,
   reset, scan, power, corners, the views and the known limits.
-- `handoff/`: the committed text views of both levels and their manifest.
+- `handoff/`: the committed text views of both levels and their manifest,
+  release 1.0's at the top and the reverse-tone ECO's in
+  `handoff/reverse_tone/`.
+- `eco/reverse_tone/README.rst`: the reverse-tone ECO, its patches, stages
+  and testbench.
 - `doc/design_review.rst`: faults found in the plan and their fixes.
 - `tb/README.rst`: the testbench, its runs and its known weaknesses.
 - `runs/`: the run table, a record of each run that decided something, and
