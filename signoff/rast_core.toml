@@ -86,7 +86,7 @@ patch = "tests/faults/wide_tile_channels.patch"
 build = "make -o build/synth/rast_core/rast_core.v -o build/layout/rast_tile/rast_tile.lef -o build/layout/rast_tile/rast_tile_slow.lib -o build/layout/rast_tile/rast_tile_typical.lib -o build/layout/rast_tile/rast_tile_fast.lib build/layout/rast_core/1_floorplan.odb"
 command = "make -o build/layout/rast_core/1_floorplan.odb check-channels"
 says = "FAIL tile_channels"
-needs = ["build/synth/rast_core/rast_core.v", "build/layout/rast_tile/rast_tile_*.lib"]
+needs = ["build/synth/rast_core/rast_core.v", "build/layout/rast_tile/rast_tile_*.lib", "build/layout/rast_core/1_floorplan.odb"]
 
 [[fault]]
 name = "flat_timing"
