@@ -411,3 +411,23 @@ in the file named in the last column.
      -
      -
      - ``bench-after-release.rst``
+   * - reverse-tone ECO: tile and top ECO layout 1, tile and top ECO sign-off 1
+     - 32d9231, testbench 0c8c902
+     - ECO stages on the released routed levels, sign-off with ``--record``
+     - +29.8 (tile), +85.3 (top)
+     - 0
+     - +11.4 (tile), +10.6 (top)
+     -
+     - 0
+     - 4613.1 (tile)
+     - ``eco-reverse-tone.rst``
+   * - release 1.1: make signoff with the release bars on a clean clone
+     - 6504fa4, 6042b58
+     - sign-off of all four configurations, project scripts on both sets of layouts
+     - as the ECO sign-off 1 and release 1.0
+     - 0
+     -
+     -
+     - 0
+     -
+     - ``release-1.1.rst``

@@ -17,12 +17,19 @@ leaves on the east, the four register-file ports are on the north edge, and
 the gray stream, clock and scan pins are on the south edge. The routed top is
 in `doc/images/rast_core_routed.png`.
 
-**Status: signed off, release 1.0.** On a clean checkout of commit 19eb87c,
-`make signoff` with the release bars gave SIGNOFF PASS for `rast_tile`
-(30 checks) and for `rast_core` (32 checks, DRC, the static drop, the
-rebuilt hand-off views and the planted faults among them), and every project
-script passed on the same layouts (`runs/release-1.0.rst`). The figures below
-come from that run unless a row names another. Nothing is pending.
+**Status: signed off, release 1.1.** On a clean checkout of commit 6504fa4,
+`make signoff` with the release bars built release 1.0, then the reverse-tone
+ECO on its routed levels, and ran the sign-off command on all four
+configurations and every project script on both sets of layouts
+(`runs/release-1.1.rst`). It gave SIGNOFF PASS for `rast_tile` (30 checks), `rast_tile-tone` (30)
+and `rast_core-tone` (32). `rast_core` passed every check but its planted
+channel fault, which could not run in the command's copy of the project for
+want of the floorplan database. With that file added to the fault's needs
+(6042b58), the same clone's run of `rast_core` gave SIGNOFF PASS (32 checks).
+Every project script passed on both sets of layouts. Release 1.0's layouts and
+hand-off views came out equal to those handed off, so the figures below, which
+are release 1.0's, stand for the released design. The ECO's figures are in
+Release 1.1. Nothing is pending.
 
 **RTL freeze** is declared at commit 0dea1c5 (`runs/rtl-freeze.rst`). An RTL
 change after it needs a reason from a report, a review or a failing test.
@@ -138,9 +145,79 @@ runs pass at both levels (`make ci` on a clean clone, 11 passed in
 19 minutes, and `--only gatesim`). The RTL, the flow and
 the layouts are those of release 1.0, and so are its sign-off figures.
 
+## Release 1.1
+
+Release 1.1 adds reverse tone (plan, Merge, gray and error bound): where bit
+k of a band's tone mask is set, tile k's lane carries the gray level of
+4096 - c, so a mask of either polarity is written from the same fractured
+data. It is a functional ECO on release 1.0's routed tile and top, which make
+still rebuilds from the frozen sources DEF for DEF. The RTL, model and
+testbench changes are patches in `eco/reverse_tone/`, which make applies to a
+copy of the sources, and the layout change is a pair of scripted stages at
+each level (`eco/reverse_tone/README.rst`, `runs/eco-reverse-tone.rst`).
+The ECO has its own sign-off configurations, `rast_tile-tone` and
+`rast_core-tone`, with the same locked limits, a frozen table whose start is
+the released level, and its own goals.
+
+**Clean build.** On a fresh clone of 6504fa4 with an empty build folder,
+`make signoff SIGNOFF_FLAGS="--release -j 14"` built release 1.0 and the ECO
+and ran the release bars on all four configurations and the project's scripts
+on both sets of layouts (`runs/release-1.1.rst`). Release 1.0's layouts and
+views came out as handed off, and the ECO's equal tile and top ECO layout 1.
+SIGNOFF PASS `rast_tile` (30 checks), `rast_tile-tone` (30) and
+`rast_core-tone` (32); `rast_core` then gave SIGNOFF PASS (32 checks) once
+its channel fault named the file that the command's copy had left out
+(6042b58). The tag `v1.1` marks the commit that adds these records.
+
+The figures come from tile and top ECO sign-off 1, which the release run's
+record check found again within 2%, unless a row names another run.
+
+| Figure | Goal or limit | Tile | Top | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | SIGNOFF PASS at the release bars, 32 checks | release 1.1 (tile and top ECO sign-off 2) |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | 7 of 7 | 7 of 7 | tile and top ECO sign-off 1 |
+| Cells moved | 0 | 0 | 0 | tile and top ECO sign-off 1 |
+| Cells added net of those removed | at most 1,000 (tile), 200 (top) | 283 (880 added, 597 removed) | 146 (158 added, 12 removed) | tile and top ECO sign-off 1 |
+| Nets routed again | recorded | 2,105 | 275 | tile and top ECO sign-off 1 |
+| Setup, hold | no miss at SS and FF | +29.8 ps, +11.4 ps | +85.3 ps, +10.6 ps (estimate) | tile and top ECO sign-off 1 |
+| Throughput, reverse tone | at least 63 pixels per cycle | 63.67 | 63.67 | tile and top ECO sign-off 1 |
+| Power, static drop | drop 0.4% (tile), 1.6% (top) | 12.91 mW, 0.103% | 346.5 mW, 1.449% (estimates) | tile and top ECO sign-off 1 |
+| Tile LEF | equal to release 1.0's | equal | | `make tone-tile-views` |
+| Liberty against arcs | 5 ps at SS, TT, FF | 0.4, 0.3, 0.3 ps | 1.2, 0.6, 0.6 ps | ECO checks (flat-timing script) |
+| Models against flat timing | 10 ps | | 0.5 ps at SS, 0.4 ps at FF | ECO checks |
+| Flat timing | no miss | | setup +16.0 ps, hold +29.9 ps at SS, +11.1 ps at FF | ECO checks |
+| Clocks | 350/80 ps (tile), 595/100 ps, 30 ps macros (top) | 209.0 ps, 13.2 ps | 524.4 ps, 20.9 ps, macros 16.2 ps | ECO checks (clock script) |
+| Scan shift, reset simulation | every chain; every tone register known | 7 chains | 65 chains; reset pass | ECO checks |
+| Mutants caught | 85% (70% control) | 27 to 28 of 30 over seeds 1 to 3 | 27 to 29 of 30 over seeds 1 to 3 | ECO testbench draws |
+
+The review rows of the ECO plan (E1 to E6, `doc/design_review.rst`) each
+name their run. The hand-off views of release 1.1 are committed under
+`handoff/reverse_tone/`, and release 1.0's under `handoff/` stay as they were
+handed off. CI runs the ECO configurations' bench checks in place of the
+released ones (`make ci` on a clean clone, 14 passed in 19 minutes 21
+seconds).
+
+Closed at this release: the reverse-tone function, specified and reviewed,
+with its testbench runs; the ECO stages at both levels with the released
+cells frozen; the ECO's sign-off at both levels; the project's checks on the
+ECO'd layouts; both sets of hand-off views. Open: the items below.
+
 ## Open items
 
 `tb/pending` is empty. Limits of what was checked, and known weaknesses:
+
+- Release 1.1: the top's scan chain 57 holds the feeder's clock groups and
+  takes all 33 of the ECO's new top flops, so it grows from 777 to 810 flops,
+  over the 800 that the top's scan stage allows its own chains. Shift time
+  grows by 4% and the scan shift simulation passes.
+- Release 1.1: the tile's held, band and drain tone registers are written
+  before they are read after a reset, so a lost reset on any of them shows at
+  no port. The four-state reset simulation finds every tone register known
+  after reset in the RTL of both levels and in the routed tile, and the
+  routed top is not simulated from reset, as in release 1.0.
+- Release 1.1: the ECO's tile mutant "bit 15 of 4096 - c stuck at 0" survives
+  its seed 2 draw. It is equivalent in the core, since stored coverage never
+  exceeds 4096, but the tile's prover takes the read data as free.
 
 - The memories have typical-only views, so timing that touches them, power
   and the static drop are estimates.
