@@ -63,3 +63,11 @@ Since the freeze. The RTL has not changed. The interface specification now
 bounds how soon ``fab_tready`` reopens after a fabric reset, and the bench
 checks it (commit 2d4d40c), so the top's mutation check catches 90% of all
 mutants and 90% in control logic (top sign-off 6).
+
+Change after the freeze: reverse tone. Release 1.2 applies release 1.1's
+RTL patch into ``rtl/`` unchanged (the tile's drain, front end, control and
+top module; the top's loader, broadcaster and top module). The reason is
+release 1.1's function, which was signed off as an ECO on release 1.0's
+layouts (SIGNOFF PASS for the ECO configurations at the release bars,
+``runs/release-1.1.rst``). The testbench, model and case file are release
+1.1's and are held by the lock. No other RTL line changed.

@@ -4,6 +4,7 @@ module rast_drain (
   input  logic         rst,
   input  logic         start,
   input  logic         acc_select,
+  input  logic         tone,                 // reverse tone of the band, taken at the start
   input  logic [255:0] mem_rdata,
   output logic         read,
   output logic [6:0]   read_address,
@@ -30,6 +31,8 @@ module rast_drain (
   logic [127:0] read_word;
 
   // QUANTIZE
+  logic         reverse;
+  logic [15:0]  level [8];
   logic [19:0]  scaled [8];
   logic [31:0]  beat;
 
@@ -42,6 +45,14 @@ module rast_drain (
   logic         output_load;
 
   assign read = running && outstanding < CAPACITY;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reverse <= 1'b0;
+    end else if (start) begin
+      reverse <= tone;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,10 +96,11 @@ module rast_drain (
   assign finished = !running && !stage_valid[1] && !stage_valid[2] && !stage_valid[3];
   assign active = running || outstanding != 3'd0;
 
-  // Gray level min(15, floor((15 c + 2048) / 4096))
+  // Gray level min(15, floor((15 c + 2048) / 4096)), of 4096 - c in reverse tone
   always_comb begin
     for (int pixel = 0; pixel < 8; pixel++) begin
-      scaled[pixel] = {read_word[16*pixel +: 16], 4'b0000} - {4'b0000, read_word[16*pixel +: 16]} + 20'd2048;
+      level[pixel] = reverse ? 16'd4096 - read_word[16*pixel +: 16] : read_word[16*pixel +: 16];
+      scaled[pixel] = {level[pixel], 4'b0000} - {4'b0000, level[pixel]} + 20'd2048;
       beat[4*pixel +: 4] = (scaled[pixel][19:16] != 4'd0) ? 4'd15 : scaled[pixel][15:12];
     end
   end

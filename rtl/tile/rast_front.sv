@@ -9,6 +9,8 @@ module rast_front #(
   output logic         flit_pop,
   output logic         enable_write,
   output logic         enable_value,
+  output logic         enable_tone,
+  output logic         band_end,
   input  logic         enabled,
   input  logic         acc_select,
   output logic         swap_request,
@@ -58,6 +60,8 @@ module rast_front #(
 
   assign enable_write = is_enable;
   assign enable_value = flit_data[0];
+  assign enable_tone = flit_data[1];
+  assign band_end = end_pop && enabled;
 
   // END OF BAND
   // The end-of-band flit of an enabled tile leaves the FIFO once setup is empty and is held at the

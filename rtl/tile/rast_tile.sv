@@ -49,6 +49,8 @@ module rast_tile #(
   // FRONT
   logic         enable_write;
   logic         enable_value;
+  logic         enable_tone;
+  logic         band_end;
   logic         swap_request;
   logic         front_idle;
   logic         span_valid;
@@ -59,6 +61,7 @@ module rast_tile #(
 
   // CONTROL
   logic         enabled;
+  logic         drain_tone;
   logic         swap_grant;
   logic         acc_select;
   logic         drain_start;
@@ -138,6 +141,8 @@ module rast_tile #(
     .flit_pop     (flit_pop),
     .enable_write (enable_write),
     .enable_value (enable_value),
+    .enable_tone  (enable_tone),
+    .band_end     (band_end),
     .enabled      (enabled),
     .acc_select   (acc_select),
     .swap_request (swap_request),
@@ -182,6 +187,7 @@ module rast_tile #(
     .rst           (rst_drain),
     .start         (drain_start),
     .acc_select    (acc_select),
+    .tone          (drain_tone),
     .mem_rdata     (mem_rdata),
     .read          (drain_read),
     .read_address  (drain_read_address),
@@ -202,7 +208,9 @@ module rast_tile #(
     .rst_drain           (rst_drain),
     .enable_write        (enable_write),
     .enable_value        (enable_value),
+    .enable_tone         (enable_tone),
     .enabled             (enabled),
+    .band_end            (band_end),
     .swap_request        (swap_request),
     .front_idle          (front_idle),
     .fifo_valid          (flit_valid),
@@ -213,6 +221,7 @@ module rast_tile #(
     .acc_select          (acc_select),
     .drain_start         (drain_start),
     .drain_waiting       (drain_waiting),
+    .drain_tone          (drain_tone),
     .sweep_active        (sweep_active),
     .sweep_address       (sweep_address),
     .front_clock_enable  (front_clock_enable),

@@ -7,7 +7,9 @@ module rast_tile_ctrl (
   input  logic       rst_drain,
   input  logic       enable_write,
   input  logic       enable_value,
+  input  logic       enable_tone,
   output logic       enabled,
+  input  logic       band_end,
   input  logic       swap_request,
   input  logic       front_idle,
   input  logic       fifo_valid,
@@ -18,6 +20,7 @@ module rast_tile_ctrl (
   output logic       acc_select,
   output logic       drain_start,
   output logic       drain_waiting,         // swapped, drain not started
+  output logic       drain_tone,            // tone of the band whose drain starts
   output logic       sweep_active,
   output logic [6:0] sweep_address,
   output logic       front_clock_enable,
@@ -54,6 +57,36 @@ module rast_tile_ctrl (
       enabled <= enable_value;
     end
   end
+
+  // TONE
+  // The next band's enable flit can arrive while the finished band waits for
+  // its swap, and the band after that can end between the swap and the drain
+  // start. The tone is therefore held at the band's end-of-band flit and
+  // passed on at its swap. A drain that starts on the swap's own edge takes
+  // the held copy.
+  logic tone;
+  logic tone_held;
+  logic band_tone;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tone      <= 1'b0;
+      tone_held <= 1'b0;
+      band_tone <= 1'b0;
+    end else begin
+      if (enable_write) begin
+        tone <= enable_tone;
+      end
+      if (band_end) begin
+        tone_held <= tone;
+      end
+      if (swap_grant) begin
+        band_tone <= tone_held;
+      end
+    end
+  end
+
+  assign drain_tone = swap_grant ? tone_held : band_tone;
 
   // BUFFER SWAP
   assign swap_grant = swap_request && drain_finished && !drain_waiting && !sweep_active;

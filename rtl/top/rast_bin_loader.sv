@@ -20,6 +20,7 @@ module rast_bin_loader (
   input  logic [1:0]            bank_release,
   output logic [1:0][7:0][8:0]  part_end,            // end address of each bin
   output logic [1:0][7:0]       part_mask,
+  output logic [1:0][7:0]       part_tone,           // read with a band's first part only
   output logic [1:0]            part_first,
   output logic [1:0]            part_last,
   output logic [1:0][7:0]       part_origin_valid,
@@ -56,6 +57,7 @@ module rast_bin_loader (
   logic       band_mask_from_packet;
   logic [7:0] pending_mask;
   logic       pending_mask_valid;
+  logic [7:0] tone_next;             // tone mask for the next band to bind
   logic [7:0] pending_origin_valid;
   logic [7:0][31:0] pending_origin;
 
@@ -76,6 +78,7 @@ module rast_bin_loader (
   logic [7:0] packet_origin;
   logic [7:0] bind_mask;
   logic [7:0] mask_now;
+  logic [7:0] bind_tone;
   logic [1:0] handoff_bank;
 
   assign active       = beat_valid && !closing && !abort;
@@ -110,6 +113,7 @@ module rast_bin_loader (
   end
 
   assign mask_now = bind_set ? bind_mask : band_mask;
+  assign bind_tone = packet_mask ? payload[23:16] : tone_next;
   assign handoff_bank = handoff ? (load_bank ? 2'b10 : 2'b01) : 2'b00;
 
   assign bank_write   = write_record;
@@ -245,6 +249,26 @@ module rast_bin_loader (
   always_ff @(posedge group_clk) begin
     if (packet_mask) begin
       pending_mask <= payload[15:8];
+    end
+  end
+
+  // TONE
+  // The tone mask binds by the enable mask's rule with one register. A band
+  // copies it into its bank at the bind, so a packet can replace it at once,
+  // and a dropped band leaves it as the next band's.
+  always_ff @(posedge group_clk) begin
+    if (reset) begin
+      tone_next <= 8'h00;
+    end else if (packet_mask) begin
+      tone_next <= payload[23:16];
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (reset) begin
+      part_tone <= '0;
+    end else if (bind_set) begin
+      part_tone[load_bank] <= bind_tone;
     end
   end
 

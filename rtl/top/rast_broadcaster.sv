@@ -9,6 +9,7 @@ module rast_broadcaster (
   output logic [1:0]            bank_release,
   input  logic [1:0][7:0][8:0]  part_end,
   input  logic [1:0][7:0]       part_mask,
+  input  logic [1:0][7:0]       part_tone,
   input  logic [1:0]            part_first,
   input  logic [1:0]            part_last,
   input  logic [1:0][7:0]       part_origin_valid,
@@ -54,6 +55,7 @@ module rast_broadcaster (
   logic [2:0]       enable_index;
   logic [7:0]       origins_left;
   logic [7:0]       mask_sent;
+  logic [7:0]       tone_sent;
   logic [2:0]       credits;
 
   // ISSUE STAGE REGISTER
@@ -66,6 +68,7 @@ module rast_broadcaster (
   logic [2:0]       issue_hop;
   logic             issue_broadcast;
   logic [31:0]      issue_payload;
+  logic             issue_tone;          // payload bit 1 of an enable flit
 
   // SEND STAGE REGISTER
   logic             send_valid;
@@ -80,9 +83,11 @@ module rast_broadcaster (
   logic [7:0][8:0]  start_address;
   logic [7:0][8:0]  end_address;         // copied when the part starts
   logic [7:0]       mask;
+  logic [7:0]       tone;
   logic             part_ready;
 
   assign mask       = part_mask[bank];
+  assign tone       = part_tone[bank];
   assign part_ready = bank_full[bank];
 
   always_comb begin
@@ -224,7 +229,7 @@ module rast_broadcaster (
         end
         PHASE_PUSH: begin
           if (push_now) begin
-            phase <= (mask != mask_sent) ? PHASE_ENABLE : after_config;
+            phase <= (mask != mask_sent || tone != tone_sent) ? PHASE_ENABLE : after_config;
           end
         end
         PHASE_ENABLE: begin
@@ -311,6 +316,7 @@ module rast_broadcaster (
       enable_index <= 3'd0;
       origins_left <= 8'd0;
       mask_sent    <= 8'hFF;
+      tone_sent    <= 8'h00;
     end else begin
       if (load_part) begin
         enable_index <= 3'd0;
@@ -321,6 +327,7 @@ module rast_broadcaster (
       end
       if (issue_enable && (enable_index == 3'd7)) begin
         mask_sent <= mask;
+        tone_sent <= tone;
       end
       if (issue_origin) begin
         origins_left <= origins_left & ~origin_pick;
@@ -385,6 +392,10 @@ module rast_broadcaster (
     end
   end
 
+  always_ff @(posedge group_clk) begin
+    issue_tone <= issue_enable && tone[enable_index];
+  end
+
   // SEND STAGE
   always_ff @(posedge group_clk) begin
     if (reset) begin
@@ -400,7 +411,7 @@ module rast_broadcaster (
     send_kind      <= issue_kind;
     send_hop       <= issue_hop;
     send_broadcast <= issue_broadcast;
-    send_payload   <= issue_payload;
+    send_payload   <= {issue_payload[31:2], issue_payload[1] || issue_tone, issue_payload[0]};
   end
 
 endmodule

@@ -110,6 +110,7 @@ module rast_core (
   logic [1:0]            bank_release;
   logic [1:0][7:0][8:0]  part_end;
   logic [1:0][7:0]       part_mask;
+  logic [1:0][7:0]       part_tone;
   logic [1:0]            part_first;
   logic [1:0]            part_last;
   logic [1:0][7:0]       part_origin_valid;
@@ -130,6 +131,7 @@ module rast_core (
     .bank_release      (bank_release),
     .part_end          (part_end),
     .part_mask         (part_mask),
+    .part_tone         (part_tone),
     .part_first        (part_first),
     .part_last         (part_last),
     .part_origin_valid (part_origin_valid),
@@ -156,6 +158,7 @@ module rast_core (
     .bank_release      (bank_release),
     .part_end          (part_end),
     .part_mask         (part_mask),
+    .part_tone         (part_tone),
     .part_first        (part_first),
     .part_last         (part_last),
     .part_origin_valid (part_origin_valid),
