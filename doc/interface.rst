@@ -113,7 +113,7 @@ Configuration packets apply to the band that follows them:
   before they take effect;
 - an origin stays in force for its tile until replaced. After a core reset
   every origin is (0, 0) and the mask is 0xFF;
-- from release 1.1 a mask packet also carries the tone mask in bits 23:16,
+- a mask packet also carries the tone mask in bits 23:16,
   which follows the same rules as the enable mask in the same packet. After
   a core reset the tone mask is 0x00, every tile in normal tone.
 
@@ -136,10 +136,11 @@ computed as the plan (Area arithmetic) states with the tile's origin in force
 for the band. Merging is a saturating add at 4096, so the result does not
 depend on the order of the records. Every pixel starts each band at zero.
 
-From release 1.1, where bit k of the band's tone mask is 1, lane k carries
+Where bit k of the band's tone mask is 1, lane k carries
 ``min(15, floor((15 (4096 - c) + 2048) / 4096))`` instead (reverse tone). Both
 tones give 8 at c = 2048. At every other c the reverse value is 15 minus the
-normal one, so c = 0 gives 15 and c = 4096 gives 0.
+normal one, so c = 0 gives 15 and c = 4096 gives 0. Reverse tone first shipped in
+release 1.1, as a functional ECO on release 1.0's layouts.
 
 A lane whose tile is disabled for the band is zero in either tone. A band
 with every tile disabled still gives 128 beats of zero. ``ser_tready`` may fall at any time.
@@ -221,11 +222,11 @@ only by configuration packets.
      - feeder and collector
      - 0xFF
      - mask packet
-   * - tone (from release 1.1)
+   * - tone
      - each tile
      - 0 (normal)
      - mask packet, through an enable flit
-   * - tone mask (8 bits, from release 1.1)
+   * - tone mask (8 bits)
      - feeder
      - 0x00
      - mask packet
@@ -296,8 +297,8 @@ writes one word twice on one edge. After reset it writes zero to every word
 of both buffers before it raises ``chain_in_ready``.
 
 Gray port. After each swap the tile sends the finished buffer as 128 beats in
-word-address order. Word w holds row floor(w / 4), span w mod 4. From release
-1.1 each beat is quantized in the tone that the band's last enable flit
+word-address order. Word w holds row floor(w / 4), span w mod 4. Each beat is
+quantized in the tone that the band's last enable flit
 before its end-of-band flit gave the tile (payload bit 1, 1 for reverse
 tone), or normal tone if no enable flit has come since reset. The tone flits
 of later bands never change a band that has already ended, whether it is
@@ -333,7 +334,7 @@ Where requests meet
    * - origin change between bands
      - applies to every record of the band after the packet, whatever the
        tile is doing when the packet arrives
-   * - tone change between bands, enable mask unchanged (from release 1.1)
+   * - tone change between bands, enable mask unchanged
      - the feeder sends the eight enable flits, and the band after the packet
        drains in the new tone. A change back to normal tone is sent the same
        way

@@ -149,17 +149,15 @@ A beat with ``fab_tuser`` = 1 is a configuration packet.
    * - 15:8
      - enable mask, bit k for tile k (type 2)
    * - 23:16
-     - tone mask, bit k for tile k, 1 for reverse tone (type 2, from release
-       1.1)
+     - tone mask, bit k for tile k, 1 for reverse tone (type 2)
    * - 31:16
      - origin x, 1/64 pixel (type 1; the tile is ``fab_tdest``)
    * - 47:32
      - origin y, 1/64 pixel (type 1)
 
-Every other bit is reserved and must be zero. Release 1.0 treats bits 23:16
-as reserved and ignores them, so every stream written for it keeps normal
-tone in release 1.1. ``fab_tlast`` on any beat,
-record or packet, ends the band after that beat. A no-operation packet with
+Every other bit is reserved and must be zero. A stream that leaves bits 23:16
+at zero keeps every tile in normal tone. ``fab_tlast`` on any beat, record or
+packet, ends the band after that beat. A no-operation packet with
 ``fab_tlast`` set is the flush: it ends a band without adding a record, so the
 fabric can close a band early or send a band with no records.
 
@@ -185,8 +183,8 @@ Chain flit
 A record flit carries the record as its payload. An end-of-band flit is
 broadcast with a zero payload. An origin flit carries origin x in payload
 bits 15:0 and origin y in bits 31:16. An enable flit carries the enable bit
-in payload bit 0 and, from release 1.1, the tile's tone in payload bit 1 (1
-for reverse tone). Release 1.0 sends bit 1 as zero and ignores it. Origin,
+in payload bit 0 and the tile's tone in payload bit 1 (1 for reverse tone).
+Origin,
 enable and record flits are addressed by hop count and never broadcast.
 
 Area arithmetic
@@ -273,8 +271,10 @@ A span's clamped coverage merges into the accumulating buffer by saturating
 add, ``min(4096, old + c)``. The drain turns each stored value into gray
 ``min(15, floor((15 c + 2048) / 4096))`` and writes the word back as zero.
 
-From release 1.1 a tile can drain a band in reverse tone, so that a mask of
-either polarity is written from the same fractured data. The drain then
+A tile can drain a band in reverse tone, so that a mask of either polarity
+is written from the same fractured data. Reverse tone was first shipped in
+release 1.1 as a functional ECO on release 1.0's layouts, and is part of the
+sources from release 1.2. The drain then
 quantizes 4096 - c in place of c:
 
     gray = min(15, floor((15 (4096 - c) + 2048) / 4096))
@@ -416,7 +416,7 @@ follows a busy band waits until that band has been merged and swapped. The
 drain's gate closes only when no drain runs. After reset every tile is
 enabled with origin (0, 0).
 
-Tone (from release 1.1). Each enable flit also sets the tile's tone. The
+Tone. Each enable flit also sets the tile's tone. The
 tone must stay with the band that it was sent for, and two events can
 separate them:
 
@@ -472,7 +472,7 @@ each with a valid bit) and binds it to a band at the band's first record or,
 in a band without records, at its ``fab_tlast``. The mask stays in force until
 a later packet changes it, and is 0xFF after reset.
 
-From release 1.1 the mask packet also carries the tone mask, which binds to a
+The mask packet also carries the tone mask, which binds to a
 band by the enable mask's rule and is 0x00 (every tile in normal tone) after
 a core reset. The loader keeps it in one register, which a mask packet
 writes at once, and copies it into the loading bank's tone mask when the
@@ -483,7 +483,7 @@ band's first part reads its bank's tone mask.
 
 The broadcaster sends a band part by part. Before the first part's records it
 sends eight enable flits when the band's mask differs from the last mask
-sent or, from release 1.1, the band's tone mask differs from the last tone
+sent or the band's tone mask differs from the last tone
 mask sent. The last pair sent resets to 0xFF and 0x00, the values that the
 tiles take at reset. Enable flit k carries bit k of both masks. Then it sends
 one origin flit for each tile whose origin the band's set holds.
@@ -668,3 +668,79 @@ north edge given to the four SRAM ports, and the south edge to the gray
 stream, clock and scan; and a top of one row of eight tiles with channels of
 at most 10 um, the macros as mirrored pairs north of each tile, the feeder
 and bin SRAMs at the west end and the collector strip to the south.
+
+Release 1.2
+-----------
+
+Release 1.1 shipped reverse tone as a functional ECO on release 1.0's routed
+levels. Release 1.2 builds both levels again from RTL with reverse tone in
+the sources, as for a new mask set, and recovers power and area that release
+1.0 spent on buffers. The function, the ports, the tile's outline and pin
+sides and every locked limit stay as they are.
+
+We start from these figures (release 1.0's placed-cell counts and release
+1.1's ECO sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top's own
+   * - placed cells without taps
+     - 30,371 (+283 in the ECO)
+     - 31,585 (+146 in the ECO)
+   * - repair buffers
+     - 2,281
+     - 8,873
+   * - hold buffers
+     - 2,563, of them 1,092 on scan shift paths
+     - 5,663
+   * - power at TT on the workload
+     - 12.91 mW
+     - 346.5 mW, of which 182 mW are the macros' own views
+   * - longest scan chain
+     - 790 flops
+     - 810 flops (after the ECO)
+
+Decisions:
+
+- The testbench and its case file are release 1.1's and stay fixed. The run
+  named ``workload`` is in normal tone and gives throughput and power. The
+  reverse-tone workload is a run of its own.
+- ``scan_en`` is timed in scan shift, against the shift budget of 2.0 ns, at
+  both levels and through the tiles' timing views. Functional mode holds it
+  at 0.
+- Tile chains are stitched by clock-gate group, as the top's are, and their
+  pins stay on the south edge. The top's chain ports are placed after the
+  stitch, on the edge nearest each chain's ends. No chain holds more than
+  800 flops.
+- Hold is mended at its causes (chain order, the tree's balance between
+  gate groups, the repair's own padding of endpoints that already meet the
+  margin), not by a smaller margin. The margins stay at 20 ps for setup and
+  12 ps for hold at the tile, and 10 ps for hold at the top, over the
+  specification's uncertainty.
+- After routing, cells whose paths keep the setup margin move to RVT, those
+  with most slack first. SLVT stays under 25% of the cells.
+
+Goals (the project's own, not locked limits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Tile
+     - Top
+     - Whole core
+   * - power at TT on the normal-tone workload
+     - at most 12.30 mW
+     - at most 343.0 mW, as the sign-off command counts it
+     -
+   * - placed cells without taps
+     - at most 29,000
+     - at most 26,000
+     - at most 258,000
+   * - hold buffers
+     - at most 1,300, at most 100 on scan shift paths
+     - by class
+     -
