@@ -99,6 +99,6 @@ cd $$(realpath $(2)) && { \
 	} > job.yaml && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log; exit $$status; }
 endef
 
-# ECO HOOKS
-# The functional ECO stages take the router's repair options from here.
-PNR_ECO_HOOKS := tools/eco_hooks.tcl
+# REPAIR HOOKS
+# The layout stages take the router's repair options from here.
+PNR_HOOKS := tools/repair_hooks.tcl
