@@ -4,7 +4,6 @@ include tools/tools.mk
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' designs/$(1).json)
 
 -include flow/layout.mk
--include flow/eco.mk
 -include flow/handoff.mk
 
 SHELL := /bin/bash
@@ -52,9 +51,9 @@ CHECK_VT_NETLISTS ?= $(TILE_NETLIST) $(CORE_NETLIST)
 check-vt: $(CHECK_VT_NETLISTS)
 	@for netlist in $^; do \
 	  awk -v limit=$(SLVT_LIMIT) -v name=$$netlist ' \
-	    $$1 ~ /_ASAP7_75t_[A-Z]+$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	    $$1 ~ /_ASAP7_75t_[A-Z]+$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/ { cells++; if ($$1 ~ /_SL$$/) slvt++; if ($$1 ~ /_R$$/) rvt++ } \
 	    END { if (!cells) { print name ": no kit cells found"; exit 1 } \
-	          share = 100 * slvt / cells; printf "%s %s: %d cells, %d SLVT (%.1f%%, limit %d%%)\n", (share > limit ? "FAIL" : "PASS"), name, cells, slvt, share, limit; \
+	          share = 100 * slvt / cells; printf "%s %s: %d cells, %d SLVT (%.1f%%, limit %d%%), %d RVT (%.1f%%)\n", (share > limit ? "FAIL" : "PASS"), name, cells, slvt, share, limit, rvt, 100 * rvt / cells; \
 	          exit share > limit }' $$netlist || exit 1; \
 	done
 
@@ -69,8 +68,18 @@ bench:
 	$(SIGNOFF) run signoff/rast_core.toml --only $(BENCH_CHECKS)
 
 TEST ?= workload
+SIM_ARGS ?=
 sim:
-	$(call simulate,build/sim/$(TEST),$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=$(TEST))
+	$(call simulate,build/sim/$(TEST),$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=$(TEST) $(SIM_ARGS))
+
+# The sign-off command takes twelve runs a configuration, and the testbench
+# has fourteen. The two that the configurations leave out run here, on the
+# RTL: the model's accuracy, which drives no traffic, and the second core
+# reset draw.
+.PHONY: bench-more
+bench-more:
+	$(call simulate,build/sim/accuracy,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=accuracy)
+	$(call simulate,build/sim/core_reset_24,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=core_reset +seed=24)
 
 # EQUIVALENCE
 equiv-tile: place-tile
@@ -86,11 +95,7 @@ early-core: $(CORE_NETLIST) tile-views
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the next, and any failure fails the whole.
-# The released RTL is frozen and its bench figures are recorded, so the testbench, coverage and
-# mutants run on the reverse-tone ECO's patched sources in place of the released ones. The
-# released design keeps its synthesis, placement, equivalence, floorplan and early checks.
-CI_STEPS := tools lint eco-source lint-tone synth-tile synth-core synth-tone check-vt place-tile equiv-tile check-floorplan \
-	early-tile early-core bench-tone
+CI_STEPS := tools lint synth-tile synth-core check-vt place-tile equiv-tile check-floorplan early-tile early-core bench bench-more
 
 tools:
 	@$(check_tools)
@@ -105,19 +110,16 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Release 1.0 is built first, then the reverse-tone ECO's stages on its
-# routed databases, and the hand-off views of both. Each tile is judged whole
-# before its top, which reads its views. The project's own checks follow on
-# both sets of layouts, and every step runs, so that one failure does not
-# hide the next.
+# Each tile is judged whole before its top, which reads its views. The
+# project's own checks follow, and every step runs, so that one failure does
+# not hide the next.
 # SIGNOFF_FLAGS passes options to every run, such as --release or -j.
-SIGNOFF_CONFIGS := rast_tile rast_core rast_tile-tone rast_core-tone
-SIGNOFF_SCRIPTS := check-floorplan check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim \
-	eco-frozen eco-checks
+SIGNOFF_CONFIGS := rast_tile rast_core
+SIGNOFF_SCRIPTS := bench-more check-floorplan check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) final-tile tile-views final-core eco-tile tone-tile-views eco-core tone-core-views handoff
+	$(MAKE) final-tile tile-views final-core handoff
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -129,4 +131,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout build/eco
+	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout build/handoff build/dftsim

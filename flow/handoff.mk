@@ -72,47 +72,27 @@ $(2)/$(1)/$(1).supply.txt: $(3)/6_final.odb flow/handoff/supply.tcl
 
 $(2)/$(1)/$(1).cells.txt: $(3)/6_final.odb $(5) flow/handoff/cells.py
 	mkdir -p $$(@D)
-	python3 flow/handoff/cells.py --def $(3)/6_final.def --synth $(5) $(7) --out $$@
+	python3 flow/handoff/cells.py --def $(3)/6_final.def --synth $(5) --netlist $(3)/6_final.v $(7) --out $$@
 
 HANDOFF_VIEWS_$(subst /,_,$(2)) += $(foreach view,.v .def .gds .lef _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc \
 	.scan.txt .supply.txt .cells.txt,$(2)/$(1)/$(1)$(view))
 endef
 
-# RELEASE 1.0
+# LEVELS
 $(eval $(call handoff_level,rast_tile,$(HANDOFF),build/layout/rast_tile,$(TILE_LAYOUT),build/synth/rast_tile/rast_tile.v,))
 $(eval $(call handoff_level,rast_core,$(HANDOFF),build/layout/rast_core,$(TILE_LAYOUT),build/synth/rast_core/rast_core.v,$(TILE_LIBS) $(HANDOFF)/rast_tile/rast_tile.scan.txt))
 HANDOFF_VIEWS := $(HANDOFF_VIEWS_$(subst /,_,$(HANDOFF)))
 
-# REVERSE-TONE ECO
-# The ECO's views have a folder of their own, so that release 1.0's views
-# stay as they were handed off.
-TONE_HANDOFF := $(HANDOFF)-$(ECO)
-TONE_HANDOFF_COMMITTED := handoff/$(ECO)
-# Its cells come from both syntheses, and the cones that the ECO brought in
-# are counted apart.
-$(eval $(call handoff_level,rast_tile,$(TONE_HANDOFF),$(TONE_TILE),$(TONE_TILE),build/synth/rast_tile/rast_tile.v $(TONE_TILE_NETLIST),,\
-	--eco-prefix $(ECO_PREFIX)))
-$(eval $(call handoff_level,rast_core,$(TONE_HANDOFF),$(TONE_CORE),$(TONE_TILE),build/synth/rast_core/rast_core.v $(TONE_CORE_NETLIST),\
-	$(TONE_TILE_LIBS) $(TONE_HANDOFF)/rast_tile/rast_tile.scan.txt,--eco-prefix $(ECO_PREFIX)))
-TONE_HANDOFF_VIEWS := $(HANDOFF_VIEWS_$(subst /,_,$(TONE_HANDOFF)))
-
 .PHONY: handoff handoff-commit
 
-# The manifests are written on every call, since they name the commit and run.
-handoff: $(HANDOFF_VIEWS) $(TONE_HANDOFF_VIEWS) flow/handoff/manifest.py
+# The manifest is written on every call, since it names the commit and run.
+handoff: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 	python3 flow/handoff/manifest.py --views $(HANDOFF) --committed $(addprefix ',$(addsuffix ',$(HANDOFF_COMMITTED))) \
 		--run '$(HANDOFF_RUN)' --out $(HANDOFF)/MANIFEST
-	python3 flow/handoff/manifest.py --views $(TONE_HANDOFF) --committed $(addprefix ',$(addsuffix ',$(HANDOFF_COMMITTED))) \
-		--run '$(HANDOFF_RUN)' --out $(TONE_HANDOFF)/MANIFEST
 
-# The small views and the manifest of a release are copied into handoff/ to
-# be committed, release 1.0's at the top and the ECO's in a folder of its
-# own. HANDOFF_RELEASE names the set to copy.
-HANDOFF_RELEASE ?= $(ECO)
-
+# The small views and the manifest are copied into handoff/ to be committed.
 handoff-commit: handoff
-	@if [ "$(HANDOFF_RELEASE)" = "$(ECO)" ]; then from=$(TONE_HANDOFF); to=$(TONE_HANDOFF_COMMITTED); else from=$(HANDOFF); to=handoff; fi; \
-	for level in rast_tile rast_core; do \
-	  mkdir -p $$to/$$level; rm -f $$to/$$level/*; \
-	  for pattern in $(HANDOFF_COMMITTED); do cp $$from/$$level/$$pattern $$to/$$level/; done; \
-	done; cp $$from/MANIFEST $$to/MANIFEST
+	@for level in rast_tile rast_core; do \
+	  mkdir -p handoff/$$level; rm -f handoff/$$level/*; \
+	  for pattern in $(HANDOFF_COMMITTED); do cp $(HANDOFF)/$$level/$$pattern handoff/$$level/; done; \
+	done; cp $(HANDOFF)/MANIFEST handoff/MANIFEST

@@ -33,6 +33,17 @@ lef = "build/layout/rast_tile/rast_tile.lef"
 gds = "build/layout/rast_tile/6_final.gds"
 lib = { slow = "build/layout/rast_tile/rast_tile_slow.lib", typical = "build/layout/rast_tile/rast_tile_typical.lib", fast = "build/layout/rast_tile/rast_tile_fast.lib" }
 
+# POWER
+# The figure counts the macros' own views as well as the limits' estimates.
+# Two runs are workloads. The normal-tone one gives the activity, as in the
+# releases before reverse tone.
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 343.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -69,6 +80,13 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
 to = ["u_fifo.read_data"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_fifo.g_entry[*].word"]
+to = ["u_fifo.read_data"]
+reason = "in scan shift every register loads its scan input, so no FIFO word is captured into read_data; the shift constraints hold the clk_fab scan enables and the entries' clock gates open, which the qualified scheme cannot follow"
 
 # PLANTED FAULTS
 # Each of the project's own checks is seen to fail on a bad input. The check

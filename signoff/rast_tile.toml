@@ -26,6 +26,16 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# POWER
+# Two runs are workloads. The normal-tone one gives the activity, as in the
+# releases before reverse tone.
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 12.30
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
