@@ -11,10 +11,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 
-# SHIFT MODE
-# scan_en is held high so that the timer follows the scan inputs of the flops and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -51,6 +47,17 @@ for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
   set_output_delay {*}$clock -max 2000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# SCAN ENABLE
+# scan_en is left free, so that its tree to every scan enable and test enable is timed, and the timer follows both
+# inputs of each scan flop and keeps every clock gate open. Its budget counts against clk_core. Its loads in the
+# clk_fab domain would be crossings, which the 1 ns bound on crossings cannot hold from a 2 ns budget, so they are held
+# at 1 here and the project's flat timing times them against clk_fab in a session of its own.
+set_input_delay {*}$core_clock -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+# The asynchronous FIFO's entry gates are the clk_fab domain's only clock gates.
+set fabric_gates [get_cells -filter "ref_name =~ ICG*" u_fifo.g_entry*]
+set_case_analysis 1 [get_pins -filter "lib_pin_name == SE" -of_objects [concat [all_registers -clock clk_fab] $fabric_gates]]
 
 # RESET PINS
 # rst_core_n and rst_fab_n are asynchronous and enter two-flop synchronizers in both domains, so they are bounded and carry no hold check.

@@ -7,10 +7,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# SHIFT MODE
-# scan_en is held high so that the timer follows the scan inputs of the flops and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -26,6 +22,12 @@ set_input_delay {*}$core_clock -max 2000 $inputs
 set_input_delay {*}$core_clock -min 0 $inputs
 set_output_delay {*}$core_clock -max 2000 $outputs
 set_output_delay {*}$core_clock -min 0 $outputs
+
+# SCAN ENABLE
+# scan_en is left free, so that its tree to every scan enable and test enable is timed, and the timer follows both
+# inputs of each scan flop and keeps every clock gate open.
+set_input_delay {*}$core_clock -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # SCAN PORTS
 set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in[*]}]

@@ -200,6 +200,55 @@ switch $part {
         if {$setup < 0} { lappend faults [format "setup %.1f ps" $setup] }
         if {$hold < 0} { lappend faults [format "hold %.1f ps" $hold] }
         verdict flat_timing_$mode $faults
+
+        # SCAN ENABLE SETTLING
+        # The time from a change at scan_en to the last scan enable or test
+        # enable, for the integration notes.
+        if {$mode eq "shift"} {
+          with_output_to_variable report { report_checks -from [get_ports scan_en] -path_delay max -digits 1 }
+          if {![regexp {([-\d.]+)\s+[v^]\s+input external delay} $report -> launch] || ![regexp {([-\d.]+)\s+data arrival time} $report -> arrival]} {
+            verdict scan_enable_settling_$corner [list "no path from scan_en"]
+          } else {
+            puts [format "scan_en settles %.1f ps after the port, on the latest path" [expr {$arrival - $launch}]]
+            set enable_paths {}
+            foreach delay {max min} {
+              lappend enable_paths [get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $delay] 0] slack]
+            }
+            puts [format "scan_en tree: setup WNS %.1f ps, hold WNS %.1f ps" {*}$enable_paths]
+          }
+        }
+
+        # SCAN ENABLE IN THE CLK_FAB DOMAIN
+        # The shift constraints hold scan_en's clk_fab loads at 1, since
+        # against clk_core they would be crossings. Here its budget counts
+        # against clk_fab instead, and those loads are timed.
+        if {$mode eq "shift" && [llength [get_clocks -quiet clk_fab]]} {
+          set pins [get_pins -filter "lib_pin_name == SE" -of_objects [concat [all_registers -clock clk_fab] \
+            [get_cells -filter "ref_name =~ ICG*" u_fifo.g_entry*]]]
+          unset_case_analysis $pins
+          set port [get_ports scan_en]
+          unset_input_delay -clock clk_core $port
+          set_input_delay {*}[at_mean_arrival clk_fab] -max 2000 $port
+          set_input_delay {*}[at_mean_arrival clk_fab] -min 0 $port
+          set enable_setup inf
+          set enable_hold inf
+          foreach pin $pins {
+            lassign [slacks $pin] pin_setup pin_hold
+            if {[finite $pin_setup]} { set enable_setup [expr {min($enable_setup, $pin_setup)}] }
+            if {[finite $pin_hold]} { set enable_hold [expr {min($enable_hold, $pin_hold)}] }
+          }
+          set faults {}
+          if {![llength $pins]} {
+            lappend faults "no scan enable pin in the clk_fab domain"
+          } elseif {![finite $enable_setup] || ![finite $enable_hold]} {
+            lappend faults "the clk_fab domain's scan enables are not timed"
+          } else {
+            puts [format "scan_en to %d clk_fab loads: setup WNS %.1f ps, hold WNS %.1f ps" [llength $pins] $enable_setup $enable_hold]
+            if {$enable_setup < 0} { lappend faults [format "setup %.1f ps" $enable_setup] }
+            if {$enable_hold < 0} { lappend faults [format "hold %.1f ps" $enable_hold] }
+          }
+          verdict scan_enable_clk_fab_$corner $faults
+        }
       }
       common {
         compare model_against_flat_$mode [read_slacks $results/boundary_model_${corner}_$mode.txt] $boundary $::env(FLAT_MODEL_LIMIT)
