@@ -4,16 +4,16 @@ TILE_LAYOUT_NETLIST := build/synth/rast_tile/rast_tile.v
 TILE_LAYOUT_SDC := constraints/rast_tile.func.sdc
 TILE_LAYOUT_SHIFT_SDC := constraints/rast_tile.shift.sdc
 TILE_FLOW := flow/rast_tile
-# The ECO procedures are read by the ECO stages alone.
+# The ECO and leakage procedures are read by their own stages alone.
 ECO_LIBRARY := flow/lib/eco.tcl
-LAYOUT_LIBRARY := $(filter-out flow/lib/eco%,$(wildcard flow/lib/*.tcl))
+LAYOUT_LIBRARY := $(filter-out flow/lib/eco% flow/lib/vt%,$(wildcard flow/lib/*.tcl))
 
 export FLOW_HOME ?= /opt/orfs/flow
 
 # $(call layout_stage,script,level folder,netlist,constraints,further environment)
 define layout_stage
 mkdir -p $(2)
-LAYOUT_RESULTS=$(2) LAYOUT_NETLIST=$(3) LAYOUT_SDC='$(4)' $(5) $(PNR_RUN) $(1) > $(basename $@).log 2>&1 \
+LAYOUT_RESULTS=$(2) LAYOUT_NETLIST=$(3) LAYOUT_SDC='$(4)' LAYOUT_HOOKS=$(PNR_HOOKS) $(5) $(PNR_RUN) $(1) > $(basename $@).log 2>&1 \
 	|| { tail -30 $(basename $@).log; exit 1; }
 endef
 
@@ -37,21 +37,27 @@ $(TILE_LAYOUT)/3_place.odb: $(TILE_FLOW)/place.tcl $(TILE_LAYOUT)/2_2_scan.odb $
 	$(tile_stage)
 	sed -n '1,3p' $(TILE_LAYOUT)/3_place.rpt
 
-$(TILE_LAYOUT)/3_place.def $(TILE_LAYOUT)/3_place.v $(TILE_LAYOUT)/scan_chains.txt: $(TILE_LAYOUT)/3_place.odb
+$(TILE_LAYOUT)/3_place.def $(TILE_LAYOUT)/3_place.v $(TILE_LAYOUT)/scan_chains_placed.txt: $(TILE_LAYOUT)/3_place.odb
 
-$(TILE_LAYOUT)/4_cts.odb: $(TILE_FLOW)/clock.tcl $(TILE_LAYOUT)/3_place.odb $(TILE_LAYOUT_SHIFT_SDC)
+$(TILE_LAYOUT)/4_cts.odb: $(TILE_FLOW)/clock.tcl $(TILE_LAYOUT)/3_place.odb $(TILE_LAYOUT_SHIFT_SDC) $(PNR_HOOKS)
 	$(tile_stage)
 	sed -n '1,4p' $(TILE_LAYOUT)/4_cts.rpt
 
-$(TILE_LAYOUT)/5_route.odb: $(TILE_FLOW)/route.tcl $(TILE_LAYOUT)/4_cts.odb
+$(TILE_LAYOUT)/scan_chains.txt: $(TILE_LAYOUT)/4_cts.odb
+
+$(TILE_LAYOUT)/5_route.odb: $(TILE_FLOW)/route.tcl $(TILE_LAYOUT)/4_cts.odb $(PNR_HOOKS)
 	$(tile_stage)
 	sed -n '1,4p' $(TILE_LAYOUT)/5_route.rpt
 
-$(TILE_LAYOUT)/5_2_eco.odb: $(TILE_FLOW)/eco.tcl $(TILE_LAYOUT)/5_route.odb $(ECO_LIBRARY)
+$(TILE_LAYOUT)/5_2_eco.odb: $(TILE_FLOW)/eco.tcl $(TILE_LAYOUT)/5_route.odb $(ECO_LIBRARY) $(PNR_HOOKS)
 	$(tile_stage)
 	sed -n '1,4p' $(TILE_LAYOUT)/5_2_eco.rpt
 
-$(TILE_LAYOUT)/6_final.odb: $(TILE_FLOW)/final.tcl $(TILE_LAYOUT)/5_2_eco.odb
+$(TILE_LAYOUT)/5_3_vt.odb: $(TILE_FLOW)/vt.tcl $(TILE_LAYOUT)/5_2_eco.odb flow/lib/vt.tcl
+	$(tile_stage)
+	sed -n '1,4p' $(TILE_LAYOUT)/5_3_vt.rpt
+
+$(TILE_LAYOUT)/6_final.odb: $(TILE_FLOW)/final.tcl $(TILE_LAYOUT)/5_3_vt.odb
 	$(tile_stage)
 
 $(TILE_LAYOUT)/6_final.def $(TILE_LAYOUT)/6_final.v $(TILE_LAYOUT)/6_final.spef: $(TILE_LAYOUT)/6_final.odb
@@ -153,11 +159,11 @@ $(CORE_LAYOUT)/3_place.odb: $(CORE_FLOW)/place.tcl $(CORE_LAYOUT)/2_2_scan.odb $
 	$(core_stage)
 	sed -n '1,3p' $(CORE_LAYOUT)/3_place.rpt
 
-$(CORE_LAYOUT)/4_cts.odb: $(CORE_FLOW)/clock.tcl $(CORE_LAYOUT)/3_place.odb $(CORE_LAYOUT_SHIFT_SDC)
+$(CORE_LAYOUT)/4_cts.odb: $(CORE_FLOW)/clock.tcl $(CORE_LAYOUT)/3_place.odb $(CORE_LAYOUT_SHIFT_SDC) $(PNR_HOOKS)
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/4_cts.rpt
 
-$(CORE_LAYOUT)/5_1_grt.odb: $(CORE_FLOW)/global_route.tcl $(CORE_LAYOUT)/4_cts.odb
+$(CORE_LAYOUT)/5_1_grt.odb: $(CORE_FLOW)/global_route.tcl $(CORE_LAYOUT)/4_cts.odb $(PNR_HOOKS)
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_1_grt.rpt
 
@@ -165,11 +171,15 @@ $(CORE_LAYOUT)/5_route.odb: $(CORE_FLOW)/route.tcl $(CORE_LAYOUT)/5_1_grt.odb
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_route.rpt
 
-$(CORE_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE_LAYOUT)/5_route.odb $(ECO_LIBRARY)
+$(CORE_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE_LAYOUT)/5_route.odb $(ECO_LIBRARY) $(PNR_HOOKS)
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_2_eco.rpt
 
-$(CORE_LAYOUT)/6_final.odb: $(CORE_FLOW)/final.tcl $(CORE_LAYOUT)/5_2_eco.odb
+$(CORE_LAYOUT)/5_3_vt.odb: $(CORE_FLOW)/vt.tcl $(CORE_LAYOUT)/5_2_eco.odb flow/lib/vt.tcl
+	$(core_stage)
+	sed -n '1,4p' $(CORE_LAYOUT)/5_3_vt.rpt
+
+$(CORE_LAYOUT)/6_final.odb: $(CORE_FLOW)/final.tcl $(CORE_LAYOUT)/5_3_vt.odb
 	$(core_stage)
 
 $(CORE_LAYOUT)/6_final.def $(CORE_LAYOUT)/6_final.v $(CORE_LAYOUT)/6_final.spef: $(CORE_LAYOUT)/6_final.odb
@@ -273,7 +283,7 @@ CORE_TIMING_STAGE ?= 6_final
 SCRIPT_RUN = $(PNR_RUN)
 
 # CHECK INPUTS
-# The checks read the released layouts unless pointed at another set with
+# The checks read the layouts built here unless pointed at another set with
 # the same file names. Only the check targets take these variables, so the
 # layout rules keep to their own folders.
 CHECK_TILE_LAYOUT ?= $(TILE_LAYOUT)
@@ -300,8 +310,7 @@ check-clocks: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_CORE_LAYOUT)/$(CORE_TIMIN
 	    CHECK_CORE_INSERTION=$(CORE_MAX_INSERTION) CHECK_CORE_SKEW=$(CORE_MAX_SKEW) CHECK_MACRO_WINDOW=$(MACRO_CLOCK_WINDOW)); \
 	done; exit $$status
 
-# The channels are set at the floorplan, and an ECO'd top, which keeps the
-# released placement, is read whole.
+# The channels are set at the floorplan.
 CHECK_CHANNEL_LAYOUT ?= $(CHECK_CORE_LAYOUT)/1_floorplan.odb
 
 check-channels: $(CHECK_CHANNEL_LAYOUT) scripts/check_channels.tcl
@@ -349,7 +358,7 @@ flat-timing: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_TILE_LIBS) $(CHECK_CORE_LA
 	done; \
 	status=0; \
 	for log in $(CHECK_RESULTS)/timing_*.log; do \
-	  grep -E '^(PASS|FAIL|Error)|WNS|largest|for comparison' $$log | sed "s|^|$$(basename $$log .log): |"; \
+	  grep -E '^(PASS|FAIL|Error)|WNS|largest|settles|for comparison' $$log | sed "s|^|$$(basename $$log .log): |"; \
 	  test "$$(cat $${log%.log}.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	test $$(ls $(CHECK_RESULTS)/timing_*.status | wc -l) -eq $$sessions || status=1; \
@@ -365,8 +374,8 @@ CHECK_DFT ?= build/dftsim
 CHECK_SOURCE ?= .
 CHECK_TILE_DESIGN ?= designs/rast_tile.json
 CHECK_CORE_DESIGN ?= designs/rast_core.json
-CHECK_KNOWN_TILE ?=
-CHECK_KNOWN_CORE ?=
+CHECK_KNOWN_TILE ?= u_ctrl.tone u_ctrl.tone_held u_ctrl.band_tone u_drain.reverse
+CHECK_KNOWN_CORE ?= u_loader.tone_next u_loader.part_tone u_broadcaster.tone_sent u_broadcaster.issue_tone
 CORE_SCAN_STAGE ?= 6_final
 check_sources = $(if $(filter .,$(CHECK_SOURCE)),$(1),$(addprefix $(CHECK_SOURCE)/,$(1)))
 reset_sim = python3 scripts/reset_sim.py --sim '$(DFT_SIM)' $(if $(filter .,$(CHECK_SOURCE)),,--source $(CHECK_SOURCE)) \
@@ -389,37 +398,6 @@ reset-sim: $(CHECK_TILE_LAYOUT)/6_final.odb scripts/reset_sim.py scripts/reset_s
 	$(reset_sim) --design tile --files $(CHECK_TILE_DESIGN) --out $(CHECK_DFT)/reset_tile || status=1; \
 	$(reset_sim) --design tile --netlist $(CHECK_TILE_LAYOUT)/6_final.v --out $(CHECK_DFT)/reset_tile_routed || status=1; \
 	exit $$status
-
-# REVERSE-TONE ECO
-# The same checks on the ECO's layouts, with the patched RTL and its tone
-# registers. Every step runs, so that one failure does not hide the next.
-# The steps are told not to remake the inputs that this target has brought
-# up to date, since make does not hand its -o options down to them.
-ECO_CHECK_TILE := build/eco/reverse_tone/layout/rast_tile
-ECO_CHECK_CORE := build/eco/reverse_tone/layout/rast_core
-ECO_CHECK_SOURCE := build/eco/reverse_tone/source
-ECO_CHECK_RESULTS := build/eco/reverse_tone/checks
-ECO_CHECK_DFT := build/eco/reverse_tone/dftsim
-ECO_CHECK_STEPS := check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
-ECO_CHECK_VARIABLES := CHECK_TILE_LAYOUT=$(ECO_CHECK_TILE) CHECK_CORE_LAYOUT=$(ECO_CHECK_CORE) CHECK_CHANNEL_LAYOUT=$(ECO_CHECK_CORE)/6_final.odb \
-	CHECK_RESULTS=$(ECO_CHECK_RESULTS) CHECK_DFT=$(ECO_CHECK_DFT) \
-	CHECK_VT_NETLISTS='$(ECO_CHECK_TILE)/6_final.v $(ECO_CHECK_CORE)/6_final.v' \
-	CHECK_SOURCE=$(ECO_CHECK_SOURCE) CHECK_TILE_DESIGN=designs/rast_tile-tone.json CHECK_CORE_DESIGN=designs/rast_core-tone.json \
-	CHECK_KNOWN_TILE='u_ctrl.tone u_ctrl.tone_held u_ctrl.band_tone u_drain.reverse' \
-	CHECK_KNOWN_CORE='u_loader.tone_next u_loader.part_tone u_broadcaster.tone_sent u_broadcaster.issue_tone'
-
-.PHONY: eco-checks
-
-eco-checks: $(ECO_CHECK_TILE)/6_final.odb $(foreach view,slow typical fast,$(ECO_CHECK_TILE)/rast_tile_$(view).lib) \
-	$(ECO_CHECK_CORE)/6_final.odb $(foreach view,slow typical fast,$(ECO_CHECK_CORE)/rast_core_$(view).lib) \
-	build/eco/reverse_tone/applied
-	@passed=0; failed=0; \
-	for step in $(ECO_CHECK_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $(addprefix -o ,$^) $$step $(ECO_CHECK_VARIABLES); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 
 # DOCUMENT PICTURES
 # The pictures in doc/images are reduced copies of the layout pictures.

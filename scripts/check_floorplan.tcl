@@ -251,7 +251,7 @@ verdict scan_chains $faults
 # CHAIN ORDER FILE
 set faults {}
 set recorded {}
-set channel [open $results/scan_chains.txt]
+set channel [open $results/scan_chains_placed.txt]
 while {[gets $channel line] >= 0} {
   if {[regexp {^chain (\d+) } $line -> chain]} {
     dict set recorded $chain {}

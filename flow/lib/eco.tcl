@@ -11,7 +11,7 @@ proc mend_hold {margin} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin
+  hold_repair $margin
 
   # LEGALIZE NEW CELLS
   set touched {}

@@ -161,7 +161,35 @@ proc clock_group_order {flops band_height} {
 # gives it instead, so that a shift path leaves a clock group only once.
 # Chains are numbered from first_chain. No flop whose name matches
 # avoid_last ends a chain.
-proc stitch_flops {flops first_chain chain_count band_height order_channel {avoid_last {}} {group_by_clock 0}} {
+# The flop nearest to each of a chain's placed ports moves to that end of the
+# chain, so that the port paths stay short.
+proc ends_near_ports {order input_name output_name} {
+  foreach name [list $input_name $output_name] end {0 end} {
+    set pins [[[ord::get_db_block] findBTerm $name] getBPins]
+    if {![llength $pins]} {
+      error "$name is not placed"
+    }
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 0
+    set best inf
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      lassign [[lindex $order $index] getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    set flop [lindex $order $nearest]
+    set order [lreplace $order $nearest $nearest]
+    set order [expr {$end eq "end" ? [concat $order [list $flop]] : [concat [list $flop] $order]}]
+  }
+  return $order
+}
+
+proc stitch_flops {flops first_chain chain_count band_height order_channel {avoid_last {}} {group_by_clock 0} {ends_at_ports 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set keyed {}
@@ -182,6 +210,9 @@ proc stitch_flops {flops first_chain chain_count band_height order_channel {avoi
       set order [concat \
         [snake_order [lrange $share 0 [expr {$half - 1}]] $band_height 1] \
         [snake_order [lrange $share $half end] $band_height 0]]
+    }
+    if {$ends_at_ports} {
+      set order [ends_near_ports $order "scan_in\[$chain\]" "scan_out\[$chain\]"]
     }
     if {$avoid_last ne ""} {
       for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
@@ -231,8 +262,123 @@ proc place_at_port {buffer port_name flop} {
   $buffer setPlacementStatus PLACED
 }
 
-proc stitch_scan_chains {chain_count band_height order_file} {
+proc stitch_scan_chains {chain_count band_height order_file {group_by_clock 0} {ends_at_ports 0}} {
   set order_channel [open $order_file w]
-  stitch_flops [scan_flops] 0 $chain_count $band_height $order_channel
+  stitch_flops [scan_flops] 0 $chain_count $band_height $order_channel {} $group_by_clock $ends_at_ports
   close $order_channel
+}
+
+# The clock gate, or else the clock net at the root, that a clock net hangs
+# from, followed up through the tree's buffers.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set input [$driver findITerm A]
+    if {[string match ICG* [[$driver getMaster] getName]] || $input eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  error "[$net getName] hangs from more than 64 buffers"
+}
+
+# Early clock arrival at each flop's clock pin, by the flop's name.
+proc flop_clock_arrivals {} {
+  set arrivals {}
+  foreach cell [all_registers -edge_triggered -cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        dict set arrivals [[sta::sta_to_db_inst $cell] getName] [get_property $pin arrival_min_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc read_chain_order {order_file} {
+  set chains {}
+  set channel [open $order_file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "chain *" $line]} {
+      set header $line
+      dict set chains $header {}
+    } else {
+      dict lappend chains $header $line
+    }
+  }
+  close $channel
+  return $chains
+}
+
+# Once the tree stands, each chain keeps its flops, its ends and the order of
+# its clock gates' groups. Within a group the flops follow their leaf nets
+# from the latest mean arrival to the earliest, and the flops of one leaf keep
+# their order. A shift path between two leaves then launches no earlier than
+# it captures, so the skew counts for hold, not against it. Returns the
+# number of scan inputs that changed driver.
+proc reorder_chains {placed_file order_file} {
+  set arrivals [flop_clock_arrivals]
+  set flops {}
+  foreach flop [scan_flops] {
+    dict set flops [string map {\\ {}} [$flop getName]] $flop
+  }
+  set changed 0
+  set order_channel [open $order_file w]
+  dict for {header names} [read_chain_order $placed_file] {
+    set groups {}
+    foreach name [lrange $names 1 end-1] {
+      set flop [dict get $flops $name]
+      set leaf [[$flop findITerm CLK] getNet]
+      dict lappend groups [clock_source $leaf] [list [$leaf getName] $flop]
+    }
+    set order [list [dict get $flops [lindex $names 0]]]
+    dict for {source members} $groups {
+      set leaves {}
+      foreach member $members {
+        dict lappend leaves [lindex $member 0] [lindex $member 1]
+      }
+      set keyed {}
+      dict for {leaf leaf_flops} $leaves {
+        set times [lmap flop $leaf_flops { dict get $arrivals [$flop getName] }]
+        lappend keyed [list [mean $times] $leaf_flops]
+      }
+      foreach entry [lsort -real -decreasing -index 0 $keyed] {
+        lappend order {*}[lindex $entry 1]
+      }
+    }
+    if {[llength $names] > 1} {
+      lappend order [dict get $flops [lindex $names end]]
+    }
+
+    puts $order_channel $header
+    set previous ""
+    foreach flop $order {
+      if {$previous ne ""} {
+        set output [$previous findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create [ord::get_db_block] "scan_link_[$previous getName]"]
+          $output connect $net
+        }
+        set input [$flop findITerm SI]
+        if {[$input getNet] ne $net} {
+          $input disconnect
+          $input connect $net
+          incr changed
+        }
+      }
+      puts $order_channel [string map {\\ {}} [$flop getName]]
+      set previous $flop
+    }
+  }
+  close $order_channel
+  return $changed
 }

@@ -178,9 +178,14 @@ set lead [tile_lead_at_fast func_fast]
 tighten_output_hold $modes clk_core [core_clock_outputs] [expr {$output_hold_margin + max(0.0, $lead)}]
 estimate_parasitics -placement
 
+# SCAN ORDER
+source flow/lib/scan.tcl
+puts "scan: [reorder_chains $results/scan_chains_placed.txt $results/scan_chains.txt] scan inputs take a new driver"
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $hold_margin
 global_connect
 
 # DETAILED PLACEMENT

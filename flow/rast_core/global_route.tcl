@@ -34,7 +34,7 @@ dict for {name target} [memory_clock_drivers] {
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $hold_margin
 global_connect
 detailed_placement
 check_placement

@@ -19,25 +19,27 @@ set block [ord::get_db_block]
 
 # SCAN STITCH
 # The top's flops form chains of their own clock, after the tiles' chains.
-# Each chain's ports sit on the south edge below the middle of its halves.
-# Within a chain the flops of one clock gate follow each other, since a
-# shift path between two gated groups takes their skew as hold.
+# Within a chain the flops of one clock gate follow each other, since a shift
+# path between two gated groups takes their skew as hold. Each chain's ports
+# are then placed on the edge nearest its first and last flops, with the end
+# buffers beside them.
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set bands_ns [strap_bands $strap_m5 [microns [$core xMin]] [microns [$core dx]] 0.048]
 set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set channel [open $results/tile_chains.txt]
 set chain [llength [split [string trim [read $channel]] \n]]
 close $channel
-set order_channel [open $results/scan_chains.txt w]
+set order_channel [open $results/scan_chains_placed.txt w]
+set first_chain $chain
 foreach clock {clk_core clk_fab} {
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops [list [lindex [$inst getLocation] 0] $inst]
+      lappend flops $inst
     }
   }
-  set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 1 }]
   set total [llength $flops]
   set count [expr {($total + $scan_max_length - 1) / $scan_max_length}]
   puts "scan: $total flops of $clock in $count chains"
@@ -47,15 +49,6 @@ foreach clock {clk_core clk_fab} {
     lappend outputs "scan_out\[$index\]"
   }
   puts "scan: [free_scan_outputs $outputs] constant drivers of the $clock chains' outputs removed"
-  for {set index 0} {$index < $count} {incr index} {
-    set low [expr {$index * $total / $count}]
-    set high [expr {($index + 1) * $total / $count - 1}]
-    foreach base {scan_in scan_out} share {0.25 0.75} {
-      set flop [lindex $flops [expr {round($low + $share * ($high - $low))}]]
-      set slot [edge_slots south $pin_layer_ns 1 $pin_step [microns [lindex [$flop getLocation] 0]] $bands_ns]
-      place_edge_pins [list "$base\[[expr {$chain + $index}]\]"] south $pin_layer_ns $slot
-    }
-  }
   stitch_flops $flops $chain $count $band_height $order_channel $synchronizer_first_stage 1
   incr chain $count
 }
@@ -63,6 +56,42 @@ close $order_channel
 if {$chain != [llength [port_names scan_in*]]} {
   error "$chain chains stitched, but the RTL declares [llength [port_names scan_in*]]"
 }
+
+# SCAN PORTS
+proc nearest_edge {inst} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    [list south [expr {$y - [$die yMin]}] [microns $x]] \
+    [list north [expr {[$die yMax] - $y}] [microns $x]] \
+    [list west [expr {$x - [$die xMin]}] [microns $y]] \
+    [list east [expr {[$die xMax] - $x}] [microns $y]]]
+  lrange [lindex [lsort -integer -index 1 $distances] 0] 0 2
+}
+set edges {}
+for {set index $first_chain} {$index < $chain} {incr index} {
+  foreach base {scan_in scan_out} end {first last} {
+    set buffer [$block findInst "${base}_buffer_$index"]
+    set net [expr {$base eq "scan_in" ? [[$buffer findITerm Y] getNet] : [[$buffer findITerm A] getNet]}]
+    set flop NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $buffer && [string match SDF* [[$inst getMaster] getName]]} {
+        set flop $inst
+      }
+    }
+    lassign [nearest_edge $flop] edge distance along
+    set layer [expr {$edge in {north south} ? $pin_layer_ns : $pin_layer_ew}]
+    set bands [expr {$edge in {north south} ? $bands_ns : {}}]
+    set slot [edge_slots $edge $layer 1 $pin_step $along $bands]
+    place_edge_pins [list "$base\[$index\]"] $edge $layer $slot
+    place_at_port $buffer "$base\[$index\]" $flop
+    dict incr edges $edge
+  }
+}
+puts "scan: chain ports by edge, $edges"
 
 # SCAN ENABLE
 # scan_en reaches every scan flop, clock gate and tile within its budget only

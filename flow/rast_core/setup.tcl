@@ -126,6 +126,10 @@ set output_hold_margin 5
 set serial_outputs {ser_tdata[*] ser_tlast ser_tvalid}
 set fabric_chains 2
 
+# LEAKAGE RECOVERY
+# Cells move to RVT only while every path keeps the flow's setup margin.
+set vt_setup_margin 20
+
 # ROUTE
 set routing_adjustment 0.25
 set fill_cells {}
@@ -136,3 +140,4 @@ foreach flavor {L SL R} {
 }
 
 source flow/lib/checks.tcl
+source flow/lib/repair.tcl

@@ -26,9 +26,14 @@ dict for {mode files} $modes {
 }
 estimate_parasitics -placement
 
+# SCAN ORDER
+source flow/lib/scan.tcl
+puts "scan: [reorder_chains $results/scan_chains_placed.txt $results/scan_chains.txt] scan inputs take a new driver"
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $hold_margin
 global_connect
 
 # DETAILED PLACEMENT

@@ -1,6 +1,6 @@
 source flow/rast_tile/setup.tcl
 
-read_db $results/5_2_eco.odb
+read_db $results/5_3_vt.odb
 
 # CHECKS
 check_placement

@@ -33,8 +33,12 @@ if {[llength $lifted]} {
 }
 
 # SCAN STITCH
+# Within a chain the flops of one clock gate follow each other, since a shift
+# path between two gated groups takes their skew as hold, and the flops
+# nearest the chain's ports stand at its ends. The clock stage orders each
+# group's flops again once the tree stands.
 set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-stitch_scan_chains [llength [port_names scan_in*]] $band_height $results/scan_chains.txt
+stitch_scan_chains [llength [port_names scan_in*]] $band_height $results/scan_chains_placed.txt 1 1
 
 # SCAN ENABLE
 # scan_en reaches every scan flop and clock gate over a tree of its own, with
@@ -58,12 +62,39 @@ dict for {kind items} $loads {
   }
   lappend enable_buffers {*}[fanout_tree $enable_buffer_cells $enable $items $enable_fanout scan_enable_$kind]
 }
+
+# scan_en switches in shift, so both trees hang from a buffer at its pin, as
+# every other switching input does.
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set tree_loads [lmap iterm [$enable getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+set port_net [tree_buffer [lindex $enable_buffer_cells 0] $enable [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+  [microns [$port_box yMax]] scan_enable_port]
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $port_net
+}
+lappend enable_buffers [$block findInst scan_enable_port]
 hold_tree $enable_buffers
 puts "scan_en: [llength [dict get $loads flops]] flops, [llength [dict get $loads gates]] clock gates, [llength $enable_buffers] buffers"
 
 # REPAIR
+# The memory outputs cross the top's macro channels to pins on the register
+# files' far edges, so their port buffers are larger and kept. A weak one
+# left the top a buffer on nearly every such net for the edge rate.
 estimate_parasitics -placement
 buffer_ports
+set memory_drivers 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || ![string match mem_* [$port getName]]} continue
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $memory_port_buffer]
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr memory_drivers
+    }
+  }
+}
+puts "ports: $memory_drivers memory outputs driven by $memory_port_buffer"
 repair_design
 repair_timing -setup
 global_connect

@@ -19,7 +19,7 @@ global_route -congestion_report_file $results/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+hold_repair $hold_margin
 global_connect
 detailed_placement
 check_placement

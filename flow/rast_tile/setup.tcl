@@ -78,14 +78,23 @@ set enable_fanout 16
 
 # PLACEMENT
 set placement_density 0.65
+set memory_port_buffer BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
+# Below the root the tree takes buffers of at most 8 fingers, which take a
+# third less energy an edge than 12. Its registers' pins are most of its load.
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_tree_skew 40
 set clock_max_insertion 350
 set clock_max_skew 80
 set hold_margin 10
+
+# LEAKAGE RECOVERY
+# Cells move to RVT only while every path keeps the flow's setup margin and
+# hold stays over the routed tile's hold margin.
+set vt_setup_margin 20
+set vt_hold_margin 12
 
 # ROUTE
 set routing_adjustment 0.25
@@ -97,3 +106,4 @@ foreach flavor {L SL R} {
 }
 
 source flow/lib/checks.tcl
+source flow/lib/repair.tcl
