@@ -7,11 +7,13 @@ The core goes to the chip as one hardened block, ``rast_core``, of
 (``fakeregfile_128x64``) and two bin SRAMs (``fakeram_256x128``) around them,
 and the feeder, collector and reset logic of the top. ``clk_core`` runs at
 1.0 GHz and ``clk_fab`` at 800 MHz, and one supply pair, VDD and VSS, feeds
-both levels. Both levels are signed off at the release bars, the tile by tile
-sign-off 7 and the top by top sign-off 7, release 1.0 from commit 19eb87c
-(``runs/release-1.0.rst``). Their layouts, tile layout 7 and top layout 13,
-are the same DEF for DEF as tile layout 6 and top layout 12, which the
-figures below also name.
+both levels. This is release 1.2, built from RTL with reverse tone in the
+sources (tile layout 14, top layout 16, from the flow of commit 2afe587).
+Both levels are signed off at the release bars, the tile by tile sign-off 11
+(30 checks) and the top by top sign-off 11 (32 checks), in the release run
+(``runs/release-1.2.rst``). Figures that release 1.2
+has not measured again are release 1.0's and name their run (tile layout 6
+or 7, top layout 12 or 13).
 
 Every figure names the run that made it, by its name in the run table
 (``runs/README.rst``). A figure that rests on the memories' typical-only views
@@ -29,9 +31,9 @@ counted at the size of its scan twin. At 58% utilization the core needs
 7,016 um2. With a 2:1 outline and 1.08 um core margins the flow set the die to
 121.5 x 60.75 um (core 119.34 x 58.59 um). We hold the die at that size, so
 the pins stay where the top's floorplan expects them, and it is the outline
-for the limits. The netlist of the frozen RTL (24,996 cells) fills 58.33% of the
-core at the floorplan and 65.8% after routing, with the scan flops, clock
-tree, hold and repair buffers (30,371 placed cells, tile sign-off 7).
+for the limits. Release 1.2's netlist (24,906 cells) fills 58.94% of the core
+at the floorplan and 64.2% after routing, with the scan flops, clock tree,
+hold and repair buffers (28,327 placed cells, tile sign-off 11).
 
 Pins
 ~~~~
@@ -100,9 +102,9 @@ Port budgets
 Every budget counts from the mean clock arrival at the tile's registers, as
 the sign-off command counts it, and not from the clock pin. Once the tree is
 built, the constraints name the register nearest that mean as the reference
-of every budget (``u_front.u_stepper.span_gap[9]``, as ``make handoff``
-resolves it at SS). In tile sign-off 7 the mean arrival is 183.2 ps after the
-clock pin at SS, 134.1 ps at TT and 106.1 ps at FF.
+of every budget (``u_front.u_stepper.issue_distance[30]``, as ``make handoff``
+resolves it at SS). In tile sign-off 11 the mean arrival is 189.6 ps after the
+clock pin at SS, 137.6 ps at TT and 108.0 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +151,12 @@ clock pin at SS, 134.1 ps at TT and 106.1 ps at FF.
      - 2000
      - 0
 
-In the functional mode ``scan_en`` is held at 0, so its budget is not timed.
-Every input is driven by a BUFx4 cell, the chain outputs carry 4 fF and every
-other output 10 fF.
+In the functional mode ``scan_en`` is held at 0, so its budget of 500 ps is
+not timed there. In scan shift it is timed against its 2.0 ns budget, through
+a port buffer and two trees, one to the 5,529 scan enables and one to the two
+clock gates' test enables. The tile's Liberty views carry its setup and hold
+arcs, so the top times it through the tiles. Every input is driven by a BUFx4
+cell, the chain outputs carry 4 fF and every other output 10 fF.
 
 North edge. The tile has 1000 - 650 - 30 = 320 ps, less OCV, for its
 flop-to-pin and pin-to-flop paths. At the top, read data is the macro's
@@ -169,12 +174,13 @@ Clock
 
 The tile has one clock tree from the south clock pin, built with the wire
 resistance of M5, on which it is routed. The targets are 350 ps insertion and
-80 ps skew. With its clock pin ideal the tile has 208.1 ps insertion and
-12.3 ps skew at SS, and 122.1 ps and 11.9 ps at FF (clock script, tile
-layout 6). The mean late
-arrival at its registers, counted from the pin, is 186.9 ps at SS, 137.2 ps at
-TT and 109.0 ps at FF (tile layout 6, written with its timing views). The top
-clocks each register file at that arrival behind its tile's clock pin.
+80 ps skew. Below a BUFx12 root it uses buffers of at most 8 fingers. With
+its clock pin ideal the tile has 210.7 ps insertion and 9.0 ps skew at SS,
+and 119.5 ps and 6.2 ps at FF (clock script, tile layout 14). The mean late
+arrival at its registers, counted from the pin, is 206.0 ps at SS, 148.8 ps at
+TT and 116.3 ps at FF (tile layout 14, each corner in a timer session of its
+own). The top clocks each register file at that arrival behind its tile's
+clock pin.
 
 Power
 ~~~~~
@@ -185,8 +191,12 @@ every 2.7 um. The M6
 straps are the supply pins. The static drop budget of 2% is shared as 0.4% in
 the tile (from its pins) and 1.6% at the top (from the bumps), since the two
 add. Most of the tile's drop is in the rails between strap vias, which is why
-the M5 straps are 1.35 um apart. At its workload the tile draws 12.90 mW at
-TT, 18.4 mA from 0.7 V, and drops 0.103% (0.72 mV) (tile sign-off 7).
+the M5 straps are 1.35 um apart. At its normal-tone workload the tile draws
+12.20 mW at TT, 17.4 mA from 0.7 V, and drops 0.065% (0.46 mV) (tile
+sign-off 11, tile layout 14). Of that, 7.04 mW is the registers, almost all
+of it their clock pins, 2.90 mW the clock tree, 1.77 mW logic, 0.48 mW repair
+and port buffers and 0.01 mW hold buffers; leakage is 0.016 mW at TT
+(``runs/release-1.2-layout.rst``).
 
 Top
 ---
@@ -285,12 +295,12 @@ Port budgets
 The top's budgets count from the mean clock arrival at the top's registers of
 each port's clock, as the sign-off command counts it. The command times the
 tiles by their views, so each mean is over the top's registers of that clock
-(5,440 on ``clk_core`` and 1,231 on ``clk_fab``). In top sign-off 7 the
-``clk_core`` mean lies 482.6 ps after its pin at SS, 357.0 ps at TT and
-284.8 ps at FF, and the ``clk_fab`` mean 261.4 ps, 191.0 ps and 150.6 ps after
+(5,473 on ``clk_core`` and 1,231 on ``clk_fab``). In top sign-off 11 the
+``clk_core`` mean lies 479.5 ps after its pin at SS, 359.5 ps at TT and
+290.6 ps at FF, and the ``clk_fab`` mean 245.2 ps, 180.1 ps and 143.1 ps after
 its pin. The reference registers, as ``make handoff`` resolves them at SS, are
-``u_broadcaster.u_out_buffer.g_entry[0].word[92]`` for ``clk_core`` and
-``u_fifo.g_entry[7].word[7]`` for ``clk_fab``.
+``u_collector.g_lane[4].u_slice.forward_data[2]`` for ``clk_core`` and
+``u_fifo.g_entry[5].word[122]`` for ``clk_fab``.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +360,14 @@ its pin. The reference registers, as ``make handoff`` resolves them at SS, are
 For example, a ``fab_*`` input may reach its pin up to 500 ps after the
 ``clk_fab`` edge reaches the reference register, and must not change before
 that edge, which at SS comes 261.4 ps after the edge at the ``clk_fab`` pin.
-In the functional mode ``scan_en`` is held at 0, so its budget is not timed.
+In the functional mode ``scan_en`` is held at 0, so its budget is not timed
+there. In scan shift its 2.0 ns budget counts against ``clk_core``, and its
+tree to every scan enable and test enable is timed, into the tiles through
+their views. Its loads in the ``clk_fab`` domain (1,231 scan enables and the
+fabric FIFO's eight entry gates) would be crossings against that budget,
+which the locked 1 ns bound on crossings cannot hold, so the shift
+constraints hold them at 1 and the project's flat-timing script times them
+against ``clk_fab`` in the shift sessions.
 Every input is driven by a BUFx4 cell and every output carries 10 fF.
 
 Timed flat, with the tiles as routed netlists, every output's budget counts
@@ -365,9 +382,9 @@ A balanced trunk runs from ``clk_core`` at the middle of the south edge to
 the eight tile clock pins on M6 and M7, with a buffer at least every 150 um.
 With the tile's 350 ps, the 595 ps that the specification allows from the
 root to any flop left 245 ps to the tile pin. The routed trunk reaches the
-tile pins at 285.1 to 291.7 ps at SS, over that share, but the tile's tree
-takes at most 208.1 ps, so the latest flop sees the clock 524.4 ps after the
-root (top layout 12).
+tile pins at 295.3 to 298.5 ps at SS, over that share, but the tile's tree
+takes at most 210.7 ps, so the latest flop sees the clock 521.8 ps after the
+root (top layout 16, clock script).
 
 The register files' ``rclk`` and ``wclk`` are disconnected before the tree is
 built and hung on the register tree afterwards, at their tile's mean register
@@ -385,11 +402,9 @@ measures it, and 5 ps more. Hold is repaired to 10 ps at the tree and on
 global routes, and the ECO on the routed top restores 10 ps on extracted
 wires (``runs/top-hold-repair.rst``).
 
-The table below gives the late clock arrival from the pins at each corner.
-The figures for the top's registers and the tile pins were taken on top
-layout 12 with the tiles by their views of the same corner, in the sessions
-that write the top's timing views. The tile's share comes from its own views
-(tile layout 6).
+The table below gives the late clock arrival from the pins at each corner,
+each corner in a timer session of its own, on top layout 16 with the tiles by
+their views and on tile layout 14 for the tile's share.
 
 .. list-table::
    :header-rows: 1
@@ -398,30 +413,29 @@ that write the top's timing views. The tile's share comes from its own views
      - SS
      - TT
      - FF
-   * - ``clk_core`` to the top's 5,440 registers
-     - 473.5 / 495.1 / 509.9
-     - 348.0 / 365.5 / 380.1
-     - 276.3 / 291.3 / 307.0
+   * - ``clk_core`` to the top's 5,473 registers
+     - 490.4 / 502.5 / 521.8
+     - 361.3 / 374.9 / 389.6
+     - 286.9 / 301.5 / 314.1
    * - ``clk_fab`` to the top's 1,231 registers
-     - 230.0 / 252.8 / 264.1
-     - 166.3 / 187.6 / 198.2
-     - 130.3 / 150.0 / 160.7
+     - 248.9 / 262.6 / 268.5
+     - 186.7 / 192.6 / 197.0
+     - 146.0 / 152.6 / 158.3
    * - ``clk_core`` to the eight tile clock pins
-     - 269.4 / 272.5 / 276.0
-     - 211.6 / 214.2 / 217.1
-     - 178.9 / 181.2 / 183.8
+     - 293.8 / 294.9 / 297.1
+     - 228.8 / 229.9 / 231.7
+     - 192.0 / 193.0 / 194.6
    * - tile clock pin to the tile's registers, mean
-     - 186.9
-     - 137.2
-     - 109.0
+     - 206.0
+     - 148.8
+     - 116.3
    * - ``clk_core`` to the tiles' registers, mean (the two rows above added)
-     - 459.4
-     - 351.4
-     - 290.2
+     - 500.9
+     - 378.7
+     - 309.3
 
 The clock script times the chip's tree flat, with the tiles as their routed
-netlists, at SS and FF (top layout 13, in the release 1.0 run). It has
-no TT run.
+netlists, at SS and FF (tile layout 14, top layout 16). It has no TT run.
 
 .. list-table::
    :header-rows: 1
@@ -431,45 +445,36 @@ no TT run.
      - FF
      - Target
    * - ``clk_core`` to the latest flop
-     - 524.4
-     - 313.8
+     - 521.8
+     - 314.1
      - 595
    * - ``clk_core`` to the tile clock pins
-     - 285.1 to 291.7
-     - 186.8 to 191.6
+     - 295.3 to 298.5
+     - 193.2 to 195.9
      -
    * - ``clk_core`` to the tiles' registers, late mean of each tile
-     - 479.7 to 487.8
-     - 298.8 to 304.2
+     - 494.2 to 497.9
+     - 305.7 to 308.6
      -
    * - skew across the tiles' registers
-     - 20.0
-     - 17.0
+     - 12.5
+     - 9.0
      - 100
    * - skew within a tile
-     - 12.3
-     - 11.9
+     - 9.0
+     - 6.2
      - 80
    * - the tiles' registers, mean midway between early and late
-     - 451.0
-     - 281.6
-     -
-   * - the top's ``clk_core`` registers, mean midway and spread
-     - 476.7, 31.9
-     - 279.7, 27.9
-     -
-   * - the top's ``clk_fab`` registers, mean midway and spread
-     - 262.5, 31.1
-     - 150.6, 28.0
+     - 462.8
+     - 287.2
      -
    * - memory clock pins, worst offset from their target
-     - 16.1
-     - 5.4
+     - 20.9
+     - 6.8
      - 30
 
-The sum taken from the views comes out 23.6 ps under the mean of the flat
-figures for the tiles' registers at SS and 10.9 ps under at FF. At TT only
-the sum exists.
+The clock script's log also gives each of the top's clock-gate groups with
+its mean and spread against the tiles' registers.
 
 Power
 ~~~~~
@@ -532,41 +537,40 @@ that voltage.
      - Current (mA)
      - Run
    * - tile
-     - 12.90
-     - 18.4
-     - tile sign-off 7
+     - 12.20
+     - 17.4
+     - tile sign-off 11
    * - whole top, as signed off (estimate)
-     - 346.4
-     - 494.9
-     - top sign-off 7
+     - 340.2
+     - 485.9
+     - top sign-off 11
    * - of it, the eight tiles
-     - 103.2
-     - 147.4
-     - ``runs/top-power.rst``
+     - 97.6
+     - 139.4
+     - tile sign-off 11
    * - of it, the 34 memories' kit views (estimate)
      - 182.0
      - 260.0
-     - ``runs/top-power.rst``
+     - top sign-off 9
    * - of it, the 34 memories at the specification's figures (estimate)
      - 54.0
      - 77.1
-     - ``runs/top-power.rst``
+     - limits
    * - of it, the top's own cells
-     - 7.1
-     - 10.1
-     - ``runs/top-power.rst``
+     - 6.5
+     - 9.3
+     - top sign-off 9
    * - whole top, memories at the specification's figures only (estimate)
-     - 164.3
-     - 234.7
-     - ``runs/top-power.rst``
+     - 158.2
+     - 226.0
+     - the rows above
 
-The breakdown was taken on top layout 11 and agrees with top layout 12
-within 0.05 mW. At the signed-off figure each VDD pad carries 11.2 mA on
-average. The routed top drops 1.449% (10.1 mV) on VDD at 346.4 mW, every tile
-counted at its own 12.90 mW (top sign-off 7, estimate). With the tile's
-0.103% that is 1.552%, within the specification's 2%. The figure counts each
-memory's kit view as well as its specification figure, so the drop is
-pessimistic (see Known limits).
+The breakdown is in ``runs/release-1.2-layout.rst`` (Power), taken on top
+layout 16. At the signed-off figure each VDD pad carries about 11.0 mA on
+average. The routed top drops 1.439% (10.1 mV) on VDD at 340.2 mW, every
+tile counted at its own 12.20 mW (top sign-off 11, estimate). With the tile's
+0.065% that is 1.504%, within the specification's 2%. The figure counts each memory's kit view as well as
+its specification figure, so the drop is pessimistic (see Known limits).
 
 Reset
 -----
@@ -656,25 +660,25 @@ ends on the first stage of a synchronizer.
      - Clock
      - Length
      - At ``scan_out``
-   * - 7k + i (0 to 55)
-     - chain i of tile k (k = 0 to 7, i = 0 to 6)
+   * - 7k (0, 7, ... 49)
+     - chain 0 of tile k (k = 0 to 7)
      - ``clk_core``
-     - 789 (i = 0, 1, 2, 4, 5)
+     - 789
      - inverted
-   * - 7k + 3, 7k + 6
-     - chains 3 and 6 of tile k
+   * - 7k + i (i = 1 to 6)
+     - chain i of tile k
      - ``clk_core``
      - 790
      - true
-   * - 56 to 61
+   * - 56
      - the top
      - ``clk_core``
-     - 777
+     - 781
      - inverted
-   * - 62
+   * - 57 to 62
      - the top
      - ``clk_core``
-     - 778
+     - 782
      - true
    * - 63
      - the top
@@ -687,32 +691,58 @@ ends on the first stage of a synchronizer.
      - 616
      - true
 
-The chains hold 50,871 flops. After L shift cycles, ``scan_out`` shows the bit
+The chains hold 50,936 flops (tile layout 13, top layout 15). After L shift cycles, ``scan_out`` shows the bit
 that entered ``scan_in`` inverted L times, where L is the chain's length, so
 chains of odd length invert and chains of even length do not. Flop n of a
 chain, counted from ``scan_in``, takes the ``scan_in`` bit inverted n - 1
 times. The scan descriptions mark each flop on that rule.
 
 Each tile chain's ports stand on the south edge straight below the tile pins
-to which the RTL wires them. The top's own chains take their flops clock gate
-by clock gate, so that a shift path leaves a gated group only once.
+to which the RTL wires them. Both levels stitch their chains clock gate by
+clock gate, so that a shift path leaves a gated group only once, and order
+each group's flops from the latest clock leaf to the earliest once the tree
+stands. The flops nearest a tile chain's ports stand at its ends. The top's
+own chains are stitched first, and their ports are then placed on the die
+edge nearest each chain's first and last flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports (top layout 15)
+   * - south
+     - ``scan_in[56, 57, 59:62]``, ``scan_out[57:62]``
+   * - north
+     - ``scan_in[58]``, ``scan_in[64]``, ``scan_out[56]``, ``scan_out[63:64]``
+   * - west
+     - ``scan_in[63]``
 
 The shift mode is defined by these conditions:
 
 - ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
 - Every port but the resets has 2.0 ns of input and output delay from the
   mean register arrival of its clock, with the functional mode's uncertainty
-  and derates.
+  and derates. ``scan_en`` counts against ``clk_core``.
 - A full load or unload takes 790 shift cycles, the length of the longest
   chain.
 
-Both modes hold ``scan_en`` constant by case analysis, so no timing check
-covers its change between shift and capture. The test program must give it
-time to settle, which no run has measured. The project's scan shift
-simulation shifted a walking 1, alternating bits and a random word through
-every chain and found each at its length with its inversion, 7 chains on
-tile layout 7 and 65 chains on top layout 13 with the tiles as routed
-netlists (894 shift cycles, in the release 1.0 run).
+``scan_en`` is timed in shift mode at both levels, from the port through
+each tile's port buffer and trees to every scan enable and clock gate test
+enable. Timed flat on tile layout 14 and top layout 16 (flat-timing script),
+a change at the port reaches the last of them 635.9 ps later at SS and
+385.0 ps later at FF. The test program must therefore hold ``scan_en`` steady
+for at least 636 ps, plus its own skew to the pin, before the capture edge
+after the last shift and before the first shift edge after a capture. Its
+worst setup slack is +7,218.7 ps at SS, against the 2.0 ns budget, and its
+worst hold slack +68.7 ps at SS and +38.2 ps at FF. Its 1,239 loads in the
+``clk_fab`` domain, timed against ``clk_fab``, keep +7,324.9 ps of setup and
++154.0 ps of hold at FF. Inside the tile alone the tree keeps +7,647 ps of
+setup and +125 ps (SS) and +71 ps (FF) of hold.
+
+The project's scan shift simulation shifted a walking 1, alternating bits and
+a random word through every chain and found each at its length with its
+inversion, 7 chains on tile layout 14 and 65 chains on top layout 16 with the
+tiles as routed netlists (894 shift cycles).
 
 Corners, derates and uncertainty
 --------------------------------
@@ -750,19 +780,19 @@ The sign-off runs give this worst slack over both modes at each corner.
      - SS setup, hold (ps)
      - TT setup, hold (ps)
      - FF setup, hold (ps)
-   * - tile (tile sign-off 7)
-     - +42.9, +28.4
-     - +141.9, +17.8
-     - +186.8, +11.4
-   * - top, tiles by their views (top sign-off 7, estimate)
-     - +119.1, +32.5
-     - +225.7, +19.0
-     - +285.3, +11.6
+   * - tile (tile sign-off 11)
+     - +28.5, +31.6
+     - +133.5, +18.8
+     - +186.4, +12.3
+   * - top, tiles by their views (top sign-off 11, estimate)
+     - +20.7, +39.3
+     - +197.2, +24.4
+     - +274.1, +5.2
 
-Flat, the top gives setup +34.4 ps and hold +29.9 ps at SS, and hold +12.0 ps
-at FF, and the top on the tiles' views agrees with flat timing within 0.5 ps
-at SS and 0.3 ps at FF over 14,392 boundary figures (flat-timing script, top
-layout 12).
+Flat, the top gives setup +20.0 ps and hold +32.5 ps at SS, and hold +11.5 ps
+at FF, and the top on the tiles' views agrees with flat timing within 1.0 ps
+at SS and 0.8 ps at FF over 14,392 boundary figures in the functional mode
+and 14,408 in shift (flat-timing script, top layout 16).
 
 Hand-off views
 --------------
@@ -850,40 +880,33 @@ arcs within 5 ps at SS, TT and FF.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``rast_tile`` (tile layout 6)
+   * - ``rast_tile`` (tile layout 14)
      - 1,836
+     - 0.5
      - 0.4
      - 0.3
-     - 0.3
-   * - ``rast_core``, tiles by their views (top layout 12)
+   * - ``rast_core``, tiles by their views (top layout 16)
      - 1,052
-     - 1.2
+     - 1.0
+     - 1.0
      - 0.6
-     - 0.6
 
-Release 1.1 views
-~~~~~~~~~~~~~~~~~
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-Release 1.1 adds reverse tone by an ECO on release 1.0's routed levels
-(``eco/reverse_tone/README.rst``). ``make handoff`` builds its views beside
-release 1.0's, into ``build/handoff-reverse_tone/``, and the small text views
-and their manifest are committed under ``handoff/reverse_tone/``. Release
-1.0's committed views stay as they were handed off. Each release's sign-off
-configurations hold their own views as rebuilt views (``rast_tile`` and
-``rast_core`` release 1.0's, ``rast_tile-tone`` and ``rast_core-tone`` the
-ECO's). What changes for integration:
+Release 1.0's views are those of its tag ``v1.0``, and release 1.1's, which
+carried reverse tone by an ECO on release 1.0's layouts, those of its tag
+``v1.1`` (``handoff/reverse_tone/`` there). Release 1.2's views replace both:
 
-- the tile's LEF is release 1.0's, byte for byte once the tool's stamp is
-  dropped, so the top's floorplan, pins and channels stand;
-- the tile's and the top's Liberty views are written again from the ECO'd
-  layouts, and hold to each level's own arcs as release 1.0's do (tile 0.4,
-  0.3 and 0.3 ps, top 1.2, 0.6 and 0.6 ps at SS, TT and FF);
-- tile chains 1 and 4 gain the new tone flops (792 and 790 flops) and their
-  scan outputs change polarity, and the top's own chains gain its 33 new
-  flops, so the scan descriptions of release 1.1 are its own;
+- the tile's LEF keeps release 1.0's outline, pins and pin order; its
+  Liberty views carry the shift arcs of ``scan_en`` as before, now behind a
+  port buffer;
+- the scan descriptions are new: every tile chain and every top chain has a
+  new order, the tile's chain 0 holds 789 flops and chains 1 to 6 hold 790,
+  and the top's own chains hold 781 to 782 (``clk_core``) and 615 and 616
+  (``clk_fab``); the top's own chain ports moved (Scan);
 - the mask packet's bits 23:16 and the enable flit's payload bit 1 carry the
-  tone (plan, Configuration packet and Chain flit). A stream that leaves
-  them zero runs in normal tone on either release.
+  tone, as in release 1.1 (plan, Configuration packet and Chain flit).
 
 Known limits
 ------------
@@ -902,12 +925,13 @@ Known limits
 - LVS traces the metal and vias of the GDS to every pin and extracts no
   device, since the kit has no LVS deck. At the top the tiles are traced to
   their pins only, having passed at their own level.
-- Five tile mutants and five top mutants survive the mutation check. The
-  testbench notes (Known weaknesses) list each with the reason that no run
-  sees it. Most only widen a clock gate's enable, and two are equivalent.
+- Four tile mutants and five top mutants survive the default draws of the
+  mutation check. The testbench notes (Known weaknesses) list each with the
+  reason that no run sees it and the test that would catch it. Most only
+  widen a clock gate's enable, and one is equivalent.
 - The power figure counts each memory's kit view, which charges 1.345 pJ for
   every clock edge at each clock pin, and adds the specification's 1.5 mW or
-  3 mW on top. Of the top's 346.4 mW, 182.0 mW is that view power, so the
+  3 mW on top. Of the top's 340.2 mW, 182.0 mW is that view power, so the
   figure and the drop judged at it are pessimistic (``runs/top-power.rst``).
   We keep the figure because the sign-off command offers no way to count the
   specification's figure alone, so no check stands for that figure.
