@@ -29,7 +29,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 # Share of SLVT cells in a synthesized netlist, in percent.
 SLVT_LIMIT := 25
 
-.PHONY: ci tools synth-tile synth-core lint bench sim equiv-tile early-tile early-core check-vt signoff clean
+.PHONY: ci tools synth-tile synth-core lint bench sim equiv-tile early-tile early-core check-vt check-vt-routed signoff clean
 
 # SYNTHESIS
 synth-tile: $(TILE_NETLIST)
@@ -56,6 +56,11 @@ check-vt: $(CHECK_VT_NETLISTS)
 	          share = 100 * slvt / cells; printf "%s %s: %d cells, %d SLVT (%.1f%%, limit %d%%), %d RVT (%.1f%%)\n", (share > limit ? "FAIL" : "PASS"), name, cells, slvt, share, limit, rvt, 100 * rvt / cells; \
 	          exit share > limit }' $$netlist || exit 1; \
 	done
+
+# The routed netlists are checked with the synthesized ones once the layouts
+# stand, since the flow's repair and leakage stages change the mix.
+check-vt-routed:
+	@$(MAKE) --no-print-directory check-vt CHECK_VT_NETLISTS='$(TILE_NETLIST) $(CORE_NETLIST) $(TILE_LAYOUT)/6_final.v $(CORE_LAYOUT)/6_final.v'
 
 # LINT
 lint:
@@ -115,7 +120,7 @@ ci:
 # not hide the next.
 # SIGNOFF_FLAGS passes options to every run, such as --release or -j.
 SIGNOFF_CONFIGS := rast_tile rast_core
-SIGNOFF_SCRIPTS := bench-more check-floorplan check-vt check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
+SIGNOFF_SCRIPTS := bench-more check-floorplan check-vt-routed check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -298,7 +298,8 @@ switch $part {
       if {![llength $ports]} {
         error "no ports found in $folder/6_final.v"
       }
-      set wrapper $results/${level}_harness.v
+      # The corners' sessions run side by side, so each writes its own copy.
+      set wrapper $results/${level}_harness_${part}_$corner.v
       set channel [open $wrapper w]
       puts $channel "module ${level}_harness ([join $ports {, }]);"
       puts $channel [join $declarations \n]
