@@ -8,9 +8,9 @@ The core goes to the chip as one hardened block, ``rast_core``, of
 and the feeder, collector and reset logic of the top. ``clk_core`` runs at
 1.0 GHz and ``clk_fab`` at 800 MHz, and one supply pair, VDD and VSS, feeds
 both levels. This is release 1.2, built from RTL with reverse tone in the
-sources (tile layout 14, top layout 16, from the flow of commit 2afe587).
-Both levels are signed off at the release bars, the tile by tile sign-off 11
-(30 checks) and the top by top sign-off 11 (32 checks), in the release run
+sources (tile layout 14, top layout 16, from the flow of commit 002fcd4).
+Both levels are signed off at the release bars, the tile by tile sign-off 13
+(30 checks) and the top by top sign-off 13 (32 checks), in the release run
 (``runs/release-1.2.rst``). Figures that release 1.2
 has not measured again are release 1.0's and name their run (tile layout 6
 or 7, top layout 12 or 13).
@@ -33,7 +33,7 @@ counted at the size of its scan twin. At 58% utilization the core needs
 the pins stay where the top's floorplan expects them, and it is the outline
 for the limits. Release 1.2's netlist (24,906 cells) fills 58.94% of the core
 at the floorplan and 64.2% after routing, with the scan flops, clock tree,
-hold and repair buffers (28,327 placed cells, tile sign-off 11).
+hold and repair buffers (28,327 placed cells, tile sign-off 13).
 
 Pins
 ~~~~
@@ -103,7 +103,7 @@ Every budget counts from the mean clock arrival at the tile's registers, as
 the sign-off command counts it, and not from the clock pin. Once the tree is
 built, the constraints name the register nearest that mean as the reference
 of every budget (``u_front.u_stepper.issue_distance[30]``, as ``make handoff``
-resolves it at SS). In tile sign-off 11 the mean arrival is 189.6 ps after the
+resolves it at SS). In tile sign-off 13 the mean arrival is 189.6 ps after the
 clock pin at SS, 137.6 ps at TT and 108.0 ps at FF.
 
 .. list-table::
@@ -193,7 +193,7 @@ the tile (from its pins) and 1.6% at the top (from the bumps), since the two
 add. Most of the tile's drop is in the rails between strap vias, which is why
 the M5 straps are 1.35 um apart. At its normal-tone workload the tile draws
 12.20 mW at TT, 17.4 mA from 0.7 V, and drops 0.065% (0.46 mV) (tile
-sign-off 11, tile layout 14). Of that, 7.04 mW is the registers, almost all
+sign-off 13, tile layout 14). Of that, 7.04 mW is the registers, almost all
 of it their clock pins, 2.90 mW the clock tree, 1.77 mW logic, 0.48 mW repair
 and port buffers and 0.01 mW hold buffers; leakage is 0.016 mW at TT
 (``runs/release-1.2-layout.rst``).
@@ -295,7 +295,7 @@ Port budgets
 The top's budgets count from the mean clock arrival at the top's registers of
 each port's clock, as the sign-off command counts it. The command times the
 tiles by their views, so each mean is over the top's registers of that clock
-(5,473 on ``clk_core`` and 1,231 on ``clk_fab``). In top sign-off 11 the
+(5,473 on ``clk_core`` and 1,231 on ``clk_fab``). In top sign-off 13 the
 ``clk_core`` mean lies 479.5 ps after its pin at SS, 359.5 ps at TT and
 290.6 ps at FF, and the ``clk_fab`` mean 245.2 ps, 180.1 ps and 143.1 ps after
 its pin. The reference registers, as ``make handoff`` resolves them at SS, are
@@ -539,15 +539,15 @@ that voltage.
    * - tile
      - 12.20
      - 17.4
-     - tile sign-off 11
+     - tile sign-off 13
    * - whole top, as signed off (estimate)
      - 340.2
      - 485.9
-     - top sign-off 11
+     - top sign-off 13
    * - of it, the eight tiles
      - 97.6
      - 139.4
-     - tile sign-off 11
+     - tile sign-off 13
    * - of it, the 34 memories' kit views (estimate)
      - 182.0
      - 260.0
@@ -568,7 +568,7 @@ that voltage.
 The breakdown is in ``runs/release-1.2-layout.rst`` (Power), taken on top
 layout 16. At the signed-off figure each VDD pad carries about 11.0 mA on
 average. The routed top drops 1.439% (10.1 mV) on VDD at 340.2 mW, every
-tile counted at its own 12.20 mW (top sign-off 11, estimate). With the tile's
+tile counted at its own 12.20 mW (top sign-off 13, estimate). With the tile's
 0.065% that is 1.504%, within the specification's 2%. The figure counts each memory's kit view as well as
 its specification figure, so the drop is pessimistic (see Known limits).
 
@@ -780,11 +780,11 @@ The sign-off runs give this worst slack over both modes at each corner.
      - SS setup, hold (ps)
      - TT setup, hold (ps)
      - FF setup, hold (ps)
-   * - tile (tile sign-off 11)
+   * - tile (tile sign-off 13)
      - +28.5, +31.6
      - +133.5, +18.8
      - +186.4, +12.3
-   * - top, tiles by their views (top sign-off 11, estimate)
+   * - top, tiles by their views (top sign-off 13, estimate)
      - +20.7, +39.3
      - +197.2, +24.4
      - +274.1, +5.2

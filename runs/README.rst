@@ -431,3 +431,113 @@ in the file named in the last column.
      - 0
      -
      - ``release-1.1.rst``
+   * - tile layout 8: the new sources on release 1.0's flow
+     - RTL of 68eea4b on release 1.0's flow
+     - routed tile, power
+     - +28.0
+     - 0
+     - +12.0
+     -
+     - 0
+     - 4605
+     - ``release-1.2-layout.rst``
+   * - tile layout 9, top layout 14: gate-group chains, chain order, hold padding, leakage stage
+     - intermediate flow, not kept in the history
+     - routed tile and top, tile power
+     - +20.2 (tile), -3.2 (top)
+     - 0 (tile), -8.8 (top)
+     - +12.8 (tile), +10.2 (top)
+     -
+     - 0
+     - 4508 (tile)
+     - ``release-1.2-layout.rst``
+   * - tile layout 10: memory port buffers, chain ends at the ports
+     - intermediate flow, not kept in the history
+     - routed tile, power
+     - +20.2
+     - 0
+     - +12.6
+     -
+     - 0
+     -
+     - ``release-1.2-layout.rst``
+   * - tile layout 12: RVT clock tree
+     - intermediate flow, not kept in the history
+     - routed tile, power; the top's tree stage stopped at 600.9 ps root to flop
+     - +20.2
+     - 0
+     - +12.2
+     -
+     - 0
+     -
+     - ``release-1.2-layout.rst``
+   * - tile layout 13, top layout 15, tile sign-off 8, top sign-off 8
+     - intermediate flow, not kept in the history
+     - routed levels, sign-off (tile failed electrical on scan_en's port buffer, top failed crossings in shift mode)
+     - +26.2 (tile)
+     - 0
+     - +11.8 (tile)
+     -
+     - 0
+     - 4477.2 (tile)
+     - ``release-1.2-layout.rst``
+   * - tile layout 14, top layout 16, tile sign-off 9 and top sign-off 9 (with ``--record``), project scripts
+     - the flow of 002fcd4 (intermediate commits, not kept in the history)
+     - routed levels, hand-off views, sign-off of the main figures, every project script
+     - +28.5 (tile), +20.7 (top)
+     - 0
+     - +12.3 (tile), +5.2 (top)
+     -
+     - 0
+     - 4462.3 (tile)
+     - ``release-1.2-layout.rst``
+   * - tile sign-off 10, top sign-off 10 (power renewed with ``--record``)
+     - the flow of 002fcd4 (intermediate commits, not kept in the history)
+     - full tile sign-off at the normal bars (SIGNOFF PASS, 30 checks), then the top's power with the tiles counted
+     - +28.5 (tile)
+     - 0
+     - +12.3 (tile)
+     -
+     - 0
+     - 4462.3 (tile)
+     - ``release-1.2.rst``
+   * - tile sign-off 11 and top sign-off 11 at the release bars on a clean clone
+     - intermediate commits, not kept in the history (flow of 002fcd4)
+     - build, hand-off views, sign-off of both levels, project scripts
+     - +28.5 (tile), +20.7 (top)
+     - 0
+     - +12.3 (tile), +5.2 (top)
+     -
+     - 0
+     - 4462.3 (tile), 4244.1 (top)
+     - ``release-1.2.rst``
+   * - tile sign-off 12, top sign-off 12: release bars on a clean clone, and the project scripts
+     - 4ea126f (figures of acf84fb)
+     - build, hand-off views, sign-off of both levels (SIGNOFF PASS), project scripts (flat timing failed on a race between its own sessions, then passed with b2938fb)
+     - +28.5 (tile), +20.7 (top)
+     - 0
+     - +12.3 (tile), +5.2 (top)
+     -
+     - 0
+     - 4462.3 (tile), 4244.1 (top)
+     - ``release-1.2.rst``
+   * - release 1.2: tile sign-off 13 and top sign-off 13 at the release bars on a clean clone
+     - b2938fb
+     - build, hand-off views, sign-off of both levels, project scripts
+     - +28.5 (tile), +20.7 (top)
+     - 0
+     - +12.3 (tile), +5.2 (top)
+     -
+     - 0
+     - 4462.3 (tile), 4244.1 (top)
+     - ``release-1.2.rst``
+   * - tile sign-off 14, top sign-off 14 (``--record``)
+     - b2938fb, layouts of run 12
+     - full sign-off of both levels at the normal bars, figures recorded
+     - +28.5 (tile), +20.7 (top)
+     - 0
+     - +12.3 (tile), +5.2 (top)
+     -
+     - 0
+     - 4462.3 (tile), 4244.1 (top)
+     - ``release-1.2.rst``
