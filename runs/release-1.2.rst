@@ -118,3 +118,5 @@ CI
 build of run 12: 12 of 12 steps passed in 16 minutes 59 seconds. The mutant
 draws were those of ``tb/README.rst``: 27 of 30 at each level, 19 of 20 in
 the tile's control logic and 18 of 20 in the top's.
+The same on a clean clone of 1943e01, alone on the machine: 12 of 12 steps
+in 15 minutes 13 seconds.
