@@ -135,7 +135,8 @@ of 4 and 5 of 5, rebuilt views 9 of 9 at each level and record 16 of 16 and
 17 of 17. Every project script of `make signoff` passed in the same run
 (`runs/release-1.2.rst`). CI (`make ci` on a clean clone of 4ea126f with an
 empty home folder, beside a release build) passed 12 of 12 steps in 17
-minutes, and on 1943e01, alone on the machine, in 15 minutes 13 seconds. The tag `v1.2` marks the commit that adds these records.
+minutes, and on 1943e01, alone on the machine, in 15 minutes 13 seconds.
+The tag `v1.2` marks the commit that adds these records.
 
 ## Earlier releases
 
