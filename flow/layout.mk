@@ -4,9 +4,10 @@ TILE_LAYOUT_NETLIST := build/synth/rast_tile/rast_tile.v
 TILE_LAYOUT_SDC := constraints/rast_tile.func.sdc
 TILE_LAYOUT_SHIFT_SDC := constraints/rast_tile.shift.sdc
 TILE_FLOW := flow/rast_tile
-# The ECO and leakage procedures are read by their own stages alone.
+# The ECO and leakage procedures and the extraction script are read by their
+# own stages alone.
 ECO_LIBRARY := flow/lib/eco.tcl
-LAYOUT_LIBRARY := $(filter-out flow/lib/eco% flow/lib/vt%,$(wildcard flow/lib/*.tcl))
+LAYOUT_LIBRARY := $(filter-out flow/lib/eco% flow/lib/vt% flow/lib/extract%,$(wildcard flow/lib/*.tcl))
 
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -171,11 +172,26 @@ $(CORE_LAYOUT)/5_route.odb: $(CORE_FLOW)/route.tcl $(CORE_LAYOUT)/5_1_grt.odb
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_route.rpt
 
-$(CORE_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE_LAYOUT)/5_route.odb $(ECO_LIBRARY) $(PNR_HOOKS)
+# The hold ECO and the leakage stage time the routed top on OpenROAD's
+# extraction, the one that sign-off reads. On the router's own extraction the
+# flow read the top's hold at FF 4.7 ps better than sign-off did (top layout
+# 16, top sign-off 13).
+# $(call core_extract,level folder,stage)
+core_extract = EXTRACT_LEFS='$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(CORE_MACRO_LEFS)' \
+	EXTRACT_DEF=$(1)/$(2).def EXTRACT_SPEF=$@ $(OPENROAD_RUN) flow/lib/extract.tcl > $(basename $@)_spef.log 2>&1 \
+	|| { tail -20 $(basename $@)_spef.log; exit 1; }
+
+$(CORE_LAYOUT)/5_route.spef: flow/lib/extract.tcl $(CORE_LAYOUT)/5_route.odb
+	$(call core_extract,$(CORE_LAYOUT),5_route)
+
+$(CORE_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE_LAYOUT)/5_route.odb $(CORE_LAYOUT)/5_route.spef $(ECO_LIBRARY) $(PNR_HOOKS)
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_2_eco.rpt
 
-$(CORE_LAYOUT)/5_3_vt.odb: $(CORE_FLOW)/vt.tcl $(CORE_LAYOUT)/5_2_eco.odb flow/lib/vt.tcl
+$(CORE_LAYOUT)/5_2_eco.spef: flow/lib/extract.tcl $(CORE_LAYOUT)/5_2_eco.odb
+	$(call core_extract,$(CORE_LAYOUT),5_2_eco)
+
+$(CORE_LAYOUT)/5_3_vt.odb: $(CORE_FLOW)/vt.tcl $(CORE_LAYOUT)/5_2_eco.odb $(CORE_LAYOUT)/5_2_eco.spef flow/lib/vt.tcl
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/5_3_vt.rpt
 

@@ -8,16 +8,25 @@ source flow/lib/eco.tcl
 read_db $results/5_route.odb
 
 # TIMING
-# The routed top is timed on its extracted wires, in both modes at both
-# corners, with the serializer outputs' tighter hold budget.
+# The routed top is timed on OpenROAD's extraction of it, in both modes at
+# both corners, with the serializer outputs' tighter hold budget. The
+# router's own extraction gives the clock trunks' long nets less capacitance
+# than the extraction that sign-off reads, so the ECO saw the tiles' clock
+# pins 5 ps early against the top's registers at FF and left their scan
+# inputs at +5.2 ps in sign-off (top layout 16).
 set ::clock_tree_built 1
 set modes [dict create func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)]
 read_scenes $modes $liberty_files $fast_liberty_files
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $results/5_route.spef
+}
+
+# The port budgets' reference registers are chosen when the constraints are
+# read, so they are chosen again now that the wires are loaded.
+read_scenes_again $modes
 
 # OUTPUT HOLD
 # Flat timing counts the outputs' budgets from the mean over every register,
@@ -58,7 +67,8 @@ write_db $results/5_2_eco.odb
 write_def $results/5_2_eco.def
 
 # REPORTS
-extract_parasitics -for_timing
+# The rerouted nets keep the router's estimate here. The leakage stage times
+# the whole top on its extraction again.
 set report $results/5_2_eco.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report

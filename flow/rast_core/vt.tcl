@@ -7,16 +7,19 @@ source flow/lib/vt.tcl
 read_db $results/5_2_eco.odb
 
 # TIMING
-# As in the hold ECO: extracted wires, both modes at both corners, and the
-# core clock's outputs against their tightened hold budget.
+# As in the hold ECO: OpenROAD's extraction, both modes at both corners, the
+# reference registers chosen on the wires, and the core clock's outputs
+# against their tightened hold budget.
 set ::clock_tree_built 1
 set modes [dict create func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)]
 read_scenes $modes $liberty_files $fast_liberty_files
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $results/5_2_eco.spef
+}
+read_scenes_again $modes
 set lead [tile_lead_at_fast func_fast]
 tighten_output_hold $modes clk_core [core_clock_outputs] [expr {$output_hold_margin + max(0.0, $lead)}]
 
