@@ -160,7 +160,7 @@ $(CORE_LAYOUT)/3_place.odb: $(CORE_FLOW)/place.tcl $(CORE_LAYOUT)/2_2_scan.odb $
 	$(core_stage)
 	sed -n '1,3p' $(CORE_LAYOUT)/3_place.rpt
 
-$(CORE_LAYOUT)/4_cts.odb: $(CORE_FLOW)/clock.tcl $(CORE_LAYOUT)/3_place.odb $(CORE_LAYOUT_SHIFT_SDC) $(PNR_HOOKS)
+$(CORE_LAYOUT)/4_cts.odb: $(CORE_FLOW)/clock.tcl $(CORE_FLOW)/clock_trunk.tcl $(CORE_LAYOUT)/3_place.odb $(CORE_LAYOUT_SHIFT_SDC) $(PNR_HOOKS)
 	$(core_stage)
 	sed -n '1,4p' $(CORE_LAYOUT)/4_cts.rpt
 

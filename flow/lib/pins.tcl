@@ -192,3 +192,24 @@ proc lift_port_cells {pattern floor depth} {
   puts "[llength $lifted] cells behind $pattern lifted"
   lsort -unique $lifted
 }
+
+# Places a port on whichever of the edges lies nearest the point x, y
+# (microns), on the free track nearest that point, and returns the edge. The
+# bands are those of the north and south edges.
+proc place_port_near {name x y edges bands_ns} {
+  set die [[ord::get_db_block] getDieArea]
+  set distances {}
+  foreach edge $edges {
+    switch $edge {
+      south { lappend distances [list south [expr {$y - [microns [$die yMin]]}] $x] }
+      north { lappend distances [list north [expr {[microns [$die yMax]] - $y}] $x] }
+      west { lappend distances [list west [expr {$x - [microns [$die xMin]]}] $y] }
+      east { lappend distances [list east [expr {[microns [$die xMax]] - $x}] $y] }
+    }
+  }
+  lassign [lindex [lsort -real -index 1 $distances] 0] edge distance along
+  set layer [expr {$edge in {north south} ? $::pin_layer_ns : $::pin_layer_ew}]
+  set bands [expr {$edge in {north south} ? $bands_ns : {}}]
+  place_edge_pins [list $name] $edge $layer [edge_slots $edge $layer 1 $::pin_step $along $bands]
+  return $edge
+}

@@ -51,34 +51,9 @@ foreach iterm [concat $tile_pins {*}[dict values $regfile_pins] $bank_pins] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_tree_skew
 
 # TILE TRUNK
-# A binary tree of equal branches along the collector strip, from the middle
-# of the tiles' row to their clock pins, with a buffer at least every
-# trunk_step, so that every tile sees the same wire and the same cells. It is
-# routed on the upper layers.
-set clock_net [[$block findBTerm clk_core] getNet]
-set pins {}
-foreach iterm $tile_pins {
-  lassign [iterm_location $iterm] x pin_y
-  lappend pins [list $x $iterm]
-}
-set pins [lsort -real -index 0 $pins]
-set trunk_y [expr {$pin_y - $trunk_depth}]
-set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set centre [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
-set entry [tree_buffer $trunk_buffer $clock_net $port_x $trunk_y trunk_entry]
-set root [tree_run $trunk_buffer $entry $port_x $centre $trunk_y $trunk_step trunk_root]
-set trunk_leaves {}
-dict for {tile net} [tree_branches $trunk_buffer $root $centre $pins $trunk_y $trunk_step trunk_] {
-  dict set trunk_leaves [string map {\\ {}} $tile] $net
-}
-foreach inst [$block getInsts] {
-  if {[string match trunk_* [$inst getName]]} {
-    set net [[$inst findITerm Y] getNet]
-    $net setSigType CLOCK
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
-  }
-}
+# The trunk leaves port_x and trunk_y, where the balance's delay cells go,
+# and trunk_leaves, each tile's leaf net.
+source $clock_trunk_script
 
 # BALANCE
 # The top's registers are brought to the mean arrival of the tiles'
@@ -96,12 +71,13 @@ dict for {mode files} $modes {
 set_mode func
 estimate_parasitics -placement
 set delay_step [expr {$clock_tree_skew / 2}]
-set start_lead [tile_lead_at_fast func_fast]
+set start_lead [expr {[tile_lead_at_fast func_fast] - $balance_lead}]
 for {set round 0} {$round < 40} {incr round} {
   set lead [tile_lead_at_fast func_fast]
   set tiles [mean [lmap name [dict keys $trunk_leaves] { tile_register_arrival $name }]]
   set top [top_register_arrival]
   puts [format "balance %d: tiles' registers %.1f after the top's at FF, %.1f at SS" $round $lead [expr {$tiles - $top}]]
+  set lead [expr {$lead - $balance_lead}]
   if {abs($lead) < $delay_step / 2 || $lead * $start_lead < 0} break
   if {$lead > 0} {
     set loads [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "trunk_entry"} { set iterm } else continue }]
@@ -147,8 +123,14 @@ dict for {tile iterms} $regfile_pins {
 set feeders [feeder_clock_pins]
 set target [macro_target $macro_clock_offset feeder_arrival]
 set xs [lmap iterm $bank_pins { lindex [iterm_location $iterm] 0 }]
-set tops [lmap iterm $bank_pins { microns [[[$iterm getInst] getBBox] yMax] }]
-set location [list [mean $xs] [expr {[tcl::mathfunc::max {*}$tops] + $halo + 1.0}]]
+set ys [lmap iterm $bank_pins { lindex [iterm_location $iterm] 1 }]
+if {$bank_clock_side eq "north"} {
+  set tops [lmap iterm $bank_pins { microns [[[$iterm getInst] getBBox] yMax] }]
+  set location [list [mean $xs] [expr {[tcl::mathfunc::max {*}$tops] + $halo + 1.0}]]
+} else {
+  set lefts [lmap iterm $bank_pins { microns [[[$iterm getInst] getBBox] xMin] }]
+  set location [list [expr {[tcl::mathfunc::min {*}$lefts] - $halo - 1.0}] [mean $ys]]
+}
 # The source is a buffer of the core clock's own ungated tree. The clk_fab
 # tree and the gated branches have buffers of the same kind nearby.
 set source $clock_net

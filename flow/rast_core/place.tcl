@@ -14,8 +14,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # scan_en is held out of the placer's buffering, since it gets a tree of its
 # own once the loads stand.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density $placement_density
 set block [ord::get_db_block]
+
+# PORT RUNS
+# A floorplan whose ports lie far from the pins that they join lays its own
+# repeater runs ahead of the placement, which would otherwise buffer those
+# nets. The runs stay where they are laid until the cells are legalized.
+set port_run_cells {}
+if {$port_runs_script ne ""} {
+  source $port_runs_script
+}
+foreach inst $port_run_cells {
+  $inst setPlacementStatus FIRM
+}
+global_placement -timing_driven -density $placement_density
+foreach inst $port_run_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # SCAN STITCH
 # The top's flops form chains of their own clock, after the tiles' chains.
@@ -58,18 +73,6 @@ if {$chain != [llength [port_names scan_in*]]} {
 }
 
 # SCAN PORTS
-proc nearest_edge {inst} {
-  set die [[ord::get_db_block] getDieArea]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set distances [list \
-    [list south [expr {$y - [$die yMin]}] [microns $x]] \
-    [list north [expr {[$die yMax] - $y}] [microns $x]] \
-    [list west [expr {$x - [$die xMin]}] [microns $y]] \
-    [list east [expr {[$die xMax] - $x}] [microns $y]]]
-  lrange [lindex [lsort -integer -index 1 $distances] 0] 0 2
-}
 set edges {}
 for {set index $first_chain} {$index < $chain} {incr index} {
   foreach base {scan_in scan_out} end {first last} {
@@ -82,11 +85,10 @@ for {set index $first_chain} {$index < $chain} {incr index} {
         set flop $inst
       }
     }
-    lassign [nearest_edge $flop] edge distance along
-    set layer [expr {$edge in {north south} ? $pin_layer_ns : $pin_layer_ew}]
-    set bands [expr {$edge in {north south} ? $bands_ns : {}}]
-    set slot [edge_slots $edge $layer 1 $pin_step $along $bands]
-    place_edge_pins [list "$base\[$index\]"] $edge $layer $slot
+    set box [$flop getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set edge [place_port_near "$base\[$index\]" $x $y $chain_port_edges $bands_ns]
     place_at_port $buffer "$base\[$index\]" $flop
     dict incr edges $edge
   }

@@ -1,6 +1,7 @@
 source flow/rast_core/setup.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/trees.tcl
 
 read_db $results/2_pdn.odb
 
@@ -11,7 +12,8 @@ global_connect
 
 # TILE CHAINS
 # The RTL joins chain i of tile k to scan_in and scan_out [7k + i]. Each of
-# those ports sits on the south edge straight below the tile pin it joins.
+# those ports sits on the edge nearest the tile pin it joins, as near the pin
+# as the edge allows.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bands_ns [strap_bands $strap_m5 [microns [$core xMin]] [microns [$core dx]] 0.048]
@@ -41,9 +43,8 @@ foreach entry [lsort -integer -index 0 $tiles] {
       }
       set name [[lindex $ports 0] getName]
       lappend names $name
-      set box [$pin getBBox]
-      set slot [edge_slots south $pin_layer_ns 1 $pin_step [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $bands_ns]
-      place_edge_pins [list $name] south $pin_layer_ns $slot
+      lassign [iterm_location $pin] x y
+      place_port_near $name $x $y $tile_chain_edges $bands_ns
     }
     regexp {\[(\d+)\]} [lindex $names 0] -> chain
     puts $order_channel "chain $chain [string map {\\ {}} [$tile getName]] scan_in\[$index\] scan_out\[$index\]"
@@ -54,9 +55,9 @@ close $order_channel
 puts "scan: $chains tile chains placed"
 
 # TOP CHAINS
-# The ports of the top's own chains stand at the middle of the south edge
-# until the chains are stitched after the first placement, which moves each
-# pair below its chain's flops.
+# The ports of the top's own chains stand at the middle of an edge until the
+# chains are stitched after the first placement, which moves each pair to the
+# edge nearest its chain's flops.
 set names {}
 foreach base {scan_in scan_out} {
   foreach name [port_names $base*] {
@@ -67,8 +68,14 @@ foreach base {scan_in scan_out} {
   }
 }
 set die [$block getDieArea]
-set slots [edge_slots south $pin_layer_ns [llength $names] $pin_step [microns [expr {([$die xMin] + [$die xMax]) / 2}]] $bands_ns]
-place_edge_pins $names south $pin_layer_ns $slots
+set edge [lindex $chain_port_edges 0]
+if {$edge in {north south}} {
+  set slots [edge_slots $edge $pin_layer_ns [llength $names] $pin_step [microns [expr {([$die xMin] + [$die xMax]) / 2}]] $bands_ns]
+  place_edge_pins $names $edge $pin_layer_ns $slots
+} else {
+  set slots [edge_slots $edge $pin_layer_ew [llength $names] $pin_step [microns [expr {([$die yMin] + [$die yMax]) / 2}]] {}]
+  place_edge_pins $names $edge $pin_layer_ew $slots
+}
 
 write_db $results/2_2_scan.odb
 write_def $results/2_2_scan.def

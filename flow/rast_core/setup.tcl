@@ -109,6 +109,9 @@ set clock_tree_skew 40
 set trunk_depth 2.0
 set delay_buffer BUFx4f_ASAP7_75t_L
 set clock_max_insertion 595
+# The lead of the tiles' registers over the top's at FF that the balance
+# aims for on the placement's estimate.
+set balance_lead 0
 set clock_max_skew 100
 set macro_clock_window 30
 set macro_clock_tolerance 8
@@ -137,6 +140,24 @@ foreach flavor {L SL R} {
   foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavor
   }
+}
+
+# SCAN PORT EDGES
+# The tiles' chain ports stand under their tile pins, and the top's chain
+# ports on whichever edge is nearest their chain's ends.
+set tile_chain_edges {south}
+set chain_port_edges {south north west east}
+
+set port_runs_script {}
+
+# CLOCK TRUNK
+set clock_trunk_script flow/rast_core/clock_trunk.tcl
+set bank_clock_side north
+
+# DERIVATIVES
+# A derivative floorplan of the same netlist sets its own values here.
+if {[info exists ::env(LAYOUT_VARIANT_SETUP)] && $::env(LAYOUT_VARIANT_SETUP) ne ""} {
+  source $::env(LAYOUT_VARIANT_SETUP)
 }
 
 source flow/lib/checks.tcl
