@@ -253,6 +253,116 @@ $(CORE_LAYOUT)/rast_core_fast.lib: $(CORE_FLOW)/views.tcl $(CORE_LAYOUT)/$(CORE_
 
 core-views: $(CORE_LAYOUT)/rast_core.lef $(CORE_LAYOUT)/6_final.gds $(CORE_LIBS)
 
+# TOP IN TWO ROWS
+# The derivative lays out the row core's netlist in two rows of four tiles.
+# Its floorplan, pins, power grid and clock trunk are its own, and its other
+# stages run the row core's scripts with its settings.
+CORE2X4_LAYOUT := build/layout/rast_core-2x4
+CORE2X4_FLOW := flow/rast_core-2x4
+CORE2X4_SETUP := $(CORE_FLOW)/setup.tcl $(CORE2X4_FLOW)/setup.tcl
+CORE2X4_SOURCES := signoff/rast_core-2x4.sources.toml
+
+core2x4_stage = $(call layout_stage,$<,$(CORE2X4_LAYOUT),$(CORE_LAYOUT_NETLIST),$(CORE_LAYOUT_SDC),TILE_LEF=$(TILE_LAYOUT)/rast_tile.lef \
+	LAYOUT_SHIFT_SDC=$(CORE_LAYOUT_SHIFT_SDC) LAYOUT_VARIANT_SETUP=$(CORE2X4_FLOW)/setup.tcl)
+
+.PHONY: floorplan-core-2x4 place-core-2x4 cts-core-2x4 grt-core-2x4 route-core-2x4 final-core-2x4 core-2x4-views
+
+$(CORE2X4_LAYOUT)/1_1_floorplan.odb: $(CORE2X4_FLOW)/floorplan.tcl $(CORE_LAYOUT_NETLIST) $(TILE_VIEWS) $(CORE2X4_SETUP) $(LAYOUT_LIBRARY)
+	$(core2x4_stage)
+
+$(CORE2X4_LAYOUT)/1_2_pins.odb: $(CORE2X4_FLOW)/pins.tcl $(CORE2X4_LAYOUT)/1_1_floorplan.odb
+	$(core2x4_stage)
+
+$(CORE2X4_LAYOUT)/2_pdn.odb: $(CORE2X4_FLOW)/pdn.tcl $(CORE2X4_LAYOUT)/1_2_pins.odb
+	$(core2x4_stage)
+	cmp -s $(CORE2X4_LAYOUT)/2_power_sources.toml $(CORE2X4_SOURCES) \
+	  || { echo "$(CORE2X4_SOURCES) differs from the feed points of this grid"; rm -f $@; exit 1; }
+
+$(CORE2X4_LAYOUT)/2_2_scan.odb: $(CORE_FLOW)/scan.tcl $(CORE2X4_LAYOUT)/2_pdn.odb $(CORE2X4_SETUP)
+	$(core2x4_stage)
+
+$(CORE2X4_LAYOUT)/3_place.odb: $(CORE_FLOW)/place.tcl $(CORE2X4_FLOW)/port_runs.tcl $(CORE2X4_LAYOUT)/2_2_scan.odb $(CORE_LAYOUT_SDC)
+	$(core2x4_stage)
+	sed -n '1,3p' $(CORE2X4_LAYOUT)/3_place.rpt
+
+$(CORE2X4_LAYOUT)/4_cts.odb: $(CORE_FLOW)/clock.tcl $(CORE_FLOW)/clocks.tcl $(CORE2X4_FLOW)/clock_trunk.tcl $(CORE2X4_LAYOUT)/3_place.odb $(CORE_LAYOUT_SHIFT_SDC) $(PNR_HOOKS)
+	$(core2x4_stage)
+	sed -n '1,4p' $(CORE2X4_LAYOUT)/4_cts.rpt
+
+$(CORE2X4_LAYOUT)/5_1_grt.odb: $(CORE_FLOW)/global_route.tcl $(CORE2X4_LAYOUT)/4_cts.odb $(PNR_HOOKS)
+	$(core2x4_stage)
+	sed -n '1,4p' $(CORE2X4_LAYOUT)/5_1_grt.rpt
+
+$(CORE2X4_LAYOUT)/5_route.odb: $(CORE_FLOW)/route.tcl $(CORE2X4_LAYOUT)/5_1_grt.odb
+	$(core2x4_stage)
+	sed -n '1,4p' $(CORE2X4_LAYOUT)/5_route.rpt
+
+$(CORE2X4_LAYOUT)/5_route.spef: flow/lib/extract.tcl $(CORE2X4_LAYOUT)/5_route.odb
+	$(call core_extract,$(CORE2X4_LAYOUT),5_route)
+
+$(CORE2X4_LAYOUT)/5_2_eco.odb: $(CORE_FLOW)/eco.tcl $(CORE2X4_LAYOUT)/5_route.odb $(CORE2X4_LAYOUT)/5_route.spef $(ECO_LIBRARY) $(PNR_HOOKS)
+	$(core2x4_stage)
+	sed -n '1,4p' $(CORE2X4_LAYOUT)/5_2_eco.rpt
+
+$(CORE2X4_LAYOUT)/5_2_eco.spef: flow/lib/extract.tcl $(CORE2X4_LAYOUT)/5_2_eco.odb
+	$(call core_extract,$(CORE2X4_LAYOUT),5_2_eco)
+
+$(CORE2X4_LAYOUT)/5_3_vt.odb: $(CORE_FLOW)/vt.tcl $(CORE2X4_LAYOUT)/5_2_eco.odb $(CORE2X4_LAYOUT)/5_2_eco.spef flow/lib/vt.tcl
+	$(core2x4_stage)
+	sed -n '1,4p' $(CORE2X4_LAYOUT)/5_3_vt.rpt
+
+$(CORE2X4_LAYOUT)/6_final.odb: $(CORE_FLOW)/final.tcl $(CORE2X4_LAYOUT)/5_3_vt.odb
+	$(core2x4_stage)
+
+$(CORE2X4_LAYOUT)/6_final.def $(CORE2X4_LAYOUT)/6_final.v $(CORE2X4_LAYOUT)/6_final.spef: $(CORE2X4_LAYOUT)/6_final.odb
+
+$(CORE2X4_LAYOUT)/klayout.lyt:
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) $(CORE_MACRO_LEFS) --reference-dir $(@D)
+
+$(CORE2X4_LAYOUT)/6_final.gds: $(CORE2X4_LAYOUT)/6_final.odb $(CORE2X4_LAYOUT)/klayout.lyt $(TILE_LAYOUT)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeregfile_128x64|fakeram_256x128' $(KLAYOUT) -zz -rd design_name=rast_core -rd in_def=$(CORE2X4_LAYOUT)/6_final.def \
+		-rd in_files="$(KIT_CELL_GDS) $(TILE_LAYOUT)/6_final.gds" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(CORE2X4_LAYOUT)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(CORE2X4_LAYOUT)/6_merge.log 2>&1 || { tail -20 $(CORE2X4_LAYOUT)/6_merge.log; exit 1; }
+
+floorplan-core-2x4: $(CORE2X4_LAYOUT)/2_pdn.odb
+
+place-core-2x4: $(CORE2X4_LAYOUT)/3_place.odb
+
+cts-core-2x4: $(CORE2X4_LAYOUT)/4_cts.odb
+
+grt-core-2x4: $(CORE2X4_LAYOUT)/5_1_grt.odb
+
+route-core-2x4: $(CORE2X4_LAYOUT)/5_route.odb
+
+final-core-2x4: $(CORE2X4_LAYOUT)/6_final.gds
+
+# Views of the derivative, written as the row core's are.
+CORE2X4_VIEW_SDC := $(CORE2X4_LAYOUT)/rast_core.views.sdc
+CORE2X4_LIBS := $(foreach view,slow typical fast,$(CORE2X4_LAYOUT)/rast_core_$(view).lib)
+
+$(CORE2X4_LAYOUT)/rast_core.lef: $(CORE_FLOW)/abstract.tcl $(CORE2X4_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb
+	$(call layout_stage,$<,$(CORE2X4_LAYOUT),,,ABSTRACT_STAGE=$(CORE_ABSTRACT_STAGE))
+
+$(CORE2X4_VIEW_SDC): $(CORE_LAYOUT_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+core2x4_view = $(call layout_stage,$<,$(CORE2X4_LAYOUT),,$(CORE2X4_VIEW_SDC),LAYOUT_CORNER=$(1) VIEW_NAME=$(2) VIEW_STAGE=$(CORE_ABSTRACT_STAGE) TILE_LEF=$(TILE_LAYOUT)/rast_tile.lef)
+
+$(CORE2X4_LAYOUT)/rast_core_slow.lib: $(CORE_FLOW)/views.tcl $(CORE2X4_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb $(CORE2X4_VIEW_SDC) $(TILE_LIBS)
+	$(call core2x4_view,SS,slow)
+
+$(CORE2X4_LAYOUT)/rast_core_typical.lib: $(CORE_FLOW)/views.tcl $(CORE2X4_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb $(CORE2X4_VIEW_SDC) $(TILE_LIBS)
+	$(call core2x4_view,TT,typical)
+
+$(CORE2X4_LAYOUT)/rast_core_fast.lib: $(CORE_FLOW)/views.tcl $(CORE2X4_LAYOUT)/$(CORE_ABSTRACT_STAGE).odb $(CORE2X4_VIEW_SDC) $(TILE_LIBS)
+	$(call core2x4_view,FF,fast)
+
+core-2x4-views: $(CORE2X4_LAYOUT)/rast_core.lef $(CORE2X4_LAYOUT)/6_final.gds $(CORE2X4_LIBS)
+
 # PICTURES
 # $(call layout_image,def,png,extra lefs,width in pixels,area in microns)
 define layout_image
