@@ -60,7 +60,7 @@ check-vt: $(CHECK_VT_NETLISTS)
 # The routed netlists are checked with the synthesized ones once the layouts
 # stand, since the flow's repair and leakage stages change the mix.
 check-vt-routed:
-	@$(MAKE) --no-print-directory check-vt CHECK_VT_NETLISTS='$(TILE_NETLIST) $(CORE_NETLIST) $(TILE_LAYOUT)/6_final.v $(CORE_LAYOUT)/6_final.v'
+	@$(MAKE) --no-print-directory check-vt CHECK_VT_NETLISTS='$(TILE_NETLIST) $(CORE_NETLIST) $(TILE_LAYOUT)/6_final.v $(CORE_LAYOUT)/6_final.v $(CORE2X4_LAYOUT)/6_final.v'
 
 # LINT
 lint:
@@ -119,12 +119,13 @@ ci:
 # project's own checks follow, and every step runs, so that one failure does
 # not hide the next.
 # SIGNOFF_FLAGS passes options to every run, such as --release or -j.
-SIGNOFF_CONFIGS := rast_tile rast_core
-SIGNOFF_SCRIPTS := bench-more check-floorplan check-vt-routed check-clocks check-channels flat-timing scan-sim-tile scan-sim-core reset-sim
+SIGNOFF_CONFIGS := rast_tile rast_core rast_core-2x4
+SIGNOFF_SCRIPTS := bench-more check-floorplan check-floorplan-2x4 check-vt-routed check-clocks check-channels flat-timing scan-sim-tile \
+	scan-sim-core reset-sim check-clocks-2x4 check-channels-2x4 flat-timing-2x4 scan-sim-core-2x4
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) final-tile tile-views final-core handoff
+	$(MAKE) final-tile tile-views final-core final-core-2x4 handoff
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -136,4 +137,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout build/handoff build/dftsim
+	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout build/handoff build/dftsim build/dftsim-2x4

@@ -97,6 +97,18 @@ check-floorplan: $(TILE_LAYOUT)/3_place.odb scripts/check_floorplan.tcl
 		|| { grep -E '^(FAIL|Error)' $(TILE_LAYOUT)/check_floorplan.log; tail -1 $(TILE_LAYOUT)/check_floorplan.log; exit 1; }
 	tail -1 $(TILE_LAYOUT)/check_floorplan.log
 
+# The derivative's floorplan is checked before its power grid, on its pins
+# database unless another one is given.
+CHECK_CORE2X4_FLOORPLAN ?= build/layout/rast_core-2x4/1_2_pins.odb
+
+.PHONY: check-floorplan-2x4
+
+check-floorplan-2x4: $(CHECK_CORE2X4_FLOORPLAN) scripts/check_floorplan_2x4.tcl
+	mkdir -p build/layout/rast_core-2x4
+	CHECK_LAYOUT=$< $(PNR_RUN) scripts/check_floorplan_2x4.tcl > build/layout/rast_core-2x4/check_floorplan.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' build/layout/rast_core-2x4/check_floorplan.log; tail -1 build/layout/rast_core-2x4/check_floorplan.log; exit 1; }
+	tail -1 build/layout/rast_core-2x4/check_floorplan.log
+
 # TILE VIEWS
 TILE_ABSTRACT_STAGE := 6_final
 TILE_VIEW_SDC := $(TILE_LAYOUT)/rast_tile.views.sdc
@@ -425,24 +437,32 @@ define run_check
 $(3) $(SCRIPT_RUN) $(1) > $(2) 2>&1 || status=1; grep -E '^(PASS|FAIL|Error)' $(2) | sed "s|^|$$(basename $(2) .log): |"
 endef
 
+define check_clocks_recipe
+@mkdir -p $(CHECK_RESULTS); status=0; \
+for corner in SS FF; do \
+  $(call run_check,scripts/check_clocks.tcl,$(CHECK_RESULTS)/clocks_tile_$$corner.log,CHECK_PART=tile CHECK_CORNER=$$corner \
+    CHECK_TILE=$(CHECK_TILE_LAYOUT) CHECK_CORE=$(CHECK_CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_TILE_SDC=$(TILE_LAYOUT_SDC) \
+    CHECK_TILE_INSERTION=$(TILE_MAX_INSERTION) CHECK_TILE_SKEW=$(TILE_MAX_SKEW)); \
+  $(call run_check,scripts/check_clocks.tcl,$(CHECK_RESULTS)/clocks_flat_$$corner.log,CHECK_PART=flat CHECK_CORNER=$$corner \
+    CHECK_TILE=$(CHECK_TILE_LAYOUT) CHECK_CORE=$(CHECK_CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_CORE_SDC=$(CORE_LAYOUT_SDC) \
+    CHECK_CORE_INSERTION=$(CORE_MAX_INSERTION) CHECK_CORE_SKEW=$(CORE_MAX_SKEW) CHECK_MACRO_WINDOW=$(MACRO_CLOCK_WINDOW)); \
+done; exit $$status
+endef
+
 check-clocks: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/check_clocks.tcl
-	@mkdir -p $(CHECK_RESULTS); status=0; \
-	for corner in SS FF; do \
-	  $(call run_check,scripts/check_clocks.tcl,$(CHECK_RESULTS)/clocks_tile_$$corner.log,CHECK_PART=tile CHECK_CORNER=$$corner \
-	    CHECK_TILE=$(CHECK_TILE_LAYOUT) CHECK_CORE=$(CHECK_CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_TILE_SDC=$(TILE_LAYOUT_SDC) \
-	    CHECK_TILE_INSERTION=$(TILE_MAX_INSERTION) CHECK_TILE_SKEW=$(TILE_MAX_SKEW)); \
-	  $(call run_check,scripts/check_clocks.tcl,$(CHECK_RESULTS)/clocks_flat_$$corner.log,CHECK_PART=flat CHECK_CORNER=$$corner \
-	    CHECK_TILE=$(CHECK_TILE_LAYOUT) CHECK_CORE=$(CHECK_CORE_LAYOUT) CHECK_CORE_STAGE=$(CORE_TIMING_STAGE) CHECK_CORE_SDC=$(CORE_LAYOUT_SDC) \
-	    CHECK_CORE_INSERTION=$(CORE_MAX_INSERTION) CHECK_CORE_SKEW=$(CORE_MAX_SKEW) CHECK_MACRO_WINDOW=$(MACRO_CLOCK_WINDOW)); \
-	done; exit $$status
+	$(check_clocks_recipe)
 
 # The channels are set at the floorplan.
 CHECK_CHANNEL_LAYOUT ?= $(CHECK_CORE_LAYOUT)/1_floorplan.odb
 
+define check_channels_recipe
+@mkdir -p $(CHECK_RESULTS); status=0; \
+$(call run_check,scripts/check_channels.tcl,$(CHECK_RESULTS)/channels.log,CHECK_LAYOUT=$< CHECK_CHANNEL_LIMIT=$(CHANNEL_LIMIT)); \
+exit $$status
+endef
+
 check-channels: $(CHECK_CHANNEL_LAYOUT) scripts/check_channels.tcl
-	@mkdir -p $(CHECK_RESULTS); status=0; \
-	$(call run_check,scripts/check_channels.tcl,$(CHECK_RESULTS)/channels.log,CHECK_LAYOUT=$< CHECK_CHANNEL_LIMIT=$(CHANNEL_LIMIT)); \
-	exit $$status
+	$(check_channels_recipe)
 
 # The flat design and the top on the tile's views are timed in sessions of
 # their own, one for each corner and mode, then the flat design again with
@@ -465,31 +485,63 @@ define flat_session
   echo $$? > $(CHECK_RESULTS)/$(1).status; } & sessions=$$((sessions + 1));
 endef
 
+define flat_timing_recipe
+@mkdir -p $(CHECK_RESULTS); rm -f $(CHECK_RESULTS)/timing_*; sessions=0; \
+for part in $(filter flat model common,$(FLAT_PARTS)); do \
+  for corner in $(FLAT_CORNERS); do \
+    for mode in $(FLAT_MODES); do \
+      $(call flat_session,timing_$${part}_$${corner}_$$mode,FLAT_PART=$$part FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+        FLAT_SDC=constraints/rast_core.$$mode.sdc) \
+    done; \
+  done; wait; \
+done; \
+for part in $(filter arcs liberty,$(FLAT_PARTS)); do \
+  for level in $(VIEW_LEVELS); do \
+    for corner in $(VIEW_CORNERS); do \
+      $(call flat_session,timing_$${part}_$${level}_$$corner,FLAT_PART=$$part FLAT_LEVEL=$$level FLAT_CORNER=$$corner) \
+    done; \
+  done; wait; \
+done; \
+status=0; \
+for log in $(CHECK_RESULTS)/timing_*.log; do \
+  grep -E '^(PASS|FAIL|Error)|WNS|largest|settles|for comparison' $$log | sed "s|^|$$(basename $$log .log): |"; \
+  test "$$(cat $${log%.log}.status 2>/dev/null)" = 0 || status=1; \
+done; \
+test $$(ls $(CHECK_RESULTS)/timing_*.status | wc -l) -eq $$sessions || status=1; \
+test $$sessions -gt 0 || status=1; \
+exit $$status
+endef
+
 flat-timing: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_TILE_LIBS) $(CHECK_CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CHECK_CORE_LIBS) scripts/flat_timing.tcl
-	@mkdir -p $(CHECK_RESULTS); rm -f $(CHECK_RESULTS)/timing_*; sessions=0; \
-	for part in $(filter flat model common,$(FLAT_PARTS)); do \
-	  for corner in $(FLAT_CORNERS); do \
-	    for mode in $(FLAT_MODES); do \
-	      $(call flat_session,timing_$${part}_$${corner}_$$mode,FLAT_PART=$$part FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	        FLAT_SDC=constraints/rast_core.$$mode.sdc) \
-	    done; \
-	  done; wait; \
-	done; \
-	for part in $(filter arcs liberty,$(FLAT_PARTS)); do \
-	  for level in $(VIEW_LEVELS); do \
-	    for corner in $(VIEW_CORNERS); do \
-	      $(call flat_session,timing_$${part}_$${level}_$$corner,FLAT_PART=$$part FLAT_LEVEL=$$level FLAT_CORNER=$$corner) \
-	    done; \
-	  done; wait; \
-	done; \
-	status=0; \
-	for log in $(CHECK_RESULTS)/timing_*.log; do \
-	  grep -E '^(PASS|FAIL|Error)|WNS|largest|settles|for comparison' $$log | sed "s|^|$$(basename $$log .log): |"; \
-	  test "$$(cat $${log%.log}.status 2>/dev/null)" = 0 || status=1; \
-	done; \
-	test $$(ls $(CHECK_RESULTS)/timing_*.status | wc -l) -eq $$sessions || status=1; \
-	test $$sessions -gt 0 || status=1; \
-	exit $$status
+	$(flat_timing_recipe)
+
+# CHECKS OF THE DERIVATIVE
+# The top's checks run on the derivative's layouts, with their results in
+# folders of their own. The tile's own arcs and views are the row core's, so
+# the derivative's flat timing compares the views of its top only.
+CHECK_CORE2X4_LAYOUT ?= $(CORE2X4_LAYOUT)
+CORE2X4_CHECKS := check-clocks-2x4 check-channels-2x4 flat-timing-2x4 scan-sim-core-2x4
+CHECK_CORE2X4_LIBS := $(foreach view,slow typical fast,$(CHECK_CORE2X4_LAYOUT)/rast_core_$(view).lib)
+
+.PHONY: $(CORE2X4_CHECKS)
+
+$(CORE2X4_CHECKS): CHECK_CORE_LAYOUT = $(CHECK_CORE2X4_LAYOUT)
+$(CORE2X4_CHECKS): CHECK_RESULTS = build/layout/checks-2x4
+$(CORE2X4_CHECKS): CHECK_DFT = build/dftsim-2x4
+$(CORE2X4_CHECKS): CHECK_CHANNEL_LAYOUT = $(CHECK_CORE2X4_LAYOUT)/1_2_pins.odb
+$(CORE2X4_CHECKS): VIEW_LEVELS = rast_core
+
+check-clocks-2x4: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_CORE2X4_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/check_clocks.tcl
+	$(check_clocks_recipe)
+
+check-channels-2x4: $(CHECK_CORE2X4_LAYOUT)/1_2_pins.odb scripts/check_channels.tcl
+	$(check_channels_recipe)
+
+flat-timing-2x4: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_TILE_LIBS) $(CHECK_CORE2X4_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CHECK_CORE2X4_LIBS) scripts/flat_timing.tcl
+	$(flat_timing_recipe)
+
+scan-sim-core-2x4: $(CHECK_CORE2X4_LAYOUT)/$(CORE_SCAN_STAGE).odb $(CHECK_TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
+	$(scan_sim_core_recipe)
 
 # DFT SIMULATION
 # CHECK_SOURCE is the folder that holds rtl, tb and models, and the design
@@ -512,11 +564,15 @@ reset_sim = python3 scripts/reset_sim.py --sim '$(DFT_SIM)' $(if $(filter .,$(CH
 scan-sim-tile: $(CHECK_TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
 	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(CHECK_TILE_LAYOUT)/6_final.v --chains $(CHECK_TILE_LAYOUT)/scan_chains.txt --out $(CHECK_DFT)/scan_tile
 
+define scan_sim_core_recipe
+python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(CHECK_CORE_LAYOUT)/$(CORE_SCAN_STAGE).v --chains $(CHECK_CORE_LAYOUT)/scan_chains.txt \
+	--tile-chains $(CHECK_CORE_LAYOUT)/tile_chains.txt --tile-netlist $(CHECK_TILE_LAYOUT)/6_final.v --tile-order $(CHECK_TILE_LAYOUT)/scan_chains.txt \
+	$(addprefix --extra ,$(call check_sources,tb/rast_sim_pkg.sv $(MODELS))) --out $(CHECK_DFT)/scan_core
+endef
+
 # The tiles run as their routed netlist inside the top.
 scan-sim-core: $(CHECK_CORE_LAYOUT)/$(CORE_SCAN_STAGE).odb $(CHECK_TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
-	python3 scripts/scan_shift.py --sim '$(DFT_SIM)' --netlist $(CHECK_CORE_LAYOUT)/$(CORE_SCAN_STAGE).v --chains $(CHECK_CORE_LAYOUT)/scan_chains.txt \
-		--tile-chains $(CHECK_CORE_LAYOUT)/tile_chains.txt --tile-netlist $(CHECK_TILE_LAYOUT)/6_final.v --tile-order $(CHECK_TILE_LAYOUT)/scan_chains.txt \
-		$(addprefix --extra ,$(call check_sources,tb/rast_sim_pkg.sv $(MODELS))) --out $(CHECK_DFT)/scan_core
+	$(scan_sim_core_recipe)
 
 reset-sim: $(CHECK_TILE_LAYOUT)/6_final.odb scripts/reset_sim.py scripts/reset_sim_tb.sv.in
 	@status=0; \
