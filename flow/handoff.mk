@@ -20,7 +20,9 @@ HANDOFF_LEVEL=$(2) HANDOFF_LAYOUT=$(3) HANDOFF_TILE_LAYOUT=$(4) LAYOUT_RESULTS=$
 endef
 
 # $(call handoff_level,level,views folder,layout folder,tile layout folder,synthesized netlists,further inputs of the timer sessions,
-#   further options of the cell count)
+#   further options of the cell count,design)
+# The design is the level's own name unless a derivative of it is given, whose
+# views take the derivative's name and the design's constraints.
 define handoff_level
 $(2)/$(1)/$(1).v: $(3)/6_final.odb
 	mkdir -p $$(@D)
@@ -34,22 +36,22 @@ $(2)/$(1)/$(1).gds: $(3)/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(2)/$(1)/$(1).lef: $(3)/$(1).lef
+$(2)/$(1)/$(1).lef: $(3)/$(or $(8),$(1)).lef
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call unstamp,$$@)
 
-$(2)/$(1)/$(1)_ss.lib: $(3)/$(1)_slow.lib
+$(2)/$(1)/$(1)_ss.lib: $(3)/$(or $(8),$(1))_slow.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call unstamp,$$@)
 
-$(2)/$(1)/$(1)_tt.lib: $(3)/$(1)_typical.lib
+$(2)/$(1)/$(1)_tt.lib: $(3)/$(or $(8),$(1))_typical.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call unstamp,$$@)
 
-$(2)/$(1)/$(1)_ff.lib: $(3)/$(1)_fast.lib
+$(2)/$(1)/$(1)_ff.lib: $(3)/$(or $(8),$(1))_fast.lib
 	mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call unstamp,$$@)
@@ -60,15 +62,15 @@ $(2)/$(1)/$(1)_%.spef: $(3)/6_final.odb
 	mkdir -p $$(@D)
 	cp $(3)/6_final.spef $$@
 
-$(2)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc $(3)/6_final.odb flow/handoff/constraints.tcl $(6)
-	$$(call handoff_session,flow/handoff/constraints.tcl,$(1),$(3),$(4),HANDOFF_SDC=$$<)
+$(2)/$(1)/$(1).%.sdc: constraints/$(or $(8),$(1)).%.sdc $(3)/6_final.odb flow/handoff/constraints.tcl $(6)
+	$$(call handoff_session,flow/handoff/constraints.tcl,$(or $(8),$(1)),$(3),$(4),HANDOFF_SDC=$$< HANDOFF_NAME=$(1))
 	$$(call unstamp,$$@)
 
-$(2)/$(1)/$(1).scan.txt: $(3)/6_final.odb constraints/$(1).func.sdc flow/handoff/scan.tcl $(6)
-	$$(call handoff_session,flow/handoff/scan.tcl,$(1),$(3),$(4),HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_TILE_SCAN=$(2)/rast_tile/rast_tile.scan.txt)
+$(2)/$(1)/$(1).scan.txt: $(3)/6_final.odb constraints/$(or $(8),$(1)).func.sdc flow/handoff/scan.tcl $(6)
+	$$(call handoff_session,flow/handoff/scan.tcl,$(or $(8),$(1)),$(3),$(4),HANDOFF_SDC=constraints/$(or $(8),$(1)).func.sdc HANDOFF_TILE_SCAN=$(2)/rast_tile/rast_tile.scan.txt HANDOFF_NAME=$(1))
 
 $(2)/$(1)/$(1).supply.txt: $(3)/6_final.odb flow/handoff/supply.tcl
-	$$(call handoff_session,flow/handoff/supply.tcl,$(1),$(3),$(4))
+	$$(call handoff_session,flow/handoff/supply.tcl,$(or $(8),$(1)),$(3),$(4),HANDOFF_NAME=$(1))
 
 $(2)/$(1)/$(1).cells.txt: $(3)/6_final.odb $(5) flow/handoff/cells.py
 	mkdir -p $$(@D)
@@ -81,6 +83,7 @@ endef
 # LEVELS
 $(eval $(call handoff_level,rast_tile,$(HANDOFF),build/layout/rast_tile,$(TILE_LAYOUT),build/synth/rast_tile/rast_tile.v,))
 $(eval $(call handoff_level,rast_core,$(HANDOFF),build/layout/rast_core,$(TILE_LAYOUT),build/synth/rast_core/rast_core.v,$(TILE_LIBS) $(HANDOFF)/rast_tile/rast_tile.scan.txt))
+$(eval $(call handoff_level,rast_core-2x4,$(HANDOFF),build/layout/rast_core-2x4,$(TILE_LAYOUT),build/synth/rast_core/rast_core.v,$(TILE_LIBS) $(HANDOFF)/rast_tile/rast_tile.scan.txt,,rast_core))
 HANDOFF_VIEWS := $(HANDOFF_VIEWS_$(subst /,_,$(HANDOFF)))
 
 .PHONY: handoff handoff-commit
@@ -92,7 +95,7 @@ handoff: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 
 # The small views and the manifest are copied into handoff/ to be committed.
 handoff-commit: handoff
-	@for level in rast_tile rast_core; do \
+	@for level in rast_tile rast_core rast_core-2x4; do \
 	  mkdir -p handoff/$$level; rm -f handoff/$$level/*; \
 	  for pattern in $(HANDOFF_COMMITTED); do cp $(HANDOFF)/$$level/$$pattern handoff/$$level/; done; \
 	done; cp $(HANDOFF)/MANIFEST handoff/MANIFEST
