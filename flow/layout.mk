@@ -515,34 +515,6 @@ endef
 flat-timing: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_TILE_LIBS) $(CHECK_CORE_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CHECK_CORE_LIBS) scripts/flat_timing.tcl
 	$(flat_timing_recipe)
 
-# CHECKS OF THE DERIVATIVE
-# The top's checks run on the derivative's layouts, with their results in
-# folders of their own. The tile's own arcs and views are the row core's, so
-# the derivative's flat timing compares the views of its top only.
-CHECK_CORE2X4_LAYOUT ?= $(CORE2X4_LAYOUT)
-CORE2X4_CHECKS := check-clocks-2x4 check-channels-2x4 flat-timing-2x4 scan-sim-core-2x4
-CHECK_CORE2X4_LIBS := $(foreach view,slow typical fast,$(CHECK_CORE2X4_LAYOUT)/rast_core_$(view).lib)
-
-.PHONY: $(CORE2X4_CHECKS)
-
-$(CORE2X4_CHECKS): CHECK_CORE_LAYOUT = $(CHECK_CORE2X4_LAYOUT)
-$(CORE2X4_CHECKS): CHECK_RESULTS = build/layout/checks-2x4
-$(CORE2X4_CHECKS): CHECK_DFT = build/dftsim-2x4
-$(CORE2X4_CHECKS): CHECK_CHANNEL_LAYOUT = $(CHECK_CORE2X4_LAYOUT)/1_2_pins.odb
-$(CORE2X4_CHECKS): VIEW_LEVELS = rast_core
-
-check-clocks-2x4: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_CORE2X4_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/check_clocks.tcl
-	$(check_clocks_recipe)
-
-check-channels-2x4: $(CHECK_CORE2X4_LAYOUT)/1_2_pins.odb scripts/check_channels.tcl
-	$(check_channels_recipe)
-
-flat-timing-2x4: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_TILE_LIBS) $(CHECK_CORE2X4_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CHECK_CORE2X4_LIBS) scripts/flat_timing.tcl
-	$(flat_timing_recipe)
-
-scan-sim-core-2x4: $(CHECK_CORE2X4_LAYOUT)/$(CORE_SCAN_STAGE).odb $(CHECK_TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
-	$(scan_sim_core_recipe)
-
 # DFT SIMULATION
 # CHECK_SOURCE is the folder that holds rtl, tb and models, and the design
 # files give the RTL of each level. The registers named in CHECK_KNOWN_TILE
@@ -580,6 +552,34 @@ reset-sim: $(CHECK_TILE_LAYOUT)/6_final.odb scripts/reset_sim.py scripts/reset_s
 	$(reset_sim) --design tile --files $(CHECK_TILE_DESIGN) --out $(CHECK_DFT)/reset_tile || status=1; \
 	$(reset_sim) --design tile --netlist $(CHECK_TILE_LAYOUT)/6_final.v --out $(CHECK_DFT)/reset_tile_routed || status=1; \
 	exit $$status
+
+# CHECKS OF THE DERIVATIVE
+# The top's checks run on the derivative's layouts, with their results in
+# folders of their own. The tile's own arcs and views are the row core's, so
+# the derivative's flat timing compares the views of its top only.
+CHECK_CORE2X4_LAYOUT ?= $(CORE2X4_LAYOUT)
+CORE2X4_CHECKS := check-clocks-2x4 check-channels-2x4 flat-timing-2x4 scan-sim-core-2x4
+CHECK_CORE2X4_LIBS := $(foreach view,slow typical fast,$(CHECK_CORE2X4_LAYOUT)/rast_core_$(view).lib)
+
+.PHONY: $(CORE2X4_CHECKS)
+
+$(CORE2X4_CHECKS): CHECK_CORE_LAYOUT = $(CHECK_CORE2X4_LAYOUT)
+$(CORE2X4_CHECKS): CHECK_RESULTS = build/layout/checks-2x4
+$(CORE2X4_CHECKS): CHECK_DFT = build/dftsim-2x4
+$(CORE2X4_CHECKS): CHECK_CHANNEL_LAYOUT = $(CHECK_CORE2X4_LAYOUT)/1_2_pins.odb
+$(CORE2X4_CHECKS): VIEW_LEVELS = rast_core
+
+check-clocks-2x4: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_CORE2X4_LAYOUT)/$(CORE_TIMING_STAGE).odb scripts/check_clocks.tcl
+	$(check_clocks_recipe)
+
+check-channels-2x4: $(CHECK_CORE2X4_LAYOUT)/1_2_pins.odb scripts/check_channels.tcl
+	$(check_channels_recipe)
+
+flat-timing-2x4: $(CHECK_TILE_LAYOUT)/6_final.odb $(CHECK_TILE_LIBS) $(CHECK_CORE2X4_LAYOUT)/$(CORE_TIMING_STAGE).odb $(CHECK_CORE2X4_LIBS) scripts/flat_timing.tcl
+	$(flat_timing_recipe)
+
+scan-sim-core-2x4: $(CHECK_CORE2X4_LAYOUT)/$(CORE_SCAN_STAGE).odb $(CHECK_TILE_LAYOUT)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv.in
+	$(scan_sim_core_recipe)
 
 # DOCUMENT PICTURES
 # The pictures in doc/images are reduced copies of the layout pictures.
