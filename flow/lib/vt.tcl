@@ -24,14 +24,19 @@ proc timing_holds {state setup_margin hold_floor slews loads} {
   expr {$setup >= $setup_margin && $hold >= $hold_floor && $slew_count <= $slews && $load_count <= $loads}
 }
 
-# Candidates as {slack inst twin}, most slack first.
-proc rvt_candidates {setup_margin} {
+# Candidates as {slack inst twin}, most slack first. The cells named in keep
+# stay as they are.
+proc rvt_candidates {setup_margin {keep {}}} {
   set db [ord::get_db]
   set candidates {}
+  set kept_cells {}
+  foreach inst $keep {
+    dict set kept_cells $inst 1
+  }
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[$master isBlock] || [$inst isDoNotTouch] || [dict exists $kept_cells $inst]} continue
     set name [$master getName]
     if {[regexp {^(ICG|TIE|TAPCELL|FILLER|DECAP)} $name]} continue
     # The kit's FF views of the RVT two-input XOR and XNOR lack an arc that
@@ -93,12 +98,12 @@ proc try_batch {batch setup_margin hold_floor slews loads smallest} {
 
 # Only cells with the margin's slack move. Where the worst path is already
 # under a margin, it may get no worse.
-proc recover_leakage {setup_margin hold_margin {batch_size 512} {smallest 8}} {
+proc recover_leakage {setup_margin hold_margin {keep {}} {batch_size 512} {smallest 8}} {
   lassign [timing_state] setup hold slews loads
   set setup_floor [expr {min($setup, $setup_margin)}]
   set hold_floor [expr {min($hold, $hold_margin)}]
   puts [format "vt: before, setup %.1f ps, hold %.1f ps, %d slew and %d load violations" $setup $hold $slews $loads]
-  set candidates [rvt_candidates $setup_margin]
+  set candidates [rvt_candidates $setup_margin $keep]
   puts "vt: [llength $candidates] candidates"
   set kept 0
   for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {

@@ -24,7 +24,15 @@ set lead [tile_lead_at_fast func_fast]
 tighten_output_hold $modes clk_core [core_clock_outputs] [expr {$output_hold_margin + max(0.0, $lead)}]
 
 # LEAKAGE RECOVERY
-recover_leakage $vt_setup_margin $hold_margin
+# The cells of the core clock's output paths keep their flavour. Flat timing
+# takes those ports' budgets from a register inside a tile, with no common
+# clock path to give back, where the flow takes them from one of the top's
+# own registers. In the derivative, whose top registers come 28 ps after the
+# tiles' at SS, the stage had left scan_out[59] at the flow's 20 ps and flat
+# timing read it at -30.8 ps (derivative layout 4).
+set output_cells [lmap cell [get_fanin -to [get_ports [core_clock_outputs]] -flat -only_cells] { sta::sta_to_db_inst $cell }]
+puts "vt: [llength $output_cells] cells on the core clock's output paths keep their flavour"
+recover_leakage $vt_setup_margin $hold_margin $output_cells
 
 # CHECKS
 check_placement
