@@ -75,7 +75,11 @@ pdngen
 puts "[clear_tile_channels] grid shapes taken out of the channels between the tiles"
 
 # BUMPS AND FEED POINTS
-place_bumps $results/2_bumps.rpt
+# Register file row B stands at the south edge, where the nearest VSS pads of
+# the bump grid were 48 um away, and VSS dropped 1.99% at its clock drivers
+# (derivative sign-off 1). The pads centred on the die's edge feed the part of
+# their strap that lies inside, as the pads over the core's edge do.
+place_bumps $results/2_bumps.rpt 1
 write_feed_points $results/2_bumps.rpt $results/2_power_sources.toml flow/rast_core-2x4/pdn.tcl
 
 # CHECKS
