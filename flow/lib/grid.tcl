@@ -40,7 +40,7 @@ proc clear_tile_channels {} {
 # grid is the chip's, so a pad that overhangs the core's edge still feeds the
 # part of its strap that lies inside. With edge_pads, so do the pads whose
 # centre lies on the die's edge, where their net has a strap, and their pin
-# is cut to the die.
+# is cut to the core, where the strap is.
 proc place_bumps {report_file {edge_pads 0}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -61,8 +61,8 @@ proc place_bumps {report_file {edge_pads 0}} {
       if {$edge_pads && ($x * 1000 - $half_strap < [$core xMin] || $x * 1000 + $half_strap > [$core xMax])} continue
       for {set y $first} {$y * 1000 + $reach <= [$die yMax] && ($edge_pads || $y * 1000 + $half_pad < [$die yMax])} {set y [expr {$y + $::bump_pitch}]} {
         set pin [odb::dbBPin_create $port]
-        odb::dbBox_create $pin $m9 [expr {round($x * 1000) - $half_strap}] [expr {max([$die yMin], round($y * 1000) - $half_pad)}] \
-          [expr {round($x * 1000) + $half_strap}] [expr {min([$die yMax], round($y * 1000) + $half_pad)}]
+        odb::dbBox_create $pin $m9 [expr {round($x * 1000) - $half_strap}] [expr {max([$core yMin], round($y * 1000) - $half_pad)}] \
+          [expr {round($x * 1000) + $half_strap}] [expr {min([$core yMax], round($y * 1000) + $half_pad)}]
         $pin setPlacementStatus FIRM
         puts $report [format "%s %.3f %.3f" $net $x $y]
       }
