@@ -403,8 +403,16 @@ build/layout/rast_core_$(CORE_IMAGE_STAGE).png: $(CORE_LAYOUT)/$(CORE_IMAGE_STAG
 build/layout/rast_core_$(CORE_IMAGE_STAGE)_zoom.png: $(CORE_LAYOUT)/$(CORE_IMAGE_STAGE).odb scripts/layout_image.tcl
 	$(call layout_image,$(CORE_LAYOUT)/$(CORE_IMAGE_STAGE).def,$@,$(CORE_MACRO_LEFS),2400,$(CORE_ZOOM_AREA))
 
+# The derivative is drawn at its floorplan, with pins, and routed.
+build/layout/rast_core-2x4_floorplan.png: $(CORE2X4_LAYOUT)/1_2_pins.odb scripts/layout_image.tcl
+	$(call layout_image,$(CORE2X4_LAYOUT)/1_2_pins.def,$@,$(CORE_MACRO_LEFS),2400)
+
+build/layout/rast_core-2x4_routed.png: $(CORE2X4_LAYOUT)/6_final.odb scripts/layout_image.tcl
+	$(call layout_image,$(CORE2X4_LAYOUT)/6_final.def,$@,$(CORE_MACRO_LEFS),2400)
+
 layout-images: build/layout/rast_tile_placed.png build/layout/rast_core_floorplan.png build/layout/rast_tile_routed.png \
-	build/layout/rast_core_$(CORE_IMAGE_STAGE).png build/layout/rast_core_$(CORE_IMAGE_STAGE)_zoom.png
+	build/layout/rast_core_$(CORE_IMAGE_STAGE).png build/layout/rast_core_$(CORE_IMAGE_STAGE)_zoom.png \
+	build/layout/rast_core-2x4_floorplan.png build/layout/rast_core-2x4_routed.png
 
 # LAYOUT TARGETS
 # Clock, channel and flat timing figures, which the sign-off command does not
@@ -588,3 +596,5 @@ doc-images: layout-images
 	convert build/layout/rast_tile_routed.png -resize 800x doc/images/rast_tile_routed.png
 	convert build/layout/rast_core_6_final.png -resize 1600x doc/images/rast_core_routed.png
 	convert build/layout/rast_core_6_final_zoom.png -resize 1200x doc/images/rast_core_routed_west.png
+	convert build/layout/rast_core-2x4_floorplan.png -resize 1000x doc/images/rast_core-2x4_floorplan.png
+	convert build/layout/rast_core-2x4_routed.png -resize 1000x doc/images/rast_core-2x4_routed.png
