@@ -29,7 +29,7 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 # Share of SLVT cells in a synthesized netlist, in percent.
 SLVT_LIMIT := 25
 
-.PHONY: ci tools synth-tile synth-core lint bench sim equiv-tile early-tile early-core check-vt check-vt-routed signoff clean
+.PHONY: ci tools synth-tile synth-core lint bench sim equiv-tile early-tile early-core early-core-2x4 check-vt check-vt-routed signoff clean
 
 # SYNTHESIS
 synth-tile: $(TILE_NETLIST)
@@ -91,16 +91,25 @@ equiv-tile: place-tile
 	$(call prove,rast_tile,build/equiv/rast_tile,$(TILE_PLACED_NETLIST),$(TILE_RTL),clk_core,$(SYNTH_DIR)/rast_tile/stages)
 
 # CONSTRAINTS BEFORE ROUTING
+# The early runs write beside the whole runs, which the top's power and
+# levels checks read, since a run empties its folder first.
+EARLY_RESULTS := build/signoff-early
 early-tile: place-tile
-	$(SIGNOFF) run signoff/rast_tile.toml --early $(TILE_PLACED_DEF)
+	$(SIGNOFF) run signoff/rast_tile.toml --early $(TILE_PLACED_DEF) --out $(EARLY_RESULTS)/rast_tile
 
 # The top is judged with the tile's timing views, so that its paths into the tiles count too.
 early-core: $(CORE_NETLIST) tile-views
-	$(SIGNOFF) run signoff/rast_core.toml --early $(CORE_NETLIST)
+	$(SIGNOFF) run signoff/rast_core.toml --early $(CORE_NETLIST) --out $(EARLY_RESULTS)/rast_core
+
+# The derivative's constraints are judged on the same netlist through its own
+# configuration.
+early-core-2x4: $(CORE_NETLIST) tile-views
+	$(SIGNOFF) run signoff/rast_core-2x4.toml --early $(CORE_NETLIST) --out $(EARLY_RESULTS)/rast_core-2x4
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so that one failure does not hide the next, and any failure fails the whole.
-CI_STEPS := tools lint synth-tile synth-core check-vt place-tile equiv-tile check-floorplan early-tile early-core bench bench-more
+CI_STEPS := tools lint synth-tile synth-core check-vt place-tile equiv-tile check-floorplan check-floorplan-2x4 early-tile early-core \
+	early-core-2x4 bench bench-more
 
 tools:
 	@$(check_tools)
@@ -137,4 +146,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/layout build/handoff build/dftsim build/dftsim-2x4
+	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/signoff-early build/layout build/handoff build/dftsim build/dftsim-2x4
