@@ -124,11 +124,13 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Each tile is judged whole before its top, which reads its views. The
-# project's own checks follow, and every step runs, so that one failure does
-# not hide the next.
+# The tile is judged whole before the tops, which read its views and its
+# run. The two tops are judged side by side, each into its own log, and the
+# project's own checks follow. Every step runs, so that one failure does not
+# hide the next.
 # SIGNOFF_FLAGS passes options to every run, such as --release or -j.
-SIGNOFF_CONFIGS := rast_tile rast_core rast_core-2x4
+SIGNOFF_TILE := rast_tile
+SIGNOFF_TOPS := rast_core rast_core-2x4
 SIGNOFF_SCRIPTS := bench-more check-floorplan check-floorplan-2x4 check-vt-routed check-clocks check-channels flat-timing scan-sim-tile \
 	scan-sim-core reset-sim check-clocks-2x4 check-channels-2x4 flat-timing-2x4 scan-sim-core-2x4
 SIGNOFF_FLAGS ?=
@@ -136,8 +138,13 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final-tile tile-views final-core final-core-2x4 handoff
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(SIGNOFF_TILE).toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_TOPS); do \
+	  { $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1; echo $$? > build/signoff_$$config.status; } & \
+	done; wait; \
+	for config in $(SIGNOFF_TOPS); do \
+	  cat build/signoff_$$config.log; \
+	  test "$$(cat build/signoff_$$config.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$step"; \
@@ -146,4 +153,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/signoff-early build/layout build/handoff build/dftsim build/dftsim-2x4
+	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/signoff-early build/signoff_* build/layout build/handoff build/dftsim build/dftsim-2x4

@@ -14,6 +14,21 @@ rast_core,setup_slack_ns,0.020661
 rast_core,synth_cells,15707
 rast_core,timed_endpoints,49477
 rast_core,wire_length_um,365154
+rast_core-2x4,bench_cycles,4517
+rast_core-2x4,bench_pixels_per_cycle,63.67
+rast_core-2x4,cell_area_um2,4237.47
+rast_core-2x4,core_area_um2,129697
+rast_core-2x4,die_area_um2,133188
+rast_core-2x4,excepted_endpoints,592
+rast_core-2x4,exceptions,14
+rast_core-2x4,hold_slack_ns,0.010402
+rast_core-2x4,max_delays_ns,1
+rast_core-2x4,period_ns,1
+rast_core-2x4,power_mw,339.567
+rast_core-2x4,setup_slack_ns,0.02057
+rast_core-2x4,synth_cells,15707
+rast_core-2x4,timed_endpoints,49477
+rast_core-2x4,wire_length_um,390084
 rast_tile,bench_cycles,4517
 rast_tile,bench_pixels_per_cycle,63.67
 rast_tile,cell_area_um2,4462.28
