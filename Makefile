@@ -68,9 +68,12 @@ lint:
 	$(call lint,rast_core,build/lint/rast_core,$(CORE_RTL),)
 
 # TESTBENCH
+# The derivative shares the row core's design and bench, so only its lock and
+# design checks run here.
 bench:
 	$(SIGNOFF) run signoff/rast_tile.toml --only $(BENCH_CHECKS)
 	$(SIGNOFF) run signoff/rast_core.toml --only $(BENCH_CHECKS)
+	$(SIGNOFF) run signoff/rast_core-2x4.toml --only lock,design --out build/signoff-bench/rast_core-2x4
 
 TEST ?= workload
 SIM_ARGS ?=
@@ -153,4 +156,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/signoff-early build/signoff_* build/layout build/handoff build/dftsim build/dftsim-2x4
+	rm -rf build/synth build/lint build/sim build/equiv build/signoff build/signoff-early build/signoff-bench build/signoff_* build/layout build/handoff build/dftsim build/dftsim-2x4
