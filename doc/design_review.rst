@@ -329,3 +329,71 @@ change was written.
      - bench: ``tone`` (a band with an empty bin or one short record after
        each busy band in the other tone), which fails with the drain taking
        the held copy at every start
+
+Two-row derivative (release 1.3)
+--------------------------------
+
+The release 1.3 section of the plan (the derivative ``rast_core-2x4``) was
+reviewed in the same way, with the requirements, the plan and the released
+project to read. It reported one serious fault and three minor ones, and
+the plan was fixed before the derivative's scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An R180 tile with its origin on the 0.576 um grid. ``mem_rdata[0]``
+       at x = 26.028 on the master, on an M5 track, lands at X + 95.472,
+       12 nm off every top M5 track, against 24 nm pins at a 48 nm pitch.
+       The chain pins land 18 nm off the M6 tracks, and MX or R180
+       register files put their M4 pins half a pitch off.
+     - serious
+     - Mirrored blocks are placed by pin: R180 tiles at X = 0.012 mod 0.048
+       and Y = 0.018 mod 0.064, MX and R180 register files (and the MX bin
+       SRAM) at Y = 0.024 mod 0.048. The lower row's pitch stays a multiple
+       of 0.576 um.
+     - the derivative's floorplan check (every block pin on a track, 14,606
+       pins), seen to fail with the R180 tiles on the plain grid (3,676
+       pins off track, ``tests/faults/r180_plain_grid.patch``); DRC and LVS
+       of derivative sign-off 1
+   * - D2
+     - Row B's pairs flipped in y keep port 0's macro on the west, but R180
+       puts port 1's pins on the west half of the tile (x 81.22 to 91.10
+       against port 0's 91.15 to 101.47). Every macro faces the other
+       port's 148 pins, and all 296 nets cross in a channel sized for
+       uncrossed nets.
+     - minor
+     - Row B turns each pair with its tile: the odd port on the west in
+       R180, the even port on the east in MX, with pin ranges taken from
+       the placed tile.
+     - the floorplan check's orientations and the channel check (pair
+       channels of 24.47 and 25.05 um in both rows); derivative layout 4
+       routed with no violation
+   * - D3
+     - The plan's die-area goal came from a sum (124,217 + 15 x 230 + 17 x
+       500 = 136,167 um2) instead of width times height. With the bin SRAMs
+       side by side the die is 586.37 x 228.67 um, and the figure would cap
+       the collector region at about 33.7 um where the slot allows about
+       42 um.
+     - minor
+     - The bin SRAMs stand one above the other. The locked goal is the
+       compact width times the slot's height, 555.84 x 240 = 133,402,
+       rounded up to 134,000 um2.
+     - the die-area goal of derivative sign-off 1 (133,188 um2) and the
+       floorplan check's outline (555.84 x 239.616 um)
+   * - D4
+     - The cell and power goals sat at the row core's measured 25,450 cells
+       and 340.2 mW on the claim that the broadcast and collector nets
+       halve. They do not: the lanes to an east-end join sum to about
+       2,007 um against 2,028 um, and the chain's turn adds 138 nets of 42
+       to 91 um.
+     - minor
+     - The goals are release 1.2's, 26,000 cells and 343.0 mW, which leave
+       room for the turn's repeaters.
+     - the derivative's cell counts and power in ``runs/release-1.3.rst``

@@ -744,3 +744,179 @@ Goals (the project's own, not locked limits):
      - at most 1,300, at most 100 on scan shift paths
      - by class
      -
+
+Release 1.3: the core in two rows
+---------------------------------
+
+The row core is 1,078.3 x 115.2 um, which suits a chip that gives the core a
+full-width strip. The next chip gives it a slot of at most 600 x 240 um.
+Release 1.3 adds a derivative top, ``rast_core-2x4``, which lays out the same
+top netlist and release 1.2's tile as two rows of four tiles. The row core
+stays as it is, and nothing of the tile changes: the derivative places the
+tile's release 1.2 views.
+
+Floorplan, south to north:
+
+- Register-file row B, with the pairs of tiles 4 to 7.
+- The lower tile row: tiles 4 to 7 in R180, east to west, so that tile 4
+  stands under tile 3 and tile 7 under tile 0. R180 turns each tile's memory
+  pins toward row B and its gray, clock and scan pins toward the collector
+  region, and puts its chain input on its east side.
+- The collector region: the lanes, the join at its east end, the reset
+  tree, the clock trunk, the ``scan_en`` spine and the scan port runs. It is
+  a placement region, not a plain channel.
+- The upper tile row: tiles 0 to 3 in R0, west to east, as in the row core.
+- Register-file row A, with the pairs of tiles 0 to 3, as in the row core.
+
+West of the tile columns stand the feeder and the two bin SRAMs, one above
+the other about the collector region's middle. East of both rows is the turn
+channel, where the chain runs from tile 3's east pins down to tile 4's,
+which R180 has moved to tile 4's east side. Bit k leaves tile 3 at height y
+above the upper row's base and enters tile 4 at 60.75 - y under the lower
+row's top edge, so the turn is a set of nested U-shapes that cannot cross.
+
+Mirrored blocks are placed by pin. The tile's size is not a whole number of
+track pitches, so an R180 tile on the 0.576 um block grid would put every
+pin 12 nm (M5) or 18 nm (M6) off the top's tracks. The lower row therefore
+stands at X = 0.012 mod 0.048 um and Y = 0.018 mod 0.064 um, and its pitch
+stays 126.72 um, a multiple of 0.576 um, so that abutting chain pins still
+meet. MX and R180 register files and the MX bin SRAM stand at Y = 0.024 mod
+0.048 um, which keeps their M4 pins on track. Row B's pairs turn with their
+tile: R180 mirrors the tile's x, so the odd port of each pair stands on the
+west in R180 and the even port on the east in MX, and pin ranges are taken
+from the placed tile.
+
+Outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Across
+     - um
+     - Up
+     - um
+   * - margin
+     - 2.16
+     - margin
+     - 2.16
+   * - feeder
+     - 12.24 (bank SRAMs at 14.40)
+     - row B
+     - 33.60 (from 2.184, on its track offset)
+   * - bin SRAMs, stacked
+     - 16.72
+     - gap to the lower tiles
+     - 2.31 (lower row at 38.098)
+   * - gap to the first tile column
+     - 5.74 (tiles at 36.864)
+     - lower tiles
+     - 60.75
+   * - four tile columns at a 126.72 um pitch
+     - 501.67
+     - collector region
+     - 41.12
+   * - turn channel
+     - 15.0
+     - upper tiles
+     - 60.75 (from 139.968)
+   * - margin, to the 0.576 um grid
+     - 2.3
+     - gap to row A, row A, margin
+     - 38.69
+   * - die
+     - 555.84
+     - die
+     - 239.616
+
+The die is 555.84 x 239.616 um, 133,188 um2, within the slot and under the
+die-area goal of 134,000 um2. Without the collector region the height is
+197.63 um, so the region may take up to 42.37 um of the slot.
+
+The collector region's height is set by its east end. The join sits there,
+next to the ``ser_*`` pins on the east edge, and every lane runs east to it.
+At two M4 tracks a pin (0.096 um), the 259 ``ser_*`` pins take 24.9 um of
+the edge, and the core clock, ``rst_core_n``, ``scan_en`` and the chain
+ports of the eastern tiles (56) and of the top's chains take another 6 um or
+so. The horizontal wires at the join's west side are the eight lanes
+(32 gray bits, valid and ready each, 272 wires), the scan port runs (up to
+112), and the ``scan_en`` spine, reset tree and clock trunk. M4 and M6 give
+about 32 tracks a micron after the M6 straps, so at half of them for long
+wires the region needs about 25 um. We take the rest of the slot on the
+0.576 um grid, 41.12 um, which leaves room for the lanes' registered stages
+and the repair buffers of the top's own cells.
+
+Pins by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length used
+     - Region of the edge
+   * - east
+     - ``ser_*`` (259), ``clk_core``, ``rst_core_n``, ``scan_en``, chain
+       ports of tiles 2 to 5 (56) and of some top chains
+     - about 31 um at 0.096 um a pin
+     - the collector region, 98.85 to 139.97 um
+   * - west
+     - ``fab_*`` (135), ``clk_fab``, ``rst_fab_n``, chain ports of tiles 0,
+       1, 6 and 7 (56) and of the other top chains
+     - about 20 um
+     - the collector region, facing the feeder
+   * - north, south
+     - none
+     - none
+     - closed by the register-file rows
+
+The chain ports stand on the west and east edges, since the register-file
+rows close the north and south edges. For the middle tiles that puts a port
+up to 270 um from the tile pin that it joins, against the functional mode's
+500 ps budget on ``scan_*``. Each such net is laid as a run of repeaters
+along the collector region on M6 and M7 before placement, held against
+repair.
+
+Clocks: the eight tile clock pins all face the collector region, so the
+tiles' trunk is an H in that region. It comes from the ``clk_core`` port on
+the east edge along the region's middle to a root between the second and
+third tile columns, then to the middle of each half, to each column, and up
+and down to the two tiles of the column. The top's register trees and the
+memory clocks are built as in the row core, and the targets are the row
+core's: root to any flop at most 595 ps, skew across the tiles at most
+100 ps, and each register file clocked within 30 ps of its tile's mean
+register arrival, in both rows. The balance between the top's registers and
+the tiles' aims the tiles 15 ps ahead at FF on the placement's estimate,
+since the routed derivative clocked its tiles 18 ps later than that estimate
+had them.
+
+Power: M8 and M9 carry the grid over both rows, with the bumps of the row
+core's 50 um plan over the new outline. The M7 straps cross the tiles' M6
+supply pins in either orientation. The top's straps keep 2 um from the
+tiles' edges, which the rows do too, so that the chain and clock pins at the
+tiles' edges keep their access. Register-file row B stands at the south
+edge, 48 um from the nearest row of VSS pads, so the VSS pads centred on
+that edge count too, each feeding the part of its strap that lies in the
+core. The top keeps its 1.6% share of the static drop.
+
+Timing: the same tile Liberty, LEF and GDS serve all eight instances in both
+orientations. The chain's turn is timed at the top through the tiles'
+models, and the flat-timing script compares the models with flat timing at
+every boundary endpoint, the R180 instances included.
+
+Goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Where it stands
+   * - die area at most 134,000 um2
+     - locked limits, judged by the sign-off command
+   * - outline within 600 x 240 um
+     - the derivative's floorplan check
+   * - the top's own placed cells at most 26,000
+     - the derivative's sign-off configuration
+   * - power at most 343.0 mW, as the sign-off command counts it
+     - the derivative's sign-off configuration
+   * - every target of the row core
+     - locked limits and the project's scripts

@@ -541,3 +541,73 @@ in the file named in the last column.
      - 0
      - 4462.3 (tile), 4244.1 (top)
      - ``release-1.2.rst``
+   * - derivative layout 1
+     - intermediate scripts, kept in their final form in df2e286
+     - route; the final extraction stopped on 23 shorts at the tiles' edges
+     - -32.3
+     - -37.2
+     - +8.9
+     - 0
+     - 94
+     - 75,430 with the macros
+     - ``release-1.3-layout.rst``
+   * - derivative layout 2
+     - intermediate scripts (grid halo around the tiles, repeater runs for ports over 90 um from their pins)
+     - final
+     - -21.2
+     - -195.5
+     - +13.3
+     - 0
+     - 0
+     -
+     - ``release-1.3-layout.rst``
+   * - derivative layout 3
+     - intermediate scripts (runs for every chain port, routed timing on OpenROAD's extraction)
+     - final
+     - -0.6
+     - -0.6
+     - +10.5
+     - 0
+     - 0
+     -
+     - ``release-1.3-layout.rst``
+   * - derivative layout 4, derivative sign-off 1
+     - df2e286 (balance aimed 15 ps ahead)
+     - final, hand-off views, whole sign-off (failed: VSS drop 1.99%, levels and record, see record)
+     - +20.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 75,385 with the macros
+     - ``release-1.3-layout.rst``
+   * - top sign-off 15
+     - top layout 16's routed database through the hold ECO and leakage stage of 92224e0
+     - whole sign-off of the row core (failed levels and record: the tile's GDS had been streamed again)
+     - +20.5
+     - 0
+     - +12.4
+     -
+     - 0
+     - 4245.8
+     - ``top-hold-fast.rst``
+   * - derivative layout 5, top layout 17, project scripts
+     - 084e431 (edge pads, output paths kept out of the leakage stage)
+     - final, hand-off views, every project script on both tops
+     - +20.6 (derivative), +20.6 (row core)
+     - 0
+     - +10.4 (derivative), +10.5 (row core)
+     - 0
+     - 0
+     - 75,385 (derivative), 75,356 (row core) with the macros
+     - ``release-1.3-layout.rst``
+   * - derivative sign-off 2 (``--record``)
+     - 11a141b, derivative layout 5
+     - whole sign-off at the normal bars, SIGNOFF PASS (31 checks), figures recorded
+     - +20.6
+     - 0
+     - +10.4
+     -
+     - 0
+     - 4237.5
+     - ``release-1.3-layout.rst``
