@@ -15,6 +15,14 @@ Both levels are signed off at the release bars, the tile by tile sign-off 13
 has not measured again are release 1.0's and name their run (tile layout 6
 or 7, top layout 12 or 13).
 
+Release 1.3 adds a second layout of the same top, the two-row derivative
+``rast_core-2x4`` (section Two-row derivative). It also rebuilt the row
+core's hold ECO and leakage stage (top layout 17), which now time on the
+extraction that sign-off reads and keep the output paths' cells in their
+flavour. Its placement, tree, routes, pins and views' ports are top layout
+16's, and the figures below that name top layout 16 hold for it, but for
+its hold, power and Vt mix, which the README gives.
+
 Every figure names the run that made it, by its name in the run table
 (``runs/README.rst``). A figure that rests on the memories' typical-only views
 is marked as an estimate.
@@ -907,6 +915,155 @@ carried reverse tone by an ECO on release 1.0's layouts, those of its tag
   (``clk_fab``); the top's own chain ports moved (Scan);
 - the mask packet's bits 23:16 and the enable flit's payload bit 1 carry the
   tone, as in release 1.1 (plan, Configuration packet and Chain flit).
+
+Two-row derivative (``rast_core-2x4``)
+--------------------------------------
+
+Release 1.3 adds a second layout of the same top, ``rast_core-2x4``, for a
+slot of at most 600 x 240 um. Its netlist, ports, port budgets, modes,
+function and tile are the row core's: the RTL is the same, the tile is
+release 1.2's tile with its views, and every budget and clock target of the
+sections above holds unchanged. The block keeps the cell name ``rast_core``,
+and its views stand in ``handoff/rast_core-2x4/`` under the derivative's
+name. Only its outline, pin placement, clock latencies, chain lengths and
+supply differ, as below (derivative layout 5, derivative sign-off 2 and the
+project's scripts on that layout).
+
+Outline and instances
+~~~~~~~~~~~~~~~~~~~~~
+
+The die is 555.84 x 239.616 um (133,188 um2), with a core margin of
+2.16 um. South to north: register-file row B, the lower tile row, the
+collector region (98.848 to 139.968 um), the upper tile row and register-file
+row A. The tiles abut within each row with 5.22 um channels at a 126.72 um
+pitch, and the feeder and bin SRAMs sit west of the first tile column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_tile0`` to ``u_tile3``
+     - ``rast_tile``
+     - x = 36.864 + 126.72 k, y = 139.968
+     - R0
+   * - ``u_tile4`` to ``u_tile7``
+     - ``rast_tile``
+     - x = 417.036 - 126.72 (k - 4), y = 38.098
+     - R180
+   * - ``u_tile_memk.u_port0``, ``u_port2`` (k = 0 to 3)
+     - ``fakeregfile_128x64``
+     - x = 46.08 and 107.136, plus 126.72 k, y = 203.328
+     - MY
+   * - ``u_tile_memk.u_port1``, ``u_port3`` (k = 0 to 3)
+     - ``fakeregfile_128x64``
+     - x = 79.488 and 139.968, plus 126.72 k, y = 203.328
+     - R0
+   * - ``u_tile_memk.u_port1``, ``u_port3`` (k = 4 to 7)
+     - ``fakeregfile_128x64``
+     - x = 487.872 and 426.816, less 126.72 (k - 4), y = 2.184
+     - R180
+   * - ``u_tile_memk.u_port0``, ``u_port2`` (k = 4 to 7)
+     - ``fakeregfile_128x64``
+     - x = 520.704 and 460.224, less 126.72 (k - 4), y = 2.184
+     - MX
+   * - ``u_bank0.u_macro``
+     - ``fakeram_256x128``
+     - 14.4, 32.256
+     - R0
+   * - ``u_bank1.u_macro``
+     - ``fakeram_256x128``
+     - 14.4, 122.28
+     - MX
+
+The R180 tiles stand 12 nm east of the block grid and the lower row 18 nm
+above an M6 track, and the MX and R180 memories 24 nm above an M4 track, so
+that every pin of every block lies on a track of its layer (floorplan
+check, 14,606 pins). A tile in R180 has its chain input and ready output on
+its east side and its memory pins on its south side. The chain runs west to
+east through the upper row, down the turn channel east of both rows from
+tile 3's east pins to tile 4's, and east to west through the lower row.
+
+Pins
+~~~~
+
+Every signal pin is on the west or east edge, at the collector region's
+height, since the register-file rows close the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - east
+     - ``ser_*`` (259), ``clk_core``, ``rst_core_n``, ``scan_en``, and the
+       chain ports of tiles 2 to 5 and of some of the top's chains
+     - M4, at 0.096 um
+   * - west
+     - ``fab_*`` (135), ``clk_fab``, ``rst_fab_n``, and the chain ports of
+       tiles 0, 1, 6 and 7 and of the other top chains
+     - M4, at 0.096 um
+
+The tiles' chain ports reach their tile pins through repeater runs along the
+collector region, laid before placement on M6 and M7, so a port can stand up
+to 270 um from its tile and still keeps its functional 500 ps budget. The
+exact pin positions are in the LEF.
+
+Clock
+~~~~~
+
+``clk_core`` enters at the middle of the east edge and reaches the tiles
+over an H in the collector region, with equal branches to the two tiles of
+each column. At SS the trunk reaches the tile pins at 267.7 to 272.6 ps and
+the top's own registers at 490.6 to 519.3 ps (mean 504.1 ps). The latest
+flop sees the clock 531.6 ps after the root, against 595 ps, and the tiles'
+registers spread 13.9 ps at SS and 9.5 ps at FF, against 100 ps (clock
+script). The balance aims the top's registers a little after the tiles' at
+FF (1.7 ps after on the routed layout), so at SS they come about 28 ps
+after the tiles'. The register files are clocked within 23.1 ps (SS) and
+8.5 ps (FF) of their tile's mean register arrival, in both rows. The views'
+arrival files (``rast_core_*.arrival`` in the build) give these figures per
+corner.
+
+Scan
+~~~~
+
+The chains are the row core's in number and clock: 56 tile chains of 789 and
+790 flops, seven top chains on ``clk_core`` of 781 and 782, and two on
+``clk_fab`` of 615 and 616 (50,936 flops, 894 shift cycles in the scan
+simulation, 65 of 65 chains passing). The top's chain order differs from the
+row core's, so the scan description in ``handoff/rast_core-2x4/`` is the one
+to use. A change at ``scan_en`` reaches the last scan enable 682.5 ps later
+at SS and 431.0 ps later at FF (flat-timing script), so the test program
+must hold ``scan_en`` steady for at least 683 ps around each capture.
+
+Power
+~~~~~
+
+The grid is the row core's, from M1 to M9, with the straps kept 2 um off the
+tiles' edges, and the bumps of the row core's plan (VDD and VSS each on a
+50 um grid, offset by half a pitch, 16 um pads) over the derivative's
+outline. The VSS pads centred on the south edge feed the part of their M9
+strap that lies in the core, since register-file row B stands at that edge.
+``signoff/rast_core-2x4.sources.toml`` lists the feed points. As the
+sign-off command counts it, the derivative draws 339.57 mW at TT on the
+normal-tone workload (the tiles 97.6 mW, the macros' kit views and the
+specification's figures most of the rest), and drops 1.441% on VSS and
+1.151% on VDD (estimates, derivative sign-off 2), against the top's 1.6%.
+
+Views
+~~~~~
+
+``make handoff`` builds the derivative's views in
+``build/handoff/rast_core-2x4/`` as for the row core, named
+``rast_core-2x4.lef``, ``rast_core-2x4_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+``rast_core-2x4.func.sdc``, ``.shift.sdc``, ``.scan.txt``,
+``.supply.txt``, ``.cells.txt``, the netlist, DEF, SPEF and GDS. The LEF and
+Liberty describe the cell ``rast_core``. The GDS holds all eight tiles and
+the 34 macros' cells, the memories' empty as in the row core.
 
 Known limits
 ------------
