@@ -194,3 +194,75 @@ routed with no violation.
 
 Layout 5's placed cells, power and sign-off figures are in
 ``release-1.3.rst``.
+
+Against the row core
+--------------------
+
+.. image:: ../doc/images/rast_core-2x4_floorplan.png
+   :width: 100%
+
+The derivative's floorplan with its pins (derivative layout 5): register
+file row B at the bottom, the lower tiles in R180, the collector region, the
+upper tiles in R0 and row A; the stacked bin SRAMs at the west end and the
+turn channel at the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Row core (top layout 16, release 1.2)
+     - Row core (top layout 17)
+     - Derivative (layout 5)
+   * - outline
+     - 1,078.272 x 115.2 um, 124,217 um2
+     - the same
+     - 555.84 x 239.616 um, 133,188 um2
+   * - top's own placed cells
+     - 25,450
+     - 25,479
+     - 24,630
+   * - repair buffers: port, slew, length, timing, tie
+     - 479, 1,903, 668, 3,860, 1
+     - 479, 1,903, 668, 3,860, 1
+     - 398, 1,584, 709, 4,275, 1
+   * - hold buffers
+     - 1,414
+     - 1,443
+     - 710
+   * - RVT share of the routed cells
+     - 91.0%
+     - 85.4%
+     - 86.1%
+   * - power as the command counts it (estimate)
+     - 340.16 mW
+     - see ``release-1.3.rst``
+     - 339.57 mW
+   * - setup at SS, hold at FF (sign-off)
+     - +20.7 ps, +5.2 ps
+     - see ``release-1.3.rst``
+     - +20.6 ps, +10.4 ps
+   * - root to flop, skew across the tiles (SS)
+     - 521.8 ps, 12.5 ps
+     - 521.8 ps, 12.4 ps
+     - 531.6 ps, 13.9 ps
+   * - memory clocks from their tile's mean arrival (SS, FF)
+     - 20.9 ps, 6.8 ps
+     - 20.9 ps, 6.8 ps
+     - 23.1 ps, 8.5 ps
+   * - tile clock pins at SS
+     - 277.2 to 280.4 ps
+     - the same
+     - 267.7 to 272.6 ps
+   * - worst path across the chain between tiles 3 and 4 (setup at SS)
+     - +289.2 ps (abutting pins)
+     - the same
+     - +51.0 ps (the turn, ``chain_out_data[104]``)
+   * - static drop (estimate)
+     - 1.439% on VDD
+     - see ``release-1.3.rst``
+     - 1.441% on VSS
+
+The derivative's figures are those of derivative sign-off 2 and the
+project's scripts on layout 5, the row core's of top sign-off 13 (release
+1.2) and of the project's scripts on top layout 17. The cell counts are
+``flow/handoff/cells.py`` on each routed DEF.
