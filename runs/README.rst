@@ -611,3 +611,13 @@ in the file named in the last column.
      - 0
      - 4237.5
      - ``release-1.3-layout.rst``
+   * - release 1.3: tile sign-off 15, top sign-off 16 and derivative sign-off 3 at the release bars on a clean clone
+     - built from 5284973, judged at 45ab4fc (records and CI steps only after 5284973)
+     - build, hand-off views, sign-off of all three configurations (SIGNOFF PASS), every project script
+     - +28.5 (tile), +22.8 (row core), +20.6 (derivative)
+     - 0
+     - +12.3 (tile), +12.4 (row core), +10.4 (derivative)
+     -
+     - 0
+     - 4462.3 (tile), 4245.8 (row core), 4237.5 (derivative)
+     - ``release-1.3.rst``
