@@ -1102,16 +1102,21 @@ Known limits
 Open items
 ----------
 
-Nothing is pending in ``tb/pending``. The README's open items are the limits
-above and these:
+``tb/pending`` holds the sign-off command's twelve-run cap and the nine
+mutants that survive the default draws, each with its reason. The README's
+open items are the limits above and these:
 
-- The top has 31,585 placed cells after routing against the plan's 12,000.
-  5,663 of them are hold buffers, most on transfers between wide gated
-  registers (the join's skid buffer, the lane FIFOs, the fabric FIFO) and on
-  the memories' 50 ps input hold, repaired to a 10 ps margin
-  (``runs/top-hold-repair.rst``).
-- The top's registers are balanced to the tiles' at FF (Top, Clock), which
-  costs the top 22 ps of setup at SS against top layout 9.
+- The row core has 25,479 placed cells of its own after routing (top layout
+  17) and the derivative 24,630 (derivative layout 5), against the plan's
+  12,000. Of them 1,443 and 710 are hold buffers, repaired to a 10 ps
+  margin, and 1,903 and 1,584 the router's slew buffers on nets into or over
+  the tiles and macros.
+- The top's registers are balanced to the tiles' at FF (Top, Clock). In the
+  derivative the balance aims them 15 ps after the tiles' at FF on the
+  placement's estimate, so at SS they come about 28 ps after the tiles'.
 - The memories' clocks hang on hand-hung buffers, and the hold budget of the
   core clock's outputs follows the tiles' lead at FF as each stage measures
   it on its layout (Top, Clock).
+- The timing views, the hand-off SPEF and the flat-timing script read the
+  router's extraction of the final layout, while the hold ECO and sign-off
+  read OpenROAD's (``runs/top-hold-fast.rst``).
