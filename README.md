@@ -136,6 +136,18 @@ paths of every class are in `runs/worst-paths.rst`.
 | root to flop, tiles' skew | 521.8 ps, 12.5 ps | 521.8 ps, 12.4 ps | 531.6 ps, 13.9 ps |
 | static drop | 1.439% | 1.439% | 1.441% |
 
+**Release run.** On a fresh clone with an empty build folder, the build half
+of `make signoff` ran at 5284973 and the sign-off half, with the release
+bars, at 45ab4fc, whose commits in between change only records and CI
+steps. The sign-off command gave SIGNOFF PASS `rast_tile` (30 checks, tile
+sign-off 15), `rast_core` (32 checks, top sign-off 16) and `rast_core-2x4`
+(32 checks, derivative sign-off 3), the hand-off views came out equal to the
+committed ones, and every project script passed (`runs/release-1.3.rst`).
+CI (`make ci` on a clean clone of 45ab4fc with an empty home folder) passed
+14 of 14 steps in 17 minutes 8 seconds beside the release run, and on
+8597fd1, at a lower priority beside the release run's DRC, in 21 minutes 24
+seconds.
+
 ## Release 1.2
 
 The RTL, model and testbench of release 1.1 are in the sources, and the
