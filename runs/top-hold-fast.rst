@@ -246,15 +246,20 @@ leakage stage's extraction read +9.0 ps before its RVT moves.
 Not checked
 -----------
 
-- No ``make signoff`` and no sign-off run was made with the change. Only
-  top layout 16's routed database went through the changed stages, and the
-  after figures come from sessions set up as the sign-off command's timing
-  step.
+- The figures above come from sessions set up as the sign-off command's
+  timing step, on top layout 16's routed database taken through the changed
+  stages. Sign-off runs followed: top sign-off 15 on that database read
+  +12.4 ps of hold at FF and +20.5 ps of setup, and the release 1.3 run, on
+  top layout 17 (the same stages, with the output paths kept out of the
+  leakage stage), read +12.4 ps and +22.8 ps (top sign-off 16,
+  ``release-1.3.rst``).
 - The clock tree and global-route stages still repair hold on the router's
-  estimates, and a rebuild from the floorplan was not made. The clock stage
-  balances the tiles against the top's registers to within 10 ps at FF on
-  its estimate, and on OpenROAD's extraction the routed top's tiles come
-  12.6 ps after the top's registers. We did not look at the balance stage.
+  estimates. The clock stage balances the tiles against the top's
+  registers to within 10 ps at FF on its estimate, and on OpenROAD's
+  extraction the routed row core's tiles come 12.6 ps after the top's
+  registers. The derivative aims its balance 15 ps the other way for that
+  reason (``release-1.3-layout.rst``); the row core's balance was left as
+  it is.
 - ``6_final.spef`` is still the router's extraction. The timing views, the
   hand-off parasitics and the flat-timing script read it, so the flat hold
   at FF (+11.5 ps) rests on the same wires as the flow's old figure. Moving
