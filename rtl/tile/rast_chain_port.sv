@@ -2,6 +2,7 @@
 module rast_chain_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_pin,          // tile pin, ahead of the registered reset
   input  logic         open,             // reset sweep finished
   input  logic [135:0] chain_in_data,
   input  logic         chain_in_valid,
@@ -72,12 +73,18 @@ module rast_chain_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid     <= 1'b0;
-      spare_valid    <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid  <= !head_load || spare_valid || west_push;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_pin) begin
       chain_in_ready <= 1'b0;
     end else begin
-      head_valid     <= !head_load || spare_valid || west_push;
-      spare_valid    <= spare_valid_next;
       chain_in_ready <= open && !spare_valid_next;
     end
   end
@@ -97,11 +104,17 @@ module rast_chain_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chain_out_valid  <= 1'b0;
       east_spare_valid <= 1'b0;
     end else begin
-      chain_out_valid  <= !out_load || east_spare_valid || east_push;
       east_spare_valid <= !out_load && (east_spare_valid || east_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_pin) begin
+      chain_out_valid <= 1'b0;
+    end else begin
+      chain_out_valid <= !out_load || east_spare_valid || east_push;
     end
   end
 

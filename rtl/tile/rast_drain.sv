@@ -2,6 +2,7 @@
 module rast_drain (
   input  logic         clk,                  // drain group
   input  logic         rst,
+  input  logic         rst_pin,              // tile pin, ahead of the registered reset
   input  logic         start,
   input  logic         acc_select,
   input  logic         tone,                 // reverse tone of the band, taken at the start
@@ -121,14 +122,22 @@ module rast_drain (
     end
   end
 
+  // The output register also clears from the pin. A beat in the register keeps the drain active,
+  // so its gate is open on that edge.
+  always_ff @(posedge clk) begin
+    if (rst || rst_pin) begin
+      gray_valid <= 1'b0;
+    end else begin
+      gray_valid <= !output_load || !queue_empty || stage_valid[3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      gray_valid  <= 1'b0;
       queue_write <= 3'd0;
       queue_read  <= 3'd0;
       outstanding <= 3'd0;
     end else begin
-      gray_valid  <= !output_load || !queue_empty || stage_valid[3];
       outstanding <= outstanding + {2'b00, read} - {2'b00, take};
       if (stage_valid[3]) begin
         queue_write <= queue_write + 3'd1;

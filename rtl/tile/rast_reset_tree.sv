@@ -6,10 +6,16 @@ module rast_reset_tree (
   output logic rst_control,
   output logic rst_front,
   output logic rst_merge,
-  output logic rst_drain
+  output logic rst_drain,
+  output logic rst_ports         // valid and ready registers of the tile's ports
 );
 
   logic rst_root;
+
+  // PORT REGISTERS
+  // The ports follow the pin, so they close on the first edge that samples it low. The groups behind
+  // them take the registered copies two edges later, for timing.
+  assign rst_ports = !rst_n;
 
   // PIN CAPTURE
   always_ff @(posedge clk) begin

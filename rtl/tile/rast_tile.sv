@@ -31,6 +31,7 @@ module rast_tile #(
   logic         rst_front;
   logic         rst_merge;
   logic         rst_drain;
+  logic         rst_ports;
 
   // CLOCKS
   logic         clk_front;
@@ -86,7 +87,8 @@ module rast_tile #(
     .rst_control (rst_control),
     .rst_front   (rst_front),
     .rst_merge   (rst_merge),
-    .rst_drain   (rst_drain)
+    .rst_drain   (rst_drain),
+    .rst_ports   (rst_ports)
   );
 
   rast_clock_gate u_gate_front (
@@ -108,6 +110,7 @@ module rast_tile #(
   rast_chain_port u_chain_port (
     .clk             (clk_core),
     .rst             (rst_chain),
+    .rst_pin         (rst_ports),
     .open            (chain_open),
     .chain_in_data   (chain_in_data),
     .chain_in_valid  (chain_in_valid),
@@ -185,6 +188,7 @@ module rast_tile #(
   rast_drain u_drain (
     .clk           (clk_drain),
     .rst           (rst_drain),
+    .rst_pin       (rst_ports),
     .start         (drain_start),
     .acc_select    (acc_select),
     .tone          (drain_tone),
