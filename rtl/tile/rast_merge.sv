@@ -224,7 +224,8 @@ module rast_merge (
 
   // A read sampled on the edge that writes the same word never uses the macro's data.
   same_edge_forwarded: assert property (@(posedge clk_gated) disable iff (rst !== 1'b0)
-    merge_valid && $past(written_valid[1] && issue_buffer == written_buffer[1] && issue_address == written_address[1], 2)
+    $past(rst, 1) === 1'b0 && $past(rst, 2) === 1'b0
+    && merge_valid && $past(written_valid[1] && issue_buffer == written_buffer[1] && issue_address == written_address[1], 2)
     |-> forward != 3'b000);
 
   // Judged only when both buffers write, since the data registers have no reset.

@@ -239,7 +239,9 @@ module rast_tile #(
   // ASSERTIONS
   // A span of the finished buffer reaches the merge at least three cycles before the drain starts,
   // so its write lands before the drain's first read. The wait for the start is one unbroken run.
+  // The sampled cycles must all be out of reset, since $past reaches back across a short reset.
   finished_buffer_before_drain: assert property (@(posedge clk_core) disable iff (rst_control !== 1'b0)
-    $past(span_valid && span_buffer != acc_select, 3) |-> drain_waiting);
+    $past(rst_control, 1) === 1'b0 && $past(rst_control, 2) === 1'b0 && $past(rst_control, 3) === 1'b0
+    && $past(span_valid && span_buffer != acc_select, 3) |-> drain_waiting);
 
 endmodule
