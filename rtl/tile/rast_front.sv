@@ -39,10 +39,12 @@ module rast_front #(
   logic       pipe_busy;
   logic       record_pop;
   logic       end_pop;
-  logic       end_held;         // end-of-band flit waiting at the stepper for the swap
-  logic       stepper_idle_next;
-  logic       hold;
+  logic       end_held;         // end-of-band flit waiting for the swap
+  logic       record_buffer;
+  logic       setup_band_busy;
+  logic       stepper_band_idle_next;
   logic       setup_valid;
+  logic       setup_buffer;
   logic       stepper_take;
 
   assign kind = flit_data[129:128];
@@ -55,7 +57,7 @@ module rast_front #(
   // Records popped earlier already hold their local coordinates and their
   // enable decision, and later ones see the new values.
   assign record_pop = is_record && (setup_ready || !enabled);
-  assign end_pop = is_end && (!enabled || (!end_held && !setup_busy));
+  assign end_pop = is_end && (!enabled || !end_held);
   assign flit_pop = record_pop || end_pop || is_origin || is_enable;
 
   assign enable_write = is_enable;
@@ -64,10 +66,11 @@ module rast_front #(
   assign band_end = end_pop && enabled;
 
   // END OF BAND
-  // The end-of-band flit of an enabled tile leaves the FIFO once setup is empty and is held at the
-  // stepper until the swap. The next band's records fill setup meanwhile, and the stepper takes the
-  // first of them with the grant. The request is raised as the stepper issues its last pass.
-  assign hold = end_held && !swap_grant;
+  // The end-of-band flit of an enabled tile is held until the swap. Records popped meanwhile belong
+  // to the next band and carry the other buffer, so they fill setup and the stepper, and the first
+  // pass waits at the stepper's issue for the grant. The request is raised as the stepper issues the
+  // band's last pass.
+  assign record_buffer = acc_select ^ end_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -79,7 +82,7 @@ module rast_front #(
       end else if (swap_grant) begin
         end_held <= 1'b0;
       end
-      swap_request <= end_held && !swap_grant && stepper_idle_next;
+      swap_request <= end_held && !swap_grant && !setup_band_busy && stepper_band_idle_next;
     end
   end
 
@@ -88,8 +91,6 @@ module rast_front #(
 
   // SETUP
 
-  logic                 record_valid;
-  logic                 record_take;
   logic [1:0][23:0]     record_top_x;
   logic [1:0][19:0]     record_slope;
   logic [1:0][11:0]     record_code;
@@ -102,12 +103,16 @@ module rast_front #(
     .clk              (clk),
     .rst              (rst),
     .record_push      (record_pop && enabled),
+    .record_buffer    (record_buffer),
+    .acc_select       (acc_select),
     .origin_write     (is_origin),
     .payload          (flit_data[127:0]),
     .ready            (setup_ready),
     .busy             (setup_busy),
-    .take             (record_take),
+    .band_busy        (setup_band_busy),
+    .take             (stepper_take),
     .out_valid        (setup_valid),
+    .out_buffer       (setup_buffer),
     .out_top_x        (record_top_x),
     .out_slope        (record_slope),
     .out_code         (record_code),
@@ -118,9 +123,6 @@ module rast_front #(
   );
 
   // STEPPER
-
-  assign record_valid = setup_valid && !hold;
-  assign record_take = stepper_take && !hold;
 
   logic                         issue_valid;
   logic                         issue_first;
@@ -143,8 +145,9 @@ module rast_front #(
   ) u_stepper (
     .clk                 (clk),
     .rst                 (rst),
-    .record_valid        (record_valid),
+    .record_valid        (setup_valid),
     .record_take         (stepper_take),
+    .record_buffer       (setup_buffer),
     .record_top_x        (record_top_x),
     .record_slope        (record_slope),
     .record_code         (record_code),
@@ -153,8 +156,9 @@ module rast_front #(
     .record_first_height (record_first_height),
     .record_last_height  (record_last_height),
     .acc_select          (acc_select),
+    .swap_grant          (swap_grant),
     .busy                (stepper_busy),
-    .idle_next           (stepper_idle_next),
+    .band_idle_next      (stepper_band_idle_next),
     .issue_valid         (issue_valid),
     .issue_first         (issue_first),
     .issue_last          (issue_last),

@@ -3,12 +3,16 @@ module rast_setup (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  record_push,       // record popped into setup
+  input  logic                  record_buffer,     // buffer of the record's band
+  input  logic                  acc_select,
   input  logic                  origin_write,
   input  logic [127:0]          payload,
   output logic                  ready,
   output logic                  busy,
+  output logic                  band_busy,         // holds a record of the accumulating band
   input  logic                  take,
   output logic                  out_valid,
+  output logic                  out_buffer,
   output logic [1:0][23:0]      out_top_x,         // Q.12 at the first row's top
   output logic [1:0][19:0]      out_slope,
   output logic [1:0][11:0]      out_code,
@@ -36,6 +40,7 @@ module rast_setup (
   // STAGE 1: LOCAL COORDINATES
 
   logic                 valid1;
+  logic                 buffer1;
   logic [15:0]          top1;
   logic [15:0]          bottom1;
   logic [1:0][15:0]     x1;
@@ -58,6 +63,7 @@ module rast_setup (
 
   always_ff @(posedge clk) begin
     if (ready1) begin
+      buffer1 <= record_buffer;
       top1 <= payload[15:0] - origin_y;
       bottom1 <= payload[31:16] - origin_y;
       x1[0] <= payload[47:32] - origin_x;
@@ -125,6 +131,7 @@ module rast_setup (
 
   always_ff @(posedge clk) begin
     if (ready2) begin
+      out_buffer <= buffer1;
       out_top_x <= top_x;
       out_slope <= slope1;
       out_code <= code1;
@@ -136,5 +143,6 @@ module rast_setup (
   end
 
   assign busy = valid1 || out_valid;
+  assign band_busy = (valid1 && buffer1 == acc_select) || (out_valid && out_buffer == acc_select);
 
 endmodule

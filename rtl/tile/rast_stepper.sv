@@ -7,6 +7,7 @@ module rast_stepper #(
   input  logic                         rst,
   input  logic                         record_valid,
   output logic                         record_take,
+  input  logic                         record_buffer,       // buffer of the record's band
   input  logic [1:0][23:0]             record_top_x,
   input  logic [1:0][19:0]             record_slope,
   input  logic [1:0][11:0]             record_code,
@@ -15,8 +16,9 @@ module rast_stepper #(
   input  logic [6:0]                   record_first_height,
   input  logic [6:0]                   record_last_height,
   input  logic                         acc_select,
+  input  logic                         swap_grant,
   output logic                         busy,
-  output logic                         idle_next,           // no pass left after this cycle
+  output logic                         band_idle_next,      // no pass of the accumulating band left after this cycle
   output logic                         issue_valid,
   output logic                         issue_first,         // first pass of the span
   output logic                         issue_last,          // last pass of the span
@@ -94,6 +96,7 @@ module rast_stepper #(
   // 1/2^18 pixel so that the product and the add share one carry-save tree.
 
   logic                 walk_valid;
+  logic                 walk_buffer;
   logic [1:0][23:0]     walk_x;
   logic [1:0][19:0]     walk_slope;
   logic [1:0][11:0]     walk_code;
@@ -146,6 +149,7 @@ module rast_stepper #(
 
   always_ff @(posedge clk) begin
     if (record_take) begin
+      walk_buffer <= record_buffer;
       walk_x <= record_top_x;
       walk_slope <= record_slope;
       walk_code <= record_code;
@@ -160,6 +164,7 @@ module rast_stepper #(
   // ROW: TOP AND BOTTOM X
 
   logic                 row_valid;
+  logic                 row_buffer;
   logic [1:0][23:0]     row_top;
   logic [1:0][23:0]     row_bottom;
   logic [1:0]           row_descending;    // negative slope, so xb is xmin
@@ -180,6 +185,7 @@ module rast_stepper #(
 
   always_ff @(posedge clk) begin
     if (row_ready) begin
+      row_buffer <= walk_buffer;
       row_top <= walk_x;
       row_bottom <= walk_bottom;
       row_descending[0] <= walk_slope[0][19];
@@ -201,6 +207,7 @@ module rast_stepper #(
   // COLUMN: BOUNDARY INDICES AND SPAN RANGE
 
   logic                 column_valid;
+  logic                 column_buffer;
   logic [1:0][6:0]      column_quad_first;     // least b with 4096 b > xmin, clipped
   logic [1:0][6:0]      column_linear_first;   // least b with 4096 b >= xmax, clipped
   logic [1:0][6:0]      column_ceiling;        // ceil(xmin / 4096), low bits
@@ -253,6 +260,7 @@ module rast_stepper #(
 
   always_ff @(posedge clk) begin
     if (column_ready) begin
+      column_buffer <= row_buffer;
       column_code <= row_code;
       column_height <= row_height;
       column_index <= row_index;
@@ -264,6 +272,8 @@ module rast_stepper #(
   // SPAN: PASS COUNTS AND LINEAR AREAS
 
   logic                              span_valid;
+  logic                              span_buffer;
+  logic                              span_wait;
   logic [1:0][6:0]                   span_quad_first;
   logic [1:0][6:0]                   span_linear_first;
   logic [1:0][6:0]                   span_ceiling;
@@ -316,7 +326,9 @@ module rast_stepper #(
   logic                              next_pass_last;
   logic                              span_row_first;
 
-  assign span_ready = !span_valid || span_last;
+  // A pass of the next band waits in this stage until the swap, and issues on the grant's own edge.
+  assign span_wait = span_valid && span_buffer != acc_select && !swap_grant;
+  assign span_ready = !span_valid || (span_last && !span_wait);
 
   always_comb begin
     if (span_ready) begin
@@ -324,6 +336,11 @@ module rast_stepper #(
       next_pass = '0;
       next_passes = passes;
       next_high = column_high_span;
+    end else if (span_wait) begin
+      next_current = span_current;
+      next_pass = span_pass;
+      next_passes = span_passes;
+      next_high = span_high;
     end else if (pass_last) begin
       next_current = span_current + 2'd1;
       next_pass = '0;
@@ -364,13 +381,14 @@ module rast_stepper #(
   always_ff @(posedge clk) begin
     if (span_ready) begin
       span_row_first <= 1'b1;
-    end else if (pass_last) begin
+    end else if (pass_last && !span_wait) begin
       span_row_first <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (span_ready) begin
+      span_buffer <= column_buffer;
       span_quad_first <= column_quad_first;
       span_linear_first <= column_linear_first;
       span_ceiling <= column_ceiling;
@@ -394,12 +412,12 @@ module rast_stepper #(
     if (rst) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= span_valid;
+      issue_valid <= span_valid && !span_wait;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_buffer <= acc_select;
+    issue_buffer <= span_buffer;
     issue_first <= (span_pass == '0);
     issue_last <= pass_last;
     issue_row_first <= span_row_first;
@@ -443,6 +461,7 @@ module rast_stepper #(
   end
 
   assign busy = walk_valid || row_valid || column_valid || span_valid;
-  assign idle_next = !walk_valid && !row_valid && !column_valid && (!span_valid || span_last);
+  assign band_idle_next = !(walk_valid && walk_buffer == acc_select) && !(row_valid && row_buffer == acc_select)
+    && !(column_valid && column_buffer == acc_select) && (!span_valid || span_buffer != acc_select || span_last);
 
 endmodule
