@@ -6,7 +6,8 @@ module rast_async_fifo #(
 
   // WRITE SIDE, clk_fab
   input  logic             write_clk,
-  input  logic             write_reset,
+  input  logic             write_reset,      // port closed
+  input  logic             write_clear,      // read side seen in reset
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic [3:0]       write_used,
@@ -42,7 +43,7 @@ module rast_async_fifo #(
   assign write_pointer_next = write_pointer + 4'd1;
 
   always_ff @(posedge write_clk) begin
-    if (write_reset) begin
+    if (write_clear) begin
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (write_enable) begin

@@ -30,6 +30,7 @@ module rast_core (
   logic       fab_core_reset;
   logic       fifo_write_close;
   logic       fifo_write_reset;
+  logic       fifo_write_clear;
   logic [7:0] tile_reset_n;
   logic [7:0] lane_reset;
   logic       join_reset;
@@ -49,7 +50,8 @@ module rast_core (
     .fab_reset        (fab_reset),
     .fab_core_reset   (fab_core_reset),
     .fifo_write_close (fifo_write_close),
-    .fifo_write_reset (fifo_write_reset)
+    .fifo_write_reset (fifo_write_reset),
+    .fifo_write_clear (fifo_write_clear)
   );
 
   rast_core_reset_tree u_reset_tree (
@@ -92,6 +94,7 @@ module rast_core (
     .scan_en     (scan_en),
     .write_clk   (clk_fab),
     .write_reset (fifo_write_reset),
+    .write_clear (fifo_write_clear),
     .write_valid (write_valid),
     .write_data  (write_data),
     .write_used  (write_used),

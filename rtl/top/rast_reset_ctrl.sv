@@ -15,7 +15,8 @@ module rast_reset_ctrl (
   output logic fab_reset,           // fabric pin
   output logic fab_core_reset,      // core pin seen in the fabric domain
   output logic fifo_write_close,    // next value of fifo_write_reset
-  output logic fifo_write_reset     // write side of the FIFO, port closed
+  output logic fifo_write_reset,    // write side of the FIFO, port closed
+  output logic fifo_write_clear     // write pointer cleared, read side in reset
 );
 
   localparam int DELAY = 4;
@@ -141,12 +142,16 @@ module rast_reset_ctrl (
   end
 
   // States: need (reset), ack (waiting for the core side), neither (open).
+  // The write pointer clears on the edge that raises the acknowledge, once the read side is seen in
+  // reset. A pointer cleared earlier would look like new words to a read side that still runs.
+  assign fifo_write_clear = fab_need && !pins_fab && released[STRETCH-1] && request_fab;
+
   always_ff @(posedge clk_fab) begin
     if (pins_fab) begin
       fab_need <= 1'b1;
       fab_ack  <= 1'b0;
     end else if (fab_need) begin
-      if (released[STRETCH-1] && request_fab) begin
+      if (fifo_write_clear) begin
         fab_need <= 1'b0;
         fab_ack  <= 1'b1;
       end
