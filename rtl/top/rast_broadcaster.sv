@@ -34,11 +34,12 @@ module rast_broadcaster (
 );
 
   localparam logic [2:0] PHASE_IDLE   = 3'd0;
-  localparam logic [2:0] PHASE_PUSH   = 3'd1;
+  localparam logic [2:0] PHASE_START  = 3'd1;
   localparam logic [2:0] PHASE_ENABLE = 3'd2;
   localparam logic [2:0] PHASE_ORIGIN = 3'd3;
   localparam logic [2:0] PHASE_RECORD = 3'd4;
-  localparam logic [2:0] PHASE_END    = 3'd5;
+  localparam logic [2:0] PHASE_PUSH   = 3'd5;
+  localparam logic [2:0] PHASE_END    = 3'd6;
 
   localparam logic [1:0] KIND_RECORD = 2'd0;
   localparam logic [1:0] KIND_END    = 2'd1;
@@ -224,13 +225,11 @@ module rast_broadcaster (
       case (phase)
         PHASE_IDLE: begin
           if (part_ready) begin
-            phase <= part_first[bank] ? PHASE_PUSH : PHASE_RECORD;
+            phase <= part_first[bank] ? PHASE_START : PHASE_RECORD;
           end
         end
-        PHASE_PUSH: begin
-          if (push_now) begin
-            phase <= (mask != mask_sent || tone != tone_sent) ? PHASE_ENABLE : after_config;
-          end
+        PHASE_START: begin
+          phase <= (mask != mask_sent || tone != tone_sent) ? PHASE_ENABLE : after_config;
         end
         PHASE_ENABLE: begin
           if (issue_enable && (enable_index == 3'd7)) begin
@@ -242,9 +241,16 @@ module rast_broadcaster (
             phase <= PHASE_RECORD;
           end
         end
+        // The band's mask goes to the collector with its last part, once its fab_tlast has been
+        // taken, because the lanes of disabled tiles give their zero beats as soon as it arrives.
         PHASE_RECORD: begin
           if (request == 8'd0) begin
-            phase <= part_last[bank] ? PHASE_END : PHASE_IDLE;
+            phase <= part_last[bank] ? PHASE_PUSH : PHASE_IDLE;
+          end
+        end
+        PHASE_PUSH: begin
+          if (push_now) begin
+            phase <= PHASE_END;
           end
         end
         PHASE_END: begin
