@@ -593,8 +593,8 @@ and after a reset is given in the interface specification, Reset.
 
 Chip integration must keep to these rules:
 
-- Each pin must stay low for at least 8 ns, which is 8 ``clk_core`` and
-  6 ``clk_fab`` cycles. Both clocks must run while a pin is low, because the
+- Each pin must stay low for at least 8 ``clk_core`` cycles and 6
+  ``clk_fab`` cycles (8 ns at the rated clocks). Both clocks must run while a pin is low, because the
   pins act only through synchronizers and synchronous resets.
 - Either pin can be asserted alone and at any time. The two need no order.
 - The pins have no input budget. Inside the top each is bounded to 1 ns from
@@ -608,10 +608,12 @@ Chip integration must keep to these rules:
      - Port behaviour
      - Checked by
    * - either pin falls
-     - ``fab_tready`` is 0 within 4 ``clk_fab`` cycles
+     - no beat is taken on the 5th ``clk_fab`` edge after the fall or any
+       later one, the first edge after the fall counting as the first
      - testbench, core and fabric reset runs
    * - ``rst_core_n`` low
-     - ``ser_tvalid`` is 0 from the 13th ``clk_core`` edge of the pulse
+     - no beat is transferred on the 13th ``clk_core`` edge after the fall
+       or any later one, the first edge after the fall counting as the first
      - testbench, core reset run
    * - ``rst_core_n`` rises
      - ``fab_tready`` stays 0 until the core side has left reset and the

@@ -59,7 +59,7 @@ Top ports
      - in
      - 3
      - clk_fab
-     - bin of a record, tile of an origin packet
+     - bin of a record, tile of an origin packet, ignored on other packets
    * - ``fab_tuser``
      - in
      - 1
@@ -101,8 +101,10 @@ Each beat is a record or a configuration packet, in the formats of the plan
 (Formats). A band is the sequence of beats up to and including one with
 ``fab_tlast`` = 1. Records of a band must arrive sorted by ``fab_tdest``, and a
 band may carry any number of records, none included. A band of 256 records
-or fewer is taken at full rate. A larger one is split into parts of 256 and
-runs slower, with the same result.
+or fewer is taken at full rate once a bank is free for it. Between bands
+``fab_tready`` may stay low while both banks hold bands that are not yet
+broadcast. A larger band is split into parts of 256 and runs slower, with the
+same result.
 
 Configuration packets apply to the band that follows them:
 
@@ -145,7 +147,8 @@ release 1.1, as a functional ECO on release 1.0's layouts.
 A lane whose tile is disabled for the band is zero in either tone. A band
 with every tile disabled still gives 128 beats of zero. ``ser_tready`` may fall at any time.
 No beat is lost or repeated, and the core resumes one beat a cycle when
-``ser_tready`` is high again.
+``ser_tready`` is high again. Within a band, outside a core reset,
+``ser_tvalid`` is 1 at every edge at which ``ser_tready`` is 1.
 
 There is no fixed latency from a band's ``fab_tlast`` to its first beat. A band
 starts out only after the previous band has fully drained in every enabled
@@ -154,8 +157,9 @@ tile.
 Reset
 -----
 
-Both reset pins must be held low for at least 8 ns. Each reset may be
-asserted alone, at any time.
+Both reset pins must be held low for at least 8 ``clk_core`` cycles and 6
+``clk_fab`` cycles (8 ns at the rated clocks). Each reset may be asserted
+alone, at any time.
 
 .. list-table::
    :header-rows: 1
@@ -163,27 +167,35 @@ asserted alone, at any time.
    * - Event
      - What the ports show
    * - ``rst_core_n`` low
-     - within 4 ``clk_fab`` cycles ``fab_tready`` is 0, and it stays 0 until the
-       core side and the tiles are ready again. The core enters reset on
-       the 12th ``clk_core`` edge after the pin falls at the latest, and
-       ``ser_tvalid`` is 0 from the 13th edge on. Up to then a beat that was
+     - no beat is taken on the 5th ``clk_fab`` edge after the fall or any
+       later one, the first edge after the fall counting as the first, and
+       ``fab_tready`` stays 0 until the core side and the tiles are ready
+       again. At the rated clocks, with ``rst_fab_n`` high, ``fab_tready``
+       rises within 150 ``clk_core`` cycles after ``rst_core_n`` rises. The
+       core enters reset on the 12th ``clk_core`` edge after the pin falls at
+       the latest, and no beat is transferred on the 13th ``clk_core`` edge
+       after the fall or any later one, the first edge after the fall
+       counting as the first. Up to then a beat that was
        offered before the fall can still be taken, also after a pulse that
        has already ended. Such a beat belongs to a band that the reset loses.
        Every band not yet fully sent is lost. If a band was
        partly received, the beats up to and including the next ``fab_tlast``
        are taken and dropped, so the source must finish that band and send
-       it again. The output restarts at a band boundary with ``ser_tvalid`` = 0
+       it again. A fabric reset ends that discard, and the next beat starts
+       a band. The output restarts at a band boundary with ``ser_tvalid`` = 0
        until a new band is ready. The tone mask and every tile's tone return
        to normal tone (0x00).
    * - ``rst_fab_n`` low
-     - ``fab_tready`` is 0 until both sides of the FIFO have left reset. Beats in
+     - no beat is taken on the 5th ``clk_fab`` edge after the fall or any
+       later one, counted in the same way, and ``fab_tready`` stays 0 until
+       both sides of the FIFO have left reset. Beats in
        the FIFO are lost. The band being loaded ends. If any part of it has
        been broadcast, it is completed with the records loaded so far and
        still gives 128 beats. If none has, it is dropped and gives no beats.
        Bands already complete are not affected, and the serializer stream
        keeps running. The tone mask and the tiles' tones are kept. A dropped
-       band's mask packet stays in force for the next band, tone mask
-       included.
+       band's mask and origin packets stay in force for the next band, tone
+       mask included.
 
 A fabric reset alone does not restart the tiles' buffer sweep, and the port
 reopens soon after the pin rises. If ``rst_core_n`` stays high and
@@ -281,11 +293,14 @@ Tile ports
 
 Chain. The tile takes a flit whose hop count is 0 or whose broadcast bit is
 set. It forwards east every flit with a nonzero hop count, with the count
-less one, and every broadcast flit unchanged. Flits leave east in the order
+less one, and every broadcast flit unchanged. A broadcast flit is taken and
+forwarded unchanged, whatever its hop count. Flits leave east in the order
 in which they came in from the west, and the tile keeps the order of the
 flits that it takes. The chain moves one flit per cycle through a tile while
-both neighbours are ready. ``chain_in_ready`` is 0 during reset and during
-the buffer sweep that follows it.
+both neighbours are ready.
+
+``chain_in_ready`` is 0 during reset and during the buffer sweep that
+follows it, and rises within 132 cycles after ``rst_n`` rises.
 
 North ports. A macro samples its pins on the rising edge after the tile
 drives them. Read data of a read sampled at edge t is captured by the tile at
@@ -302,7 +317,8 @@ quantized in the tone that the band's last enable flit
 before its end-of-band flit gave the tile (payload bit 1, 1 for reverse
 tone), or normal tone if no enable flit has come since reset. The tone flits
 of later bands never change a band that has already ended, whether it is
-waiting for its swap or its drain.
+waiting for its swap or its drain. Within a band, outside a reset,
+``gray_valid`` is 1 at every edge at which ``gray_ready`` is 1.
 
 Where requests meet
 -------------------

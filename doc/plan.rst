@@ -69,8 +69,9 @@ together.
    finished and disabled bins. A band of more than 256 records is split into
    parts of up to 256 records that use the banks in turn.
 4. Each flit travels east on the 136-bit chain. A tile takes a flit whose hop
-   count is zero or that is marked broadcast, and passes every other flit on
-   with the hop count decremented. Tiles need no identity pins.
+   count is zero or that is marked broadcast. It passes a broadcast flit on
+   unchanged, whatever its hop count, and every other flit with a nonzero hop
+   count on with the count decremented. Tiles need no identity pins.
 5. In the tile, a record passes through setup, the edge stepper, the
    evaluators, the prefix sum and the merge into the accumulating buffer. At
    end of band the tile swaps buffers and drains the finished one in 128
