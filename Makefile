@@ -15,6 +15,9 @@ SHELL := /bin/bash
 TILE_RTL := $(call design_list,rast_tile,["files"])
 CORE_RTL := $(call design_list,rast_core,["files"])
 BENCH_FILES := $(call design_list,rast_core,["bench"]["files"])
+# One tile on its north memories, as the top wires them
+TILE_BENCH_FILES := $(TILE_RTL) rtl/common/rast_regfile.sv rtl/top/rast_tile_mem.sv models/fakeregfile_128x64.sv \
+	tb/rast_sim_pkg.sv tb/rast_model_pkg.sv tb/rast_tile_tb.sv
 MODELS := models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
 # OUTPUTS
@@ -83,11 +86,15 @@ sim:
 # The sign-off command takes twelve runs a configuration, and the testbench
 # has fourteen. The two that the configurations leave out run here, on the
 # RTL: the model's accuracy, which drives no traffic, and the second core
-# reset draw.
+# reset draw. The tile's own bench, which drives one tile at its ports,
+# also runs here.
 .PHONY: bench-more
 bench-more:
 	$(call simulate,build/sim/accuracy,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=accuracy)
 	$(call simulate,build/sim/core_reset_24,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=core_reset +seed=24)
+	$(call simulate,build/sim/tile_tile_reset,$(TILE_BENCH_FILES),rast_tile_tb,+test=tile_reset)
+	$(call simulate,build/sim/tile_short_reset,$(TILE_BENCH_FILES),rast_tile_tb,+test=short_reset)
+	$(call simulate,build/sim/tile_band_gap,$(TILE_BENCH_FILES),rast_tile_tb,+test=band_gap)
 
 # EQUIVALENCE
 equiv-tile: place-tile
