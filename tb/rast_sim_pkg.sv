@@ -14,6 +14,15 @@ package rast_sim_pkg;
   realtime repeat_gaps [$];             // time between those merges
   int macro_tile [string];
 
+  // FIFO scoreboard and crossing delays of the fifo_reset run, set only where its scoreboard is bound in
+  bit fifo_watch;
+  realtime need_delay;                  // on fab_need into the core side
+  realtime request_delay;               // on request into the fabric side
+  int fifo_read_pointer;
+  int unsigned fifo_written;
+  int unsigned fifo_loaded;
+  int unsigned fifo_stale;
+
   // The tile number is the first decimal number in the instance path below the design's scope.
   function automatic int tile_of(string instance_path);
     int start;

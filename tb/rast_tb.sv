@@ -1132,7 +1132,7 @@ module rast_tb;
     report_throughput(spans_expected);
   endtask
 
-  function automatic void report_throughput(longint spans_expected [TILES]);
+  function automatic void report_throughput(longint spans_expected [TILES], string figure = "pixels_per_cycle");
     realtime first_all;
     realtime last_any;
     longint spans;
@@ -1163,7 +1163,7 @@ module rast_tb;
           spans++;
     cycles = longint'((last_any - first_all) / core_period) + 1;
     $display("throughput window %0t to %0t: %0d spans in %0d cycles", first_all, last_any, spans, cycles);
-    $display("FIGURE pixels_per_cycle %.2f", 8.0 * real'(spans) / real'(cycles));
+    $display("FIGURE %s %.2f", figure, 8.0 * real'(spans) / real'(cycles));
     if (8.0 * real'(spans) / real'(cycles) < LEAST_PIXELS_PER_CYCLE)
       fail($sformatf("throughput %.2f pixels per cycle, under %.0f", 8.0 * real'(spans) / real'(cycles),
                      LEAST_PIXELS_PER_CYCLE));
@@ -1846,6 +1846,226 @@ module rast_tb;
       fail($sformatf("only %0d of %0d typed pixels were checked", typed_checked, typed_pixels.size()));
   endtask
 
+  // SERIALIZER PORT COUNTS
+
+  longint band_end_cycles [$];     // core cycle of every ser_tlast taken
+  longint port_beats;              // beats taken at the serializer port, judged or not
+  int port_band_beat;
+  int port_bands_started;
+  int fab_lasts_taken;
+  bit check_band_order;            // no band may start out before its fab_tlast has been taken
+
+  always @(posedge clk_fab)
+    if (fab_tvalid === 1'b1 && fab_tready === 1'b1 && fab_tlast === 1'b1) fab_lasts_taken++;
+
+  always @(posedge clk_core) begin
+    if (ser_tvalid === 1'b1 && ser_tready === 1'b1) begin
+      port_beats++;
+      if (port_band_beat == 0) begin
+        port_bands_started++;
+        if (check_band_order && port_bands_started > fab_lasts_taken)
+          fail($sformatf("band %0d started out at the serializer port before its fab_tlast was taken (%0d taken)",
+                         port_bands_started, fab_lasts_taken));
+      end
+      port_band_beat = (ser_tlast === 1'b1) ? 0 : port_band_beat + 1;
+      if (ser_tlast === 1'b1) band_end_cycles.push_back(core_cycle);
+    end else if (!rst_core_n) begin
+      port_band_beat = 0;
+    end
+  end
+
+  // BAND RATE
+
+  task automatic test_band_rate();
+    localparam int BANDS = 30;
+    localparam int RECORDS = 12;
+    record_t shapes [$];
+    longint spans_expected [TILES];
+    int periods [int];
+    int steady;
+    int attempts;
+    rast_sim_pkg::clear_counts();
+    attempts = 0;
+    while (shapes.size() < RECORDS && attempts < 2000) begin
+      record_t record;
+      record_stats_t stats;
+      attempts++;
+      record = stimulus::full_rate_record(0, 4, 0, 3);
+      stats = stimulus::stats_of(0, record);
+      if (stats.valid && stats.visited == 16 && stats.passes == 16 && stats.empty == 0 && stats.max_columns <= 1)
+        shapes.push_back(record);
+    end
+    if (shapes.size() < RECORDS) begin
+      fail($sformatf("stimulus: only %0d full-rate records of 4 rows and 4 spans found", shapes.size()));
+      return;
+    end
+
+    foreach (spans_expected[tile]) spans_expected[tile] = 0;
+    put_mask(8'hFF, 8'h00, 0);
+    for (int band = 0; band < BANDS; band++) begin
+      for (int tile = 0; tile < TILES; tile++)
+        foreach (shapes[k]) begin
+          put_record(tile, shapes[k]);
+          spans_expected[tile] += 16;
+        end
+      void'(send_band());
+    end
+    wait_drained(30000);
+    report_throughput(spans_expected, "pixels_per_cycle_band_rate");
+
+    // Steady band period
+    for (int band = BANDS / 3; band < band_end_cycles.size(); band++)
+      periods[int'(band_end_cycles[band] - band_end_cycles[band - 1])]++;
+    steady = 0;
+    foreach (periods[cycles]) begin
+      $display("bands %0d cycles apart at the serializer port: %0d", cycles, periods[cycles]);
+      if (steady == 0 || periods[cycles] > periods[steady]) steady = cycles;
+    end
+    $display("FIGURE band_period_cycles %0d", steady);
+    if (band_end_cycles.size() != BANDS)
+      fail($sformatf("%0d bands left the core, %0d sent", band_end_cycles.size(), BANDS));
+  endtask
+
+  // FIFO RESET
+
+  // The crossing delays and the FIFO scoreboard come from a module that is bound in for this run alone.
+  localparam int PHASE_STEPS = 8;
+
+  // Stretches one low phase of clk_fab, since the clock's process reads the period again at every edge.
+  task automatic shift_fab_phase(realtime amount);
+    realtime normal;
+    normal = fab_period;
+    @(posedge clk_fab);
+    #(0.2 * normal);
+    fab_period = normal + 2.0 * amount;
+    @(negedge clk_fab);
+    #(0.2 * normal);
+    fab_period = normal;
+  endtask
+
+  function automatic void feed_fifo();
+    while (source_queue.size() < 160) begin
+      for (int tile = 0; tile < TILES; tile++)
+        for (int k = 0; k < 6; k++) put_record(tile, stimulus::random_word_record(tile, 1));
+      void'(send_band());
+    end
+  endfunction
+
+  // Traffic, then a reset slot with the read pointer off a multiple of 8
+  task automatic wait_fifo_traffic(int rotation);
+    feed_fifo();
+    wait_accepted(fab_accepted + stimulus::timing_pick(9, 30));
+    for (int tries = 0; tries < 8; tries++) begin
+      @(posedge clk_fab);
+      while (fab_cycle % 4 != rotation) @(posedge clk_fab);
+      if (rast_sim_pkg::fifo_read_pointer % 8 != 0) break;
+    end
+  endtask
+
+  task automatic wait_port_open(int limit);
+    longint start;
+    start = core_cycle;
+    while (fab_tready !== 1'b1 && core_cycle - start < limit) @(posedge clk_core);
+    if (fab_tready !== 1'b1) fail($sformatf("fab_tready still 0 %0d core cycles after the reset", limit));
+  endtask
+
+  // One series of resets, fabric or core, with the matching crossing late. A stale word ends the series at once,
+  // since the band that it joins can stop the run on the bench's own checks soon after.
+  task automatic fifo_reset_series(bit core, realtime delay, output int stale);
+    int first;
+    int resets;
+    first = rast_sim_pkg::fifo_stale;
+    resets = 0;
+    if (core) rast_sim_pkg::request_delay = delay;
+    else rast_sim_pkg::need_delay = delay;
+    for (int step = 0; step < PHASE_STEPS && rast_sim_pkg::fifo_stale == first; step++) begin
+      shift_fab_phase(core_period / (4.0 * PHASE_STEPS));
+      for (int rotation = 0; rotation < (core ? 1 : 4) && rast_sim_pkg::fifo_stale == first; rotation++) begin
+        wait_fifo_traffic(core ? step % 4 : rotation);
+        if (core) pulse_core_reset(8);
+        else pulse_fab_reset(7);
+        resets++;
+        wait_port_open(core ? 1000 : 200);
+      end
+    end
+    rast_sim_pkg::need_delay = 0.0;
+    rast_sim_pkg::request_delay = 0.0;
+    stale = rast_sim_pkg::fifo_stale - first;
+    $display("fifo_reset: %0d %s resets with %s %.2f ns late: %0d stale FIFO words", resets, core ? "core" : "fabric",
+             core ? "request" : "fab_need", delay, stale);
+    if (stale != 0)
+      fail($sformatf("%0d stale FIFO words in %0d %s resets with %s %.2f ns late", stale, resets,
+                     core ? "core" : "fabric", core ? "request" : "fab_need", delay));
+  endtask
+
+  task automatic test_fifo_reset();
+    realtime delays [10] = '{0.0, 0.15, 0.25, 0.3, 0.4, 0.5, 0.6, 0.75, 0.9, 0.95};
+    int stale;
+    if (!rast_sim_pkg::fifo_watch) begin
+      fail("the FIFO scoreboard is not part of this build");
+      return;
+    end
+    feed_fifo();
+    wait_accepted(40);
+    stale = 0;
+    for (int core = 0; core < 2 && stale == 0; core++)
+      foreach (delays[k])
+        if (stale == 0) fifo_reset_series(1'(core), delays[k], stale);
+
+    // Last bands out
+    if (stale == 0) wait_drained(30000);
+    $display("FIFO scoreboard: %0d words written, %0d loaded, %0d stale", rast_sim_pkg::fifo_written,
+             rast_sim_pkg::fifo_loaded, rast_sim_pkg::fifo_stale);
+    if (stale == 0 && rast_sim_pkg::fifo_stale != 0) fail("stale FIFO words outside the reset series");
+    if (rast_sim_pkg::fifo_loaded < 1000) fail($sformatf("only %0d FIFO words loaded", rast_sim_pkg::fifo_loaded));
+  endtask
+
+  // DISABLED SPLIT
+
+  task automatic test_disabled_split();
+    localparam int HELD = 50;
+    beat_t rest [$];
+    int id;
+    longint start;
+    check_band_order = 1'b1;
+
+    put_mask(8'h00, 8'h00);
+    void'(send_band());
+
+    for (int k = 0; k < 320; k++) put_record(k / 40, stimulus::random_word_record(k / 40, 1));
+    id = send_band();
+    for (int k = 0; k < HELD; k++) begin
+      rest.push_front(source_queue.pop_back());
+      void'(source_band.pop_back());
+    end
+
+    // First band, then any early zero beats of the second
+    start = core_cycle;
+    while (port_beats < BEATS && core_cycle - start < 2000) @(posedge clk_core);
+    if (port_beats < BEATS) fail("the band of one mask packet did not leave the core");
+    wait_accepted(1 + 320 - HELD);
+    start = core_cycle;
+    while (port_beats < 2 * BEATS && core_cycle - start < 2000) @(posedge clk_core);
+    $display("%0d beats at the serializer port before the core reset, %0d of the split band", port_beats,
+             port_beats - BEATS);
+    pulse_core_reset(9);
+
+    // Rest of the band, the band again, and an empty band
+    foreach (rest[k]) begin
+      source_queue.push_back(rest[k]);
+      source_band.push_back(id);
+    end
+    put_mask(8'h00, 8'h00);
+    foreach (sent_bands[id][k]) band_beats.push_back(sent_bands[id][k]);
+    void'(send_band());
+    put_mask(8'hFF, 8'h00);
+    void'(send_band());
+    wait_drained(30000);
+    wait_core(400);
+    $display("%0d bands left the core, %0d bands' fab_tlast taken", band_end_cycles.size(), fab_lasts_taken);
+    if (band_end_cycles.size() != 3) fail($sformatf("%0d bands left the core, 3 expected", band_end_cycles.size()));
+  endtask
+
   // MODEL ACCURACY
 
   task automatic test_accuracy();
@@ -2142,6 +2362,11 @@ module rast_tb;
     core_low_cycles = 0;
     window_beats = 0;
     typed_checked = 0;
+    port_beats = 0;
+    port_band_beat = 0;
+    port_bands_started = 0;
+    fab_lasts_taken = 0;
+    check_band_order = 1'b0;
     fab_edges_in_reset = 0;
     core_side_open = 1'b0;
     fab_reopen_pending = 1'b0;
@@ -2188,6 +2413,9 @@ module rast_tb;
       "fab_reset": test_fab_reset();
       "accuracy": test_accuracy();
       "tone": test_tone();
+      "band_rate": test_band_rate();
+      "fifo_reset": test_fifo_reset();
+      "disabled_split": test_disabled_split();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -238,10 +238,12 @@ Limits of what was checked, and known weaknesses:
   testbench of releases 1.0 and 1.1 has fourteen (tried again with version
   1.6d of the command, which still refuses more than twelve). Every top
   configuration runs the twelve that drive traffic but the second core
-  reset draw. That draw and the accuracy run (the model against exact
-  areas) run in the simulator on the RTL through `make bench-more`, in CI
-  and in `make signoff`, so the second core reset draw has no gate-level run
-  and no mutants (`tb/pending`, reason starting with "tool:").
+  reset draw. That draw, the accuracy run (the model against exact areas)
+  and the three runs added since (the rate across band boundaries, the FIFO
+  across resets and the split band of disabled tiles) run in the simulator
+  on the RTL through `make bench-more`, in CI and in `make signoff`, so the
+  runs that drive traffic among them have no gate-level run and no mutants
+  (`tb/pending`, reason starting with "tool:").
 - Nine mutants survive the default draws (tile 13, 14, 18, 102; top 2, 15,
   17, 93, 105). The testbench is fixed, so each stands in `tb/pending` and
   `tb/README.rst` with the test that would catch it. The draws with
