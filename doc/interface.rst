@@ -145,7 +145,9 @@ normal one, so c = 0 gives 15 and c = 4096 gives 0. Reverse tone first shipped i
 release 1.1, as a functional ECO on release 1.0's layouts.
 
 A lane whose tile is disabled for the band is zero in either tone. A band
-with every tile disabled still gives 128 beats of zero. ``ser_tready`` may fall at any time.
+with every tile disabled still gives 128 beats of zero. No beat of a band
+leaves the core before the band's ``fab_tlast`` has been taken, or before the
+fabric reset that ends the band. ``ser_tready`` may fall at any time.
 No beat is lost or repeated, and the core resumes one beat a cycle when
 ``ser_tready`` is high again. Within a band, outside a core reset,
 ``ser_tvalid`` is 1 at every edge at which ``ser_tready`` is 1.
@@ -299,8 +301,14 @@ in which they came in from the west, and the tile keeps the order of the
 flits that it takes. The chain moves one flit per cycle through a tile while
 both neighbours are ready.
 
-``chain_in_ready`` is 0 during reset and during the buffer sweep that
-follows it, and rises within 132 cycles after ``rst_n`` rises.
+Reset. The first rising edge of ``clk_core`` that samples ``rst_n`` low
+clears ``chain_in_ready``, ``chain_out_valid`` and ``gray_valid``. A transfer
+can still take place on that edge, and its flit or beat is lost, but none
+takes place on any later edge of the reset. ``chain_in_ready`` stays 0
+through the buffer sweep that follows the reset and rises within 132 cycles
+after ``rst_n`` rises. ``chain_out_valid`` and ``gray_valid`` stay 0 until the
+tile has new flits or a new band to send, so nothing that was in the tile
+before the reset leaves after it.
 
 North ports. A macro samples its pins on the rising edge after the tile
 drives them. Read data of a read sampled at edge t is captured by the tile at

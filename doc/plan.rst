@@ -387,15 +387,19 @@ mask. The top's macro wrapper expands each mask bit to 16 macro mask bits.
 Buffer swap and drain
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each span carries the buffer that it accumulates into, fixed when the stepper
-issues it, and the merge drives each macro port by its operation's own
-buffer. An enabled tile's end-of-band flit leaves the record FIFO once setup
-is empty and is held at the stepper, so the next band's records fill setup
-meanwhile, and origin and enable flits behind it take effect for those
-records. The swap request rises as the stepper issues the band's last pass.
-The end-of-band flit is held only until the previous drain has finished,
-including its last clear. The tile then swaps at once, so
-the next band's spans go to the other buffer with no gap. The pipeline after
+Each record carries the buffer that its band accumulates into, fixed when it
+leaves the record FIFO, and each span keeps that buffer through the pipeline.
+The merge drives each macro port by its operation's own buffer. An enabled
+tile's end-of-band flit leaves the record FIFO as soon as it reaches the head
+and is held until the swap. Records that leave the FIFO meanwhile belong to
+the next band and carry the other buffer, so they fill setup and the stepper,
+and origin and enable flits behind the end-of-band flit take effect for
+them. The next band's first pass waits at the stepper's issue stage. The
+swap request rises as the stepper issues the finished band's last pass, and
+the swap is granted once the previous drain has finished, including its last
+clear. The waiting pass issues on the grant's own edge, so with the previous
+drain done the next band's spans follow the last span of the finished band
+on the next cycle, into the other buffer. The pipeline after
 the stepper has a fixed latency and never stalls, so the band's last span has
 been written 11 cycles after the swap request. The drain of the finished
 buffer starts then, or at the swap if that is later. The drain reads words 0 to 127 of the finished buffer in order,
@@ -422,8 +426,8 @@ tone must stay with the band that it was sent for, and two events can
 separate them:
 
 - enable flits are popped at once, also while a finished band's end-of-band
-  flit waits at the stepper for the swap, so the next band's tone can arrive
-  before the finished band is drained;
+  flit waits for the swap, so the next band's tone can arrive before the
+  finished band is drained;
 - after the swap the drain may start up to 11 cycles later, and a next band
   with few or no records for the tile can end within that time.
 
@@ -446,10 +450,14 @@ Clock gating and reset
 Every clock gate is an ICG cell behind a wrapper, with the test enable on
 ``scan_en``. The synchronous reset is ORed into every gate's functional
 enable, so every gated flop sees clock edges while reset is asserted.
-``rst_n`` must be held low for at least two cycles. After ``rst_n`` rises the
-tile writes zero to all 128 words of both buffers (128 cycles, all four
-macros at once), because macro contents are never trusted after reset or
-power-up. ``chain_in_ready`` stays low during reset and the sweep.
+``rst_n`` must be held low for at least two cycles. The groups take it
+through a registered reset tree, which reaches them two edges after the pin.
+The ready and valid registers of the chain and gray ports also clear straight
+from the pin, so the ports close on the first edge that samples it low and
+nothing from before the reset leaves after it. After the reset the tile
+writes zero to all 128 words of both buffers (128 cycles, all four macros at
+once), because macro contents are never trusted after reset or power-up.
+``chain_in_ready`` stays low during reset and the sweep.
 
 Top
 ---
@@ -490,10 +498,13 @@ tiles take at reset. Enable flit k carries bit k of both masks. Then it sends
 one origin flit for each tile whose origin the band's set holds.
 It then deals the records in round-robin order over the enabled bins that
 have records left, one flit a cycle, and skips the records of disabled bins.
-After the last part it sends the end-of-band flit. At the start of each band
-it sends the band's mask east to the collector's lanes over a registered
-chain, one stage per tile, and waits while the lanes hold four masks that
-the join has not yet released. The bin SRAMs' address, enables and write data
+After the last part's records it sends the band's mask east to the
+collector's lanes over a registered chain, one stage per tile, waiting while
+the lanes hold four masks that the join has not yet released, and then the
+end-of-band flit. The last part is loaded only once the band's ``fab_tlast``
+has been taken (or a fabric reset has ended the band), and a lane whose tile
+is disabled gives its zero beats as soon as the mask arrives, so no beat of a
+band leaves before then. The bin SRAMs' address, enables and write data
 are registered beside each macro, so a bank read returns two cycles after the
 request, and a four-entry output buffer keeps one flit a cycle.
 
@@ -534,7 +545,11 @@ deep, so all groups leave reset on the same edge.
   fab cycles, and the core side leaves reset only after the fab side has
   acknowledged and tile 0 has raised ``chain_in_ready`` after its buffer
   sweep, so the port opens last. No beat is accepted while either
-  side is in reset.
+  side is in reset. The write side closes the port and stops writing at once,
+  but clears its pointer only on the edge that raises its acknowledge, once
+  it sees the read side in reset. A cleared Gray pointer would otherwise look
+  like new words to a read side that still runs, so no stale word is read
+  whatever the delays of the handshake's crossings.
 - Minimum reset pulse: each pin must stay low for at least 8 ns (8
   ``clk_core`` cycles and 6 ``clk_fab`` cycles).
 - A fabric reset alone empties the FIFO and ends the band that was being
