@@ -1854,12 +1854,21 @@ module rast_tb;
   int port_bands_started;
   int fab_lasts_taken;
   bit check_band_order;            // no band may start out before its fab_tlast has been taken
+  int port_fall_edges = 1000;      // clk_core edges since rst_core_n last fell
+  bit port_pin_high = 1'b1;
 
   always @(posedge clk_fab)
     if (fab_tvalid === 1'b1 && fab_tready === 1'b1 && fab_tlast === 1'b1) fab_lasts_taken++;
 
+  // Beats are counted as the monitor judges them: not while rst_core_n is low, when a netlist started
+  // from a random state may show beats of its own, and not within 12 edges of the pin's fall.
   always @(posedge clk_core) begin
-    if (ser_tvalid === 1'b1 && ser_tready === 1'b1) begin
+    if (rst_core_n !== 1'b1 && port_pin_high) port_fall_edges = 0;
+    port_pin_high = (rst_core_n === 1'b1);
+    if (port_fall_edges < 1000) port_fall_edges++;
+    if (rst_core_n !== 1'b1) begin
+      port_band_beat = 0;
+    end else if (port_fall_edges > 12 && ser_tvalid === 1'b1 && ser_tready === 1'b1) begin
       port_beats++;
       if (port_band_beat == 0) begin
         port_bands_started++;
@@ -1869,8 +1878,6 @@ module rast_tb;
       end
       port_band_beat = (ser_tlast === 1'b1) ? 0 : port_band_beat + 1;
       if (ser_tlast === 1'b1) band_end_cycles.push_back(core_cycle);
-    end else if (!rst_core_n) begin
-      port_band_beat = 0;
     end
   end
 
