@@ -23,6 +23,16 @@ flavour. Its placement, tree, routes, pins and views' ports are top layout
 16's, and the figures below that name top layout 16 hold for it, but for
 its hold, power and Vt mix, which the README gives.
 
+Release 1.3.1 mends five faults at the ports in the RTL and builds the tile
+and both tops again from RTL (tile layout 15, top layout 18, derivative
+layout 6; ``runs/release-1.3.1.rst``). The outline, pins, pin sides,
+budgets, floorplans, grids and clock structure are release 1.3's, and so are
+the hand-off views' ports. The committed views are release 1.3.1's. The
+figures below that name an earlier run were measured on the layouts of that
+run and were not all measured again; the README gives release 1.3.1's
+sign-off and script figures, and this document's clock, reset and scan
+figures name release 1.3.1's runs where they changed.
+
 Every figure names the run that made it, by its name in the run table
 (``runs/README.rst``). A figure that rests on the memories' typical-only views
 is marked as an estimate.
@@ -110,9 +120,9 @@ Port budgets
 Every budget counts from the mean clock arrival at the tile's registers, as
 the sign-off command counts it, and not from the clock pin. Once the tree is
 built, the constraints name the register nearest that mean as the reference
-of every budget (``u_front.u_stepper.issue_distance[30]``, as ``make handoff``
-resolves it at SS). In tile sign-off 13 the mean arrival is 189.6 ps after the
-clock pin at SS, 137.6 ps at TT and 108.0 ps at FF.
+of every budget (``u_merge.written_word[3][80]``, as ``make handoff``
+resolves it at SS). In tile sign-off 17 the mean arrival is 184.0 ps after the
+clock pin at SS, 133.7 ps at TT and 104.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +193,8 @@ Clock
 The tile has one clock tree from the south clock pin, built with the wire
 resistance of M5, on which it is routed. The targets are 350 ps insertion and
 80 ps skew. Below a BUFx12 root it uses buffers of at most 8 fingers. With
-its clock pin ideal the tile has 210.7 ps insertion and 9.0 ps skew at SS,
-and 119.5 ps and 6.2 ps at FF (clock script, tile layout 14). The mean late
+its clock pin ideal the tile has 206.6 ps insertion and 9.9 ps skew at SS,
+and 117.2 ps and 8.5 ps at FF (clock script, tile layout 15). The mean late
 arrival at its registers, counted from the pin, is 206.0 ps at SS, 148.8 ps at
 TT and 116.3 ps at FF (tile layout 14, each corner in a timer session of its
 own). The top clocks each register file at that arrival behind its tile's
@@ -390,9 +400,9 @@ A balanced trunk runs from ``clk_core`` at the middle of the south edge to
 the eight tile clock pins on M6 and M7, with a buffer at least every 150 um.
 With the tile's 350 ps, the 595 ps that the specification allows from the
 root to any flop left 245 ps to the tile pin. The routed trunk reaches the
-tile pins at 295.3 to 298.5 ps at SS, over that share, but the tile's tree
-takes at most 210.7 ps, so the latest flop sees the clock 521.8 ps after the
-root (top layout 16, clock script).
+tile pins at 289.1 to 296.2 ps at SS, over that share, but the tile's tree
+takes at most 206.6 ps, so the latest flop sees the clock 504.3 ps after the
+root (top layout 18, clock script).
 
 The register files' ``rclk`` and ``wclk`` are disconnected before the tree is
 built and hung on the register tree afterwards, at their tile's mean register
@@ -402,8 +412,9 @@ feed them. ``clk_fab`` has a small tree of its own in the feeder.
 
 The top's registers are balanced to the tiles' mean register arrival at FF,
 where hold binds. The tiles' path is mostly trunk wire and the top's mostly
-cells, so the two meet at FF only, and at SS the top's registers are clocked
-about 26 ps after the tiles'. Because flat timing counts the outputs' budgets
+cells, so the two meet at FF only. In top layout 18 the top's registers are
+clocked 5.9 ps before the tiles' at FF and 4.3 ps after them at SS, on
+average over the top's gated and ungated groups (clock script). Because flat timing counts the outputs' budgets
 from the mean over all registers, each stage repairs the core clock's
 outputs against a hold budget tightened by the tiles' lead at FF, as it
 measures it, and 5 ps more. Hold is repaired to 10 ps at the tree and on
@@ -545,17 +556,17 @@ that voltage.
      - Current (mA)
      - Run
    * - tile
-     - 12.20
-     - 17.4
-     - tile sign-off 13
+     - 12.11
+     - 17.3
+     - tile sign-off 17
    * - whole top, as signed off (estimate)
-     - 340.2
-     - 485.9
-     - top sign-off 13
+     - 339.3
+     - 484.6
+     - top sign-off 18
    * - of it, the eight tiles
-     - 97.6
-     - 139.4
-     - tile sign-off 13
+     - 96.9
+     - 138.4
+     - tile sign-off 17
    * - of it, the 34 memories' kit views (estimate)
      - 182.0
      - 260.0
@@ -565,19 +576,19 @@ that voltage.
      - 77.1
      - limits
    * - of it, the top's own cells
-     - 6.5
-     - 9.3
-     - top sign-off 9
+     - 6.4
+     - 9.1
+     - top sign-off 18
    * - whole top, memories at the specification's figures only (estimate)
-     - 158.2
-     - 226.0
+     - 157.3
+     - 224.6
      - the rows above
 
 The breakdown is in ``runs/release-1.2-layout.rst`` (Power), taken on top
 layout 16. At the signed-off figure each VDD pad carries about 11.0 mA on
-average. The routed top drops 1.439% (10.1 mV) on VDD at 340.2 mW, every
-tile counted at its own 12.20 mW (top sign-off 13, estimate). With the tile's
-0.065% that is 1.504%, within the specification's 2%. The figure counts each memory's kit view as well as
+average. The routed top drops 1.437% (10.1 mV) on VDD at 339.3 mW, every
+tile counted at its own 12.11 mW (top sign-off 18, estimate). With the tile's
+0.060% that is 1.497%, within the specification's 2%. The figure counts each memory's kit view as well as
 its specification figure, so the drop is pessimistic (see Known limits).
 
 Reset
@@ -648,10 +659,11 @@ serializer stream keeps running, and the tiles do not sweep their buffers
 again. The source decides which records to send again.
 
 Inside the top, each tile's ``rst_n`` is a synchronous, active-low reset held
-low for at least two cycles. After it rises the tile writes zero to every
-word of both buffers, and ``chain_in_ready`` stays low during the reset and
-the sweep (132 cycles after release in the reset simulation of the routed
-tile of tile layout 5).
+low for at least two cycles. Its chain and gray ports close on the first
+edge that samples it low (interface specification, Tile ports). After it
+rises the tile writes zero to every word of both buffers, and
+``chain_in_ready`` stays low during the reset and the sweep (132 cycles after
+release in the reset simulation of the routed tile of tile layout 5).
 
 Scan
 ----
@@ -670,16 +682,16 @@ ends on the first stage of a synchronizer.
      - Clock
      - Length
      - At ``scan_out``
-   * - 7k (0, 7, ... 49)
-     - chain 0 of tile k (k = 0 to 7)
-     - ``clk_core``
-     - 789
-     - inverted
-   * - 7k + i (i = 1 to 6)
-     - chain i of tile k
+   * - 7k and 7k + 3 (k = 0 to 7)
+     - chains 0 and 3 of tile k
      - ``clk_core``
      - 790
      - true
+   * - 7k + i (i = 1, 2, 4, 5, 6)
+     - chain i of tile k
+     - ``clk_core``
+     - 791
+     - inverted
    * - 56
      - the top
      - ``clk_core``
@@ -701,7 +713,7 @@ ends on the first stage of a synchronizer.
      - 616
      - true
 
-The chains hold 50,936 flops (tile layout 13, top layout 15). After L shift cycles, ``scan_out`` shows the bit
+The chains hold 50,984 flops (tile layout 15, top layout 18). After L shift cycles, ``scan_out`` shows the bit
 that entered ``scan_in`` inverted L times, where L is the chain's length, so
 chains of odd length invert and chains of even length do not. Flop n of a
 chain, counted from ``scan_in``, takes the ``scan_in`` bit inverted n - 1
@@ -719,11 +731,11 @@ edge nearest each chain's first and last flop:
    :header-rows: 1
 
    * - Edge
-     - Ports (top layout 15)
+     - Ports (top layout 18)
    * - south
-     - ``scan_in[56, 57, 59:62]``, ``scan_out[57:62]``
+     - ``scan_in[56, 57, 59:62]``, ``scan_out[56:62]``
    * - north
-     - ``scan_in[58]``, ``scan_in[64]``, ``scan_out[56]``, ``scan_out[63:64]``
+     - ``scan_in[58]``, ``scan_in[64]``, ``scan_out[63:64]``
    * - west
      - ``scan_in[63]``
 
@@ -733,26 +745,28 @@ The shift mode is defined by these conditions:
 - Every port but the resets has 2.0 ns of input and output delay from the
   mean register arrival of its clock, with the functional mode's uncertainty
   and derates. ``scan_en`` counts against ``clk_core``.
-- A full load or unload takes 790 shift cycles, the length of the longest
+- A full load or unload takes 791 shift cycles, the length of the longest
   chain.
 
 ``scan_en`` is timed in shift mode at both levels, from the port through
 each tile's port buffer and trees to every scan enable and clock gate test
-enable. Timed flat on tile layout 14 and top layout 16 (flat-timing script),
-a change at the port reaches the last of them 635.9 ps later at SS and
-385.0 ps later at FF. The test program must therefore hold ``scan_en`` steady
-for at least 636 ps, plus its own skew to the pin, before the capture edge
-after the last shift and before the first shift edge after a capture. Its
-worst setup slack is +7,218.7 ps at SS, against the 2.0 ns budget, and its
-worst hold slack +68.7 ps at SS and +38.2 ps at FF. Its 1,239 loads in the
-``clk_fab`` domain, timed against ``clk_fab``, keep +7,324.9 ps of setup and
-+154.0 ps of hold at FF. Inside the tile alone the tree keeps +7,647 ps of
-setup and +125 ps (SS) and +71 ps (FF) of hold.
+enable. Timed flat on tile layout 15 and top layout 18 (flat-timing script),
+a change at the port reaches the last of them 539.3 ps later at SS and
+321.2 ps later at FF (640.1 ps and 396.3 ps in derivative layout 6). The
+test program must therefore hold ``scan_en`` steady for at least 641 ps,
+plus its own skew to the pin, before the capture edge after the last shift
+and before the first shift edge after a capture. In the row core its worst
+setup slack is +7,207.8 ps at SS, against the 2.0 ns budget, and its worst
+hold slack +88.1 ps at SS and +56.9 ps at FF. Its 1,239 loads in the
+``clk_fab`` domain, timed against ``clk_fab``, keep +7,232.4 ps of setup at
+SS and +105.6 ps of hold at FF. Inside the tile alone the tree kept
++7,647 ps of setup and +125 ps (SS) and +71 ps (FF) of hold on tile layout
+14.
 
 The project's scan shift simulation shifted a walking 1, alternating bits and
 a random word through every chain and found each at its length with its
-inversion, 7 chains on tile layout 14 and 65 chains on top layout 16 with the
-tiles as routed netlists (894 shift cycles).
+inversion, 7 chains on tile layout 15 and 65 chains on top layout 18 and on
+derivative layout 6 with the tiles as routed netlists (895 shift cycles).
 
 Corners, derates and uncertainty
 --------------------------------
@@ -906,7 +920,11 @@ Earlier releases
 
 Release 1.0's views are those of its tag ``v1.0``, and release 1.1's, which
 carried reverse tone by an ECO on release 1.0's layouts, those of its tag
-``v1.1`` (``handoff/reverse_tone/`` there). Release 1.2's views replace both:
+``v1.1`` (``handoff/reverse_tone/`` there). Release 1.3.1's views replace
+release 1.3's with the same ports, and every functional pin where it was.
+The tile's scan description has six more flops (chains 0 and 3 of 790, the
+others of 791), and the top's own chain ports moved (Scan). Release 1.2's views had replaced those of 1.0 and
+1.1:
 
 - the tile's LEF keeps release 1.0's outline, pins and pin order; its
   Liberty views carry the shift arcs of ``scan_en`` as before, now behind a
@@ -928,8 +946,8 @@ release 1.2's tile with its views, and every budget and clock target of the
 sections above holds unchanged. The block keeps the cell name ``rast_core``,
 and its views stand in ``handoff/rast_core-2x4/`` under the derivative's
 name. Only its outline, pin placement, clock latencies, chain lengths and
-supply differ, as below (derivative layout 5, derivative sign-off 2 and the
-project's scripts on that layout).
+supply differ, as below (derivative layout 6, derivative sign-off 5 and the
+project's scripts on that layout, unless a section names another run).
 
 Outline and instances
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1019,28 +1037,30 @@ Clock
 
 ``clk_core`` enters at the middle of the east edge and reaches the tiles
 over an H in the collector region, with equal branches to the two tiles of
-each column. At SS the trunk reaches the tile pins at 267.7 to 272.6 ps and
-the top's own registers at 490.6 to 519.3 ps (mean 504.1 ps). The latest
-flop sees the clock 531.6 ps after the root, against 595 ps, and the tiles'
-registers spread 13.9 ps at SS and 9.5 ps at FF, against 100 ps (clock
-script). The balance aims the top's registers a little after the tiles' at
-FF (1.7 ps after on the routed layout), so at SS they come about 28 ps
-after the tiles'. The register files are clocked within 23.1 ps (SS) and
-8.5 ps (FF) of their tile's mean register arrival, in both rows. The views'
+each column. At SS the trunk reaches the tile pins at 280.2 to 284.1 ps and
+the means of the top's own gated and ungated groups lie at 449.5 to 477.4 ps
+(468.2 ps over all of them). The latest flop sees the clock 513.8 ps after
+the root, against 595 ps, and the tiles' registers spread 13.9 ps at SS and
+11.3 ps at FF, against 100 ps (clock script). The balance aims the top's
+registers a little after the tiles' at FF (0.4 ps before on the routed
+layout), so at SS they come 26.1 ps after the tiles' on average. The
+register files are clocked within 16.6 ps (SS) and 6.2 ps (FF) of their
+tile's mean register arrival, in both rows. The views'
 arrival files (``rast_core_*.arrival`` in the build) give these figures per
 corner.
 
 Scan
 ~~~~
 
-The chains are the row core's in number and clock: 56 tile chains of 789 and
-790 flops, seven top chains on ``clk_core`` of 781 and 782, and two on
-``clk_fab`` of 615 and 616 (50,936 flops, 894 shift cycles in the scan
+The chains are the row core's in number and clock: 56 tile chains of 790 and
+791 flops, seven top chains on ``clk_core`` of 781 and 782, and two on
+``clk_fab`` of 615 and 616 (50,984 flops, 895 shift cycles in the scan
 simulation, 65 of 65 chains passing). The top's chain order differs from the
 row core's, so the scan description in ``handoff/rast_core-2x4/`` is the one
-to use. A change at ``scan_en`` reaches the last scan enable 682.5 ps later
-at SS and 431.0 ps later at FF (flat-timing script), so the test program
-must hold ``scan_en`` steady for at least 683 ps around each capture.
+to use. A change at ``scan_en`` reaches the last scan enable 640.1 ps later
+at SS and 396.3 ps later at FF (flat-timing script, derivative layout 6), so
+the test program must hold ``scan_en`` steady for at least 641 ps around
+each capture.
 
 Power
 ~~~~~
@@ -1051,10 +1071,10 @@ tiles' edges, and the bumps of the row core's plan (VDD and VSS each on a
 outline. The VSS pads centred on the south edge feed the part of their M9
 strap that lies in the core, since register-file row B stands at that edge.
 ``signoff/rast_core-2x4.sources.toml`` lists the feed points. As the
-sign-off command counts it, the derivative draws 339.57 mW at TT on the
-normal-tone workload (the tiles 97.6 mW, the macros' kit views and the
-specification's figures most of the rest), and drops 1.441% on VSS and
-1.151% on VDD (estimates, derivative sign-off 2), against the top's 1.6%.
+sign-off command counts it, the derivative draws 338.78 mW at TT on the
+normal-tone workload (the tiles 96.9 mW, the macros' kit views and the
+specification's figures most of the rest), and drops 1.440% on VSS and
+1.150% on VDD (estimates, derivative sign-off 5), against the top's 1.6%.
 
 Views
 ~~~~~
@@ -1104,18 +1124,19 @@ Known limits
 Open items
 ----------
 
-``tb/pending`` holds the sign-off command's twelve-run cap and the nine
-mutants that survive the default draws, each with its reason. The README's
+``tb/pending`` holds the eight mutants that survive the default draws, each
+with its reason. The README's
 open items are the limits above and these:
 
-- The row core has 25,479 placed cells of its own after routing (top layout
-  17) and the derivative 24,630 (derivative layout 5), against the plan's
-  12,000. Of them 1,443 and 710 are hold buffers, repaired to a 10 ps
-  margin, and 1,903 and 1,584 the router's slew buffers on nets into or over
+- The row core has 24,429 placed cells of its own after routing (top layout
+  18) and the derivative 24,564 (derivative layout 6), against the plan's
+  12,000. Of them 1,306 and 920 are hold buffers, repaired to a 10 ps
+  margin, and 1,138 and 1,280 the router's slew buffers on nets into or over
   the tiles and macros.
 - The top's registers are balanced to the tiles' at FF (Top, Clock). In the
   derivative the balance aims them 15 ps after the tiles' at FF on the
-  placement's estimate, so at SS they come about 28 ps after the tiles'.
+  placement's estimate. Routed (derivative layout 6) they come 0.4 ps before
+  the tiles' at FF and 26.1 ps after them at SS on average.
 - The memories' clocks hang on hand-hung buffers, and the hold budget of the
   core clock's outputs follows the tiles' lead at FF as each stage measures
   it on its layout (Top, Clock).

@@ -936,3 +936,25 @@ Goals:
      - the derivative's sign-off configuration
    * - every target of the row core
      - locked limits and the project's scripts
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends five faults at the ports of the tile and the core, each
+in the RTL, and builds the tile and both tops again from RTL. The function,
+the port list, the floorplans, the constraints and every locked limit and
+goal stay as they are. The sections above state the mended behaviour:
+
+- the tile's port registers clear from ``rst_n`` itself (Clock gating and
+  reset);
+- records carry their band's buffer, so a band boundary costs no stepper
+  cycle (Buffer swap and drain);
+- the FIFO's write pointer clears only once the read side is in reset
+  (Resets);
+- a band's mask goes to the collector after its last part (Feeder);
+- the tile's assertions that read ``$past`` hold only where every sampled
+  cycle is out of reset.
+
+The testbench gains a run for each fault, and the tile gets a bench of its
+own that drives one tile at its ports (Testbench, Tile bench).
+Each run fails on release 1.3's RTL and passes on release 1.3.1's.
