@@ -83,15 +83,22 @@ SIM_ARGS ?=
 sim:
 	$(call simulate,build/sim/$(TEST),$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=$(TEST) $(SIM_ARGS))
 
-# The FIFO run binds a scoreboard into the design, which the gate-level runs
-# cannot take, and the tile's own bench drives one tile at its ports, so these
-# run here on the RTL. Every other run of the testbench is in the sign-off
-# configurations.
+# The sign-off command takes twelve runs a configuration, and the testbench
+# has seventeen. The five that the configurations leave out run here, on the
+# RTL: the model's accuracy, which drives no traffic, the second core reset
+# draw, the rate across band boundaries, the FIFO across resets and the split
+# band of disabled tiles. The tile's own bench, which drives one tile at its
+# ports, also runs here. The FIFO run reaches into the design, so its
+# scoreboard is bound in for that run alone.
 FIFO_WATCH := tb/rast_fifo_watch.sv
 
 .PHONY: bench-more
 bench-more:
+	$(call simulate,build/sim/accuracy,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=accuracy)
+	$(call simulate,build/sim/core_reset_24,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=core_reset +seed=24)
+	$(call simulate,build/sim/band_rate,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=band_rate)
 	$(call simulate,build/sim/fifo_reset,$(CORE_RTL) $(MODELS) $(BENCH_FILES) $(FIFO_WATCH),rast_tb,+test=fifo_reset)
+	$(call simulate,build/sim/disabled_split,$(CORE_RTL) $(MODELS) $(BENCH_FILES),rast_tb,+test=disabled_split)
 	$(call simulate,build/sim/tile_tile_reset,$(TILE_BENCH_FILES),rast_tile_tb,+test=tile_reset)
 	$(call simulate,build/sim/tile_short_reset,$(TILE_BENCH_FILES),rast_tile_tb,+test=short_reset)
 	$(call simulate,build/sim/tile_band_gap,$(TILE_BENCH_FILES),rast_tile_tb,+test=band_gap)

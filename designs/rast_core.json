@@ -43,7 +43,7 @@
     "files": ["tb/rast_sim_pkg.sv", "tb/rast_model_pkg.sv", "tb/rast_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=workload +tone=reverse", "+test=geometry", "+test=wide", "+test=steps", "+test=overlap", "+test=oversize", "+test=stalls", "+test=config", "+test=core_reset", "+test=fab_reset", "+test=tone", "+test=accuracy", "+test=core_reset +seed=24", "+test=band_rate", "+test=disabled_split"]
+    "plusargs": ["+test=workload", "+test=workload +tone=reverse", "+test=geometry", "+test=wide", "+test=steps", "+test=overlap", "+test=oversize", "+test=stalls", "+test=config", "+test=core_reset", "+test=fab_reset", "+test=tone"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rast_model_pkg.sv",

@@ -46,7 +46,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload", "+test=workload +tone=reverse", "+test=geometry", "+test=wide", "+test=steps", "+test=overlap", "+test=oversize", "+test=stalls", "+test=config", "+test=core_reset", "+test=fab_reset", "+test=tone", "+test=accuracy", "+test=core_reset +seed=24", "+test=band_rate", "+test=disabled_split"]
+    "plusargs": ["+test=workload", "+test=workload +tone=reverse", "+test=geometry", "+test=wide", "+test=steps", "+test=overlap", "+test=oversize", "+test=stalls", "+test=config", "+test=core_reset", "+test=fab_reset", "+test=tone"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rast_model_pkg.sv",
