@@ -1124,8 +1124,8 @@ Known limits
 Open items
 ----------
 
-``tb/pending`` holds the eight mutants that survive the default draws, each
-with its reason. The README's
+``tb/pending`` holds the sign-off command's twelve-run cap and the eight
+mutants that survive the default draws, each with its reason. The README's
 open items are the limits above and these:
 
 - The row core has 24,429 placed cells of its own after routing (top layout
