@@ -621,3 +621,53 @@ in the file named in the last column.
      - 0
      - 4462.3 (tile), 4245.8 (row core), 4237.5 (derivative)
      - ``release-1.3.rst``
+   * - testbench: the five port faults' runs on release 1.3's RTL and on the mended RTL
+     - 7d356be (release 1.3's RTL), 51d2ca7
+     - bench (six new runs, each failing before and passing after)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.3.1.rst``
+   * - tile layout 15, top layout 18, derivative layout 6
+     - 51d2ca7
+     - final, hand-off views
+     - +20.0 (tile), +20.5 (row core), +21.0 (derivative)
+     - 0
+     - +12.2 (tile), +12.7 (row core), +11.8 (derivative)
+     -
+     - 0
+     - 4458.0 (tile), 4195.2 (row core), 4235.3 (derivative)
+     - ``release-1.3.1.rst``
+   * - tile sign-off 16, top sign-off 17, derivative sign-off 4 (``--record``), project scripts
+     - 2b5598c (layouts of 51d2ca7)
+     - whole sign-off at the normal bars, SIGNOFF PASS at all three levels, figures recorded; every project script
+     - +27.6 (tile), +20.8 (row core), +20.8 (derivative)
+     - 0
+     - +12.2 (tile), +13.2 (row core), +11.8 (derivative)
+     -
+     - 0
+     - 4458.0 (tile), 4195.2 (row core), 4235.3 (derivative)
+     - ``release-1.3.1.rst``
+   * - release runs on clean clones of 21d3864 and 91a5b74 (both stopped in the tile's sign-off)
+     - 21d3864, 91a5b74
+     - build (the first's layouts equal to 51d2ca7's, DEF for DEF), tile sign-off; the second failed the design check on sixteen bench runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.3.1.rst``
+   * - release 1.3.1: tile sign-off 17, top sign-off 18 and derivative sign-off 5 at the release bars on a clean clone
+     - b41333e
+     - build, hand-off views, sign-off of all three configurations (SIGNOFF PASS), every project script
+     - +27.6 (tile), +20.8 (row core), +20.8 (derivative)
+     - 0
+     - +12.2 (tile), +13.2 (row core), +11.8 (derivative)
+     -
+     - 0
+     - 4458.0 (tile), 4195.2 (row core), 4235.3 (derivative)
+     - ``release-1.3.1.rst``
