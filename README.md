@@ -167,8 +167,9 @@ sign-off 5). Release 1.3's figures for the same nets were +51.0, +154.9 and
 
 ## Release 1.2
 
-The RTL, model and testbench of release 1.1 are in the sources, and the
-testbench and its case file are held by the lock. The ECO's configurations,
+The RTL, model and testbench of release 1.1 are in the sources. The lock
+held the testbench and its case file for release 1.2; it holds the case file
+alone since release 1.3.1, whose new runs went into the testbench. The ECO's configurations,
 patches and stages have left main, and the tag `v1.1` keeps them. The
 function, ports, tile outline and pin sides and every locked limit are those
 of release 1.1. What changed (plan, Release 1.2; `runs/release-1.2-layout.rst`):
@@ -342,8 +343,8 @@ OpenROAD, Verilator and ImageMagick's `convert`; and the ASAP7 platform under
 ## Documents
 
 - `doc/plan.rst`: the specification, with the formats, the area arithmetic,
-  the tile and top, resets, sizing, throughput, release 1.2's goals and the
-  two-row derivative of release 1.3.
+  the tile and top, resets, sizing, throughput, release 1.2's goals, the
+  two-row derivative of release 1.3 and release 1.3.1's port mends.
 - `doc/interface.rst`: what the ports show, fully enough to verify from.
 - `doc/integration.rst`: the hand-off notes: pins, budgets, clock latency,
   reset, scan, power, corners, the views and the known limits.
