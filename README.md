@@ -168,8 +168,9 @@ sign-off 5). Release 1.3's figures for the same nets were +51.0, +154.9 and
 ## Release 1.2
 
 The RTL, model and testbench of release 1.1 are in the sources. The lock
-held the testbench and its case file for release 1.2; it holds the case file
-alone since release 1.3.1, whose new runs went into the testbench. The ECO's configurations,
+held the testbench and its case file for release 1.2; since release 1.3.1,
+whose new runs went into the testbench, it holds the case file but not the
+testbench. The ECO's configurations,
 patches and stages have left main, and the tag `v1.1` keeps them. The
 function, ports, tile outline and pin sides and every locked limit are those
 of release 1.1. What changed (plan, Release 1.2; `runs/release-1.2-layout.rst`):
