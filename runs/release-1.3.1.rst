@@ -296,7 +296,9 @@ CI
 
 ``make ci`` through ``.ci/run`` on a clean clone of b41333e with an empty
 home folder, at a lower priority beside the release run's build, passed 14
-of 14 steps in 14 minutes 19 seconds. On 91a5b74, whose configurations held
+of 14 steps in 14 minutes 19 seconds, and on a167776, whose commits after
+b41333e change only records and the README, alone on the machine, in 13
+minutes 7 seconds. On 91a5b74, whose configurations held
 sixteen runs, its bench step failed on ``fail bench/runs: 16 runs (at most
 12)``.
 
