@@ -122,8 +122,7 @@ module rast_drain (
     end
   end
 
-  // The output register also clears from the pin. A beat in the register keeps the drain active,
-  // so its gate is open on that edge.
+  // The output register also clears from the pin, which also opens the drain gate.
   always_ff @(posedge clk) begin
     if (rst || rst_pin) begin
       gray_valid <= 1'b0;

@@ -210,6 +210,7 @@ module rast_tile #(
     .rst_front           (rst_front),
     .rst_merge           (rst_merge),
     .rst_drain           (rst_drain),
+    .rst_pin             (rst_ports),
     .enable_write        (enable_write),
     .enable_value        (enable_value),
     .enable_tone         (enable_tone),

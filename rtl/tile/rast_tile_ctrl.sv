@@ -5,6 +5,7 @@ module rast_tile_ctrl (
   input  logic       rst_front,
   input  logic       rst_merge,
   input  logic       rst_drain,
+  input  logic       rst_pin,               // tile pin, ahead of the registered reset
   input  logic       enable_write,
   input  logic       enable_value,
   input  logic       enable_tone,
@@ -123,6 +124,8 @@ module rast_tile_ctrl (
 
   // CLOCK GATE ENABLES
   assign front_clock_enable = rst_front || rst_merge || enabled || fifo_valid || !front_idle || merge_busy || drain_waiting;
-  assign drain_clock_enable = rst_drain || drain_start || drain_active;
+  // The gray port's valid register clears from the pin, so the pin also opens the drain gate. A
+  // power-up beat in that register with the drain idle would otherwise leave during the reset.
+  assign drain_clock_enable = rst_drain || rst_pin || drain_start || drain_active;
 
 endmodule
