@@ -303,8 +303,9 @@ both neighbours are ready.
 
 Reset. The first rising edge of ``clk_core`` that samples ``rst_n`` low
 clears ``chain_in_ready``, ``chain_out_valid`` and ``gray_valid``. A transfer
-can still take place on that edge, and its flit or beat is lost, but none
-takes place on any later edge of the reset. ``chain_in_ready`` stays 0
+can still take place on that edge at each of the three ports. A flit taken
+from the west then is lost, and a flit or beat sent then is the last one from
+before the reset. None takes place on any later edge of the reset. ``chain_in_ready`` stays 0
 through the buffer sweep that follows the reset and rises within 132 cycles
 after ``rst_n`` rises. ``chain_out_valid`` and ``gray_valid`` stay 0 until the
 tile has new flits or a new band to send, so nothing that was in the tile

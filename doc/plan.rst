@@ -399,7 +399,9 @@ swap request rises as the stepper issues the finished band's last pass, and
 the swap is granted once the previous drain has finished, including its last
 clear. The waiting pass issues on the grant's own edge, so with the previous
 drain done the next band's spans follow the last span of the finished band
-on the next cycle, into the other buffer. The pipeline after
+on the next cycle, into the other buffer. When the finished band ends with
+records of one pass each, the end-of-band flit's own cycle at the record
+FIFO can leave one idle cycle. The pipeline after
 the stepper has a fixed latency and never stalls, so the band's last span has
 been written 11 cycles after the swap request. The drain of the finished
 buffer starts then, or at the swap if that is later. The drain reads words 0 to 127 of the finished buffer in order,
@@ -936,25 +938,3 @@ Goals:
      - the derivative's sign-off configuration
    * - every target of the row core
      - locked limits and the project's scripts
-
-Release 1.3.1
--------------
-
-Release 1.3.1 mends five faults at the ports of the tile and the core, each
-in the RTL, and builds the tile and both tops again from RTL. The function,
-the port list, the floorplans, the constraints and every locked limit and
-goal stay as they are. The sections above state the mended behaviour:
-
-- the tile's port registers clear from ``rst_n`` itself (Clock gating and
-  reset);
-- records carry their band's buffer, so a band boundary costs no stepper
-  cycle (Buffer swap and drain);
-- the FIFO's write pointer clears only once the read side is in reset
-  (Resets);
-- a band's mask goes to the collector after its last part (Feeder);
-- the tile's assertions that read ``$past`` hold only where every sampled
-  cycle is out of reset.
-
-The testbench gains a run for each fault, and the tile gets a bench of its
-own that drives one tile at its ports (Testbench, Tile bench).
-Each run fails on release 1.3's RTL and passes on release 1.3.1's.
