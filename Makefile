@@ -102,6 +102,7 @@ bench-more:
 	$(call simulate,build/sim/tile_tile_reset,$(TILE_BENCH_FILES),rast_tile_tb,+test=tile_reset)
 	$(call simulate,build/sim/tile_short_reset,$(TILE_BENCH_FILES),rast_tile_tb,+test=short_reset)
 	$(call simulate,build/sim/tile_band_gap,$(TILE_BENCH_FILES),rast_tile_tb,+test=band_gap)
+	$(call simulate,build/sim/tile_power_up,$(TILE_BENCH_FILES),rast_tile_tb,+test=power_up)
 
 # EQUIVALENCE
 equiv-tile: place-tile

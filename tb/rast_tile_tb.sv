@@ -192,6 +192,10 @@ module rast_tile_tb;
   longint last_east_edge;
   longint last_take_edge;
   bit resets_seen;
+  bit reset_falls;                      // this edge is E1
+  bit reset_before;
+  bit power_up_edge;                    // E1 of the first reset, which may take what power-up left
+  bit band_wait;                        // no gray beat until a band has ended
 
   function automatic void clear_image();
     foreach (band_image[i, j]) band_image[i][j] = 0;
@@ -211,6 +215,7 @@ module rast_tile_tb;
       rast_model::merge_record(band_image, flit[127:0], 16'd0, 16'd0);
       band_records++;
     end else if (flit[129:128] == KIND_END) begin
+      band_wait = 1'b0;
       for (int beat = 0; beat < BEATS; beat++)
         expected_beats.push_back('{band: bands_ended, beat: beat, data: rast_model::lane_word(band_image, beat)});
       $display("[%0t] band %0d ends with %0d records", $realtime, bands_ended, band_records);
@@ -229,7 +234,8 @@ module rast_tile_tb;
     east_taken++;
     last_east_edge = edge_count;
     if (expected_east.size() == 0) begin
-      if (!stray_east_seen && !window_open)
+      if (power_up_edge) $display("[%0t] chain flit %034h left east on E1 of the power-up reset", $realtime, flit);
+      else if (!stray_east_seen && !window_open)
         fail($sformatf("chain flit %034h left east on edge %0d with no flit of its own taken %s", flit, edge_count,
                        resets_seen ? "since the last reset" : "before"));
       stray_east_seen = 1'b1;
@@ -245,7 +251,8 @@ module rast_tile_tb;
     beats_taken++;
     last_gray_edge = edge_count;
     if (expected_beats.size() == 0) begin
-      if (!stray_gray_seen && !window_open)
+      if (power_up_edge) $display("[%0t] gray beat %08h taken on E1 of the power-up reset", $realtime, data);
+      else if (!stray_gray_seen && !window_open)
         fail($sformatf("gray beat %08h taken on edge %0d with no band of its own %s", data, edge_count,
                        resets_seen ? "since the last reset" : "expected"));
       stray_gray_seen = 1'b1;
@@ -287,6 +294,7 @@ module rast_tile_tb;
   function automatic void start_reset();
     in_reset = 1'b1;
     resets_seen = 1'b1;
+    reset_before = 1'b1;
     first_low_edge = edge_count;
     release_edge = -1;
     gray_at_reset = last_gray_edge == edge_count;
@@ -371,6 +379,8 @@ module rast_tile_tb;
 
   always @(posedge clk_core) begin
     edge_count++;
+    reset_falls = rst_n === 1'b0 && !in_reset;
+    power_up_edge = reset_falls && !reset_before;
     if (edge_count > first_low_edge) note_sweep();
     if (window_open) check_window();
     if (gap_watch) note_reads();
@@ -380,10 +390,15 @@ module rast_tile_tb;
       void'(source.pop_front());
     end
     if (chain_out_valid === 1'b1 && chain_out_ready === 1'b1) check_east(chain_out_data);
-    if (gray_valid === 1'b1 && gray_ready === 1'b1) check_gray(gray_data);
+    if (gray_valid === 1'b1 && gray_ready === 1'b1) begin
+      if (band_wait && !reset_falls)
+        fail($sformatf("gray beat %08h taken on %s (edge %0d), before the tile was sent a band", gray_data,
+                       reset_edge(edge_count), edge_count));
+      check_gray(gray_data);
+    end
 
     // What was taken on E1 still belongs to the time before the reset.
-    if (rst_n === 1'b0 && !in_reset) start_reset();
+    if (reset_falls) start_reset();
     else if (rst_n === 1'b1 && in_reset) begin
       in_reset = 1'b0;
       release_edge = edge_count;
@@ -541,6 +556,71 @@ module rast_tile_tb;
     wait_drained(4000, "bands after the last reset");
   endtask
 
+  task automatic test_power_up();
+    // A random power-up can leave the reset tree out of reset, the sweep under way and the drain idle
+    // with a beat in its output register. Every register behind the drain gate's enable and
+    // gray_valid is set, so that the enable is known at E1, and the sweep keeps the unknown front
+    // from being granted a swap. Each is released before E1 and keeps its value until the design
+    // next writes it.
+    force dut.u_reset_tree.rst_root = 1'b0;
+    force dut.u_reset_tree.rst_chain = 1'b0;
+    force dut.u_reset_tree.rst_control = 1'b0;
+    force dut.u_reset_tree.rst_front = 1'b0;
+    force dut.u_reset_tree.rst_merge = 1'b0;
+    force dut.u_reset_tree.rst_drain = 1'b0;
+    force dut.u_ctrl.sweep_active = 1'b1;
+    force dut.u_ctrl.sweep_address = 7'd77;
+    force dut.u_ctrl.drain_waiting = 1'b0;
+    force dut.u_ctrl.start_count = 4'd6;
+    force dut.u_drain.running = 1'b0;
+    force dut.u_drain.outstanding = 3'd0;
+    force dut.u_drain.stage_valid[1] = 1'b0;
+    force dut.u_drain.stage_valid[2] = 1'b0;
+    force dut.u_drain.stage_valid[3] = 1'b0;
+    force dut.u_drain.queue_write = 3'd5;
+    force dut.u_drain.queue_read = 3'd5;
+    force dut.u_drain.gray_valid = 1'b1;
+    force dut.u_drain.gray_data = 32'h5A3C_96E1;
+    #0.25;
+    release dut.u_reset_tree.rst_root;
+    release dut.u_reset_tree.rst_chain;
+    release dut.u_reset_tree.rst_control;
+    release dut.u_reset_tree.rst_front;
+    release dut.u_reset_tree.rst_merge;
+    release dut.u_reset_tree.rst_drain;
+    release dut.u_ctrl.sweep_active;
+    release dut.u_ctrl.sweep_address;
+    release dut.u_ctrl.drain_waiting;
+    release dut.u_ctrl.start_count;
+    release dut.u_drain.running;
+    release dut.u_drain.outstanding;
+    release dut.u_drain.stage_valid[1];
+    release dut.u_drain.stage_valid[2];
+    release dut.u_drain.stage_valid[3];
+    release dut.u_drain.queue_write;
+    release dut.u_drain.queue_read;
+    release dut.u_drain.gray_valid;
+    release dut.u_drain.gray_data;
+    if (dut.drain_clock_enable !== 1'b0 && dut.drain_clock_enable !== 1'b1)
+      fail($sformatf("drain gate enable is %b before E1", dut.drain_clock_enable));
+    if (gray_valid !== 1'b1) fail($sformatf("gray_valid is %b before E1, not the power-up beat", gray_valid));
+
+    // Shortest reset with a beat waiting
+    watch_reset = 1'b1;
+    band_wait = 1'b1;
+    pulse_reset(2);
+    $asserton(0, dut);
+    if (!gray_at_reset) fail("no gray beat on E1 of the power-up reset");
+    wait_open();
+    repeat (40) step();
+
+    // Bands after power-up
+    send_band(12);
+    wait_drained(4000, "first band after power-up");
+    send_band(20);
+    wait_drained(4000, "second band after power-up");
+  endtask
+
   task automatic test_band_gap();
     record_t first_band [$];
     record_t second_band [$];
@@ -629,6 +709,8 @@ module rast_tile_tb;
     wrong_beats = 0;
     watch_reset = 1'b0;
     in_reset = 1'b0;
+    reset_before = 1'b0;
+    band_wait = 1'b0;
     window_open = 1'b0;
     gap_watch = 1'b0;
     clear_image();
@@ -640,13 +722,18 @@ module rast_tile_tb;
     chain_out_ready = 1'b1;
     gray_ready = 1'b1;
     rst_n = 1'b0;
-    repeat (8) step();
-    $asserton(0, dut);
-    rst_n = 1'b1;
-    resets_seen = 1'b0;
-    wait_open();
+
+    // The power-up run makes its own first reset.
+    if (test_name != "power_up") begin
+      repeat (8) step();
+      $asserton(0, dut);
+      rst_n = 1'b1;
+      resets_seen = 1'b0;
+      wait_open();
+    end
 
     case (test_name)
+      "power_up": test_power_up();
       "tile_reset": test_tile_reset();
       "short_reset": test_short_reset();
       "band_gap": test_band_gap();
