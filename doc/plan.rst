@@ -456,7 +456,8 @@ enable, so every gated flop sees clock edges while reset is asserted.
 through a registered reset tree, which reaches them two edges after the pin.
 The ready and valid registers of the chain and gray ports also clear straight
 from the pin, so the ports close on the first edge that samples it low and
-nothing from before the reset leaves after it. After the reset the tile
+nothing from before the reset leaves after it. The gray port's valid register
+sits behind the drain's clock gate, so the pin also enters that gate's enable. After the reset the tile
 writes zero to all 128 words of both buffers (128 cycles, all four macros at
 once), because macro contents are never trusted after reset or power-up.
 ``chain_in_ready`` stays low during reset and the sweep.
