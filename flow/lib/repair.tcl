@@ -9,6 +9,15 @@ if {[info commands repair_hold] eq ""} {
   }
 }
 
+# SETUP REPAIR BEHIND THE TREE
+# The placement stage's arrangement (port buffers at their pins, memory-port
+# cells out of the chain lane) must survive the repairs after the tree.
+if {[info commands repair_setup_behind_tree] eq ""} {
+  proc repair_setup_behind_tree {} {
+    repair_timing -setup
+  }
+}
+
 # The kit's delay cells are barred with the other weak cells, but hold
 # repair takes them, since one gives the delay of two or three buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -166,7 +166,7 @@ puts "scan: [reorder_chains $results/scan_chains_placed.txt $results/scan_chains
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup
+repair_setup_behind_tree
 hold_repair $hold_margin
 global_connect
 

@@ -33,7 +33,7 @@ dict for {name target} [memory_clock_drivers] {
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_setup_behind_tree
 hold_repair $hold_margin
 global_connect
 detailed_placement

@@ -18,7 +18,7 @@ global_route -congestion_report_file $results/5_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_setup_behind_tree
 hold_repair $hold_margin
 global_connect
 detailed_placement
