@@ -163,6 +163,57 @@ estimate_parasitics -placement
 # SCAN ORDER
 source flow/lib/scan.tcl
 puts "scan: [reorder_chains $results/scan_chains_placed.txt $results/scan_chains.txt] scan inputs take a new driver"
+
+# SYNCHRONIZER STAGES
+# The shift constraints leave the clk_core scan enables free, so the crossing
+# search follows both inputs of every clk_core scan flop. A first stage whose
+# chain goes on to another register then feeds two flops, which the
+# synchronizer and reset schemes forbid. Each first stage is therefore
+# followed on its chain by its own second stage.
+set flops {}
+foreach flop [scan_flops] {
+  dict set flops [string map {\\ {}} [$flop getName]] $flop
+}
+set chains [read_chain_order $results/scan_chains.txt]
+set order_channel [open $results/scan_chains.txt w]
+set moved 0
+dict for {header names} $chains {
+  foreach name $names {
+    if {![regexp {^(.*\.u_sync[^.]*)\.meta(\[[0-9]+\])?(\$.*)$} $name -> prefix bit suffix]} continue
+    set second "$prefix.data_out$bit$suffix"
+    set first_index [lsearch -exact $names $name]
+    set second_index [lsearch -exact $names $second]
+    if {$second_index < 0 || $first_index == [llength $names] - 1 || $second_index == 0 || $second_index == [llength $names] - 1} {
+      error "$name cannot take its second stage next on its chain"
+    }
+    if {$second_index == $first_index + 1} continue
+    set names [lreplace $names $second_index $second_index]
+    set names [linsert $names [lsearch -exact $names $name]+1 $second]
+    incr moved
+  }
+  puts $order_channel $header
+  set previous ""
+  foreach name $names {
+    set flop [dict get $flops $name]
+    if {$previous ne ""} {
+      set output [$previous findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_[$previous getName]"]
+        $output connect $net
+      }
+      set input [$flop findITerm SI]
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+      }
+    }
+    puts $order_channel $name
+    set previous $flop
+  }
+}
+close $order_channel
+puts "scan: $moved synchronizer second stages moved behind their first stages"
 estimate_parasitics -placement
 
 # REPAIR
