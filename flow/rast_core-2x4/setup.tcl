@@ -28,6 +28,11 @@ set enable_trunk_y 102.0
 set clock_trunk_script flow/rast_core-2x4/clock_trunk.tcl
 set bank_clock_side west
 
+# LANE TILE SIDES
+# Each lane's tile side is held 6 um into the collector region from its tile's
+# gray pins during placement.
+set lane_side_offset 6.0
+
 # SCAN PORT RUNS
 set port_runs_script flow/rast_core-2x4/port_runs.tcl
 set port_run_buffer BUFx16f_ASAP7_75t_L

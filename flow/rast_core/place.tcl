@@ -32,6 +32,52 @@ foreach inst $port_run_cells {
   $inst setPlacementStatus PLACED
 }
 
+# LANE TILE SIDES
+# A lane's tile side (its gate, band masks, beat and credit counts, ready
+# flag and first forward stage) closes gray_valid and gray_ready within one
+# cycle, so it belongs beside its tile's gray pins. With the join at the east
+# end of the derivative's collector region, the placer drew every tile side
+# toward the join, up to 276 um from its tile. Where the floorplan sets an
+# offset, each tile side moves as one group to that distance from its tile's
+# gray_valid pin and is held there while the rest is placed again around it.
+if {$lane_side_offset ne ""} {
+  set sides {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_collector\.g_lane\[([0-9])\]\.u_slice\.(band_valid|band_bits|beat|credits|ready\$|u_tile_gate\.|forward_valid\[0\]|g_forward\[0\]\.|forward_data\[([0-9]|[12][0-9]|3[01])\]\$)} $name -> lane]} {
+      dict lappend sides $lane $inst
+    }
+  }
+  set held {}
+  dict for {lane cells} $sides {
+    set tile [$block findInst u_tile$lane]
+    lassign [iterm_location [$tile findITerm gray_valid]] pin_x pin_y
+    set side [expr {[$tile getOrient] eq "R180" ? 1 : -1}]
+    set target_x [$block micronsToDbu $pin_x]
+    set target_y [$block micronsToDbu [expr {$pin_y + $side * $lane_side_offset}]]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set shift_x [expr {$target_x - $sum_x / [llength $cells]}]
+    set shift_y [expr {$target_y - $sum_y / [llength $cells]}]
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+    puts [format "lanes: lane %d tile side, %d cells, moved %.1f um" $lane [llength $cells] [expr {hypot($shift_x, $shift_y) / [$block getDbUnitsPerMicron]}]]
+  }
+  global_placement -incremental -density $placement_density
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SCAN STITCH
 # The top's flops form chains of their own clock, after the tiles' chains.
 # Within a chain the flops of one clock gate follow each other, since a shift

@@ -149,6 +149,7 @@ set tile_chain_edges {south}
 set chain_port_edges {south north west east}
 
 set port_runs_script {}
+set lane_side_offset {}
 
 # CLOCK TRUNK
 set clock_trunk_script flow/rast_core/clock_trunk.tcl
