@@ -34,20 +34,61 @@ foreach inst $port_run_cells {
 
 # LANE TILE SIDES
 # A lane's tile side (its gate, band masks, beat and credit counts, ready
-# flag and first forward stage) closes gray_valid and gray_ready within one
-# cycle, so it belongs beside its tile's gray pins. With the join at the east
-# end of the derivative's collector region, the placer drew every tile side
-# toward the join, up to 276 um from its tile. Where the floorplan sets an
-# offset, each tile side moves as one group to that distance from its tile's
-# gray_valid pin and is held there while the rest is placed again around it.
+# flag, first forward stage and last credit stage) closes gray_valid and
+# gray_ready within one cycle, and takes its band mask from its hop of the
+# mask chain, so all of these belong beside its tile's gray pins. With the
+# join at the east end of the derivative's collector region, the placer drew
+# every tile side toward the join, up to 276 um from its tile. Where the
+# floorplan sets an offset, each tile side moves as one group to that
+# distance from its tile's gray_valid pin and is held there while the rest is
+# placed again around it.
 if {$lane_side_offset ne ""} {
   set sides {}
+  set credit_stages {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_collector\.g_lane\[([0-9])\]\.u_slice\.(band_valid|band_bits|beat|credits|ready\$|u_tile_gate\.|forward_valid\[0\]|g_forward\[0\]\.|forward_data\[([0-9]|[12][0-9]|3[01])\]\$)} $name -> lane]} {
+    if {[regexp {^u_collector\.g_lane\[([0-9])\]\.u_slice\.(band_valid|band_bits|beat|credits|ready\$|u_tile_gate\.|forward_valid\[0\]|g_forward\[0\]\.|forward_data\[([0-9]|[12][0-9]|3[01])\]\$)} $name -> lane]
+        || [regexp {^u_collector\.g_mask\[([0-9])\]\.} $name -> lane]} {
       dict lappend sides $lane $inst
+    } elseif {[regexp {^u_collector\.g_lane\[([0-9])\]\.u_slice\.credit_return\[([0-9])\]} $name -> lane stage]} {
+      dict lappend credit_stages $lane [list $stage $inst]
     }
   }
+  dict for {lane stages} $credit_stages {
+    dict lappend sides $lane [lindex [lsort -integer -index 0 $stages] end 1]
+  }
+
+  # The logic in front of each tile side's registers moves with them, since
+  # the incremental placement would leave it most of the way to the join.
+  set cones {}
+  dict for {lane cells} $sides {
+    set seen {}
+    foreach inst $cells {
+      dict set seen [$inst getName] 1
+    }
+    set frontier $cells
+    set cone {}
+    for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
+      set next {}
+      foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {![$iterm isInputSignal] || $net eq "NULL"} continue
+          foreach driver [$net getITerms] {
+            set source [$driver getInst]
+            if {![$driver isOutputSignal] || [dict exists $seen [$source getName]]} continue
+            dict set seen [$source getName] 1
+            if {[$source isBlock] || [regexp {^(SDF|DFF|ICG)} [[$source getMaster] getName]]} continue
+            lappend cone $source
+            lappend next $source
+          }
+        }
+      }
+      set frontier $next
+    }
+    dict set cones $lane $cone
+  }
+
   set held {}
   dict for {lane cells} $sides {
     set tile [$block findInst u_tile$lane]
@@ -64,13 +105,16 @@ if {$lane_side_offset ne ""} {
     }
     set shift_x [expr {$target_x - $sum_x / [llength $cells]}]
     set shift_y [expr {$target_y - $sum_y / [llength $cells]}]
-    foreach inst $cells {
+    foreach inst [concat $cells [dict get $cones $lane]] {
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+    }
+    foreach inst $cells {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
-    puts [format "lanes: lane %d tile side, %d cells, moved %.1f um" $lane [llength $cells] [expr {hypot($shift_x, $shift_y) / [$block getDbUnitsPerMicron]}]]
+    puts [format "lanes: lane %d tile side, %d registers and %d logic cells, moved %.1f um" $lane [llength $cells] \
+      [llength [dict get $cones $lane]] [expr {hypot($shift_x, $shift_y) / [$block getDbUnitsPerMicron]}]]
   }
   global_placement -incremental -density $placement_density
   foreach inst $held {
