@@ -72,3 +72,9 @@ built = "build/handoff/rast_core-2x4/*.sdc"
 [[rebuilt]]
 committed = "handoff/rast_core-2x4/*.txt"
 built = "build/handoff/rast_core-2x4/*.txt"
+
+# CROSSINGS IN SHIFT
+# Every read-data register of this layout shares its scan enable net with
+# clk_fab registers, whose enables the shift constraints hold at 1, so the
+# search finds no FIFO word crossing in shift and the row core's entry for
+# them would match nothing.

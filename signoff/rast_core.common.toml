@@ -73,10 +73,3 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].word"]
 to = ["u_fifo.read_data"]
 reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["u_fifo.g_entry[*].word"]
-to = ["u_fifo.read_data"]
-reason = "in scan shift every register loads its scan input, so no FIFO word is captured into read_data; the shift constraints hold the clk_fab scan enables and the entries' clock gates open, which the qualified scheme cannot follow"

@@ -62,3 +62,15 @@ built = "build/handoff/rast_core/*.sdc"
 [[rebuilt]]
 committed = "handoff/rast_core/*.txt"
 built = "build/handoff/rast_core/*.txt"
+
+# CROSSINGS IN SHIFT
+# On the layouts seen, the search follows a read-data register's data input
+# in shift only where its scan enable net drives no clk_fab register, whose
+# enable the shift constraints hold at 1. In this layout some read-data
+# registers have such a net, so the FIFO words show as crossings in shift.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_fifo.g_entry[*].word"]
+to = ["u_fifo.read_data"]
+reason = "in scan shift every register loads its scan input, so no FIFO word is captured into read_data; the shift constraints hold the clk_fab scan enables and the entries' clock gates open, which the qualified scheme cannot follow"
