@@ -671,8 +671,9 @@ Scan
 Every flop is a scan flop (SDFH) with a synchronous reset and a QN output
 only, so every stage of a chain inverts. ``scan_en`` is active high, with 1
 for shift and 0 for functional operation. The top has 65 chains between
-``scan_in[64:0]`` and ``scan_out[64:0]``. No chain crosses clocks, and none
-ends on the first stage of a synchronizer.
+``scan_in[64:0]`` and ``scan_out[64:0]``. No chain crosses clocks, none
+ends on the first stage of a synchronizer, and each first stage is followed
+on its chain by its own second stage.
 
 .. list-table::
    :header-rows: 1

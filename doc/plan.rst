@@ -783,7 +783,9 @@ Floorplan, south to north:
   region, and puts its chain input on its east side.
 - The collector region: the lanes, the join at its east end, the reset
   tree, the clock trunk, the ``scan_en`` spine and the scan port runs. It is
-  a placement region, not a plain channel.
+  a placement region, not a plain channel. The join draws every lane's tile
+  side east, so the placement holds each tile side 6 um from its tile's
+  ``gray_valid`` pin and places the rest around it.
 - The upper tile row: tiles 0 to 3 in R0, west to east, as in the row core.
 - Register-file row A, with the pairs of tiles 0 to 3, as in the row core.
 
