@@ -671,3 +671,83 @@ in the file named in the last column.
      - 0
      - 4458.0 (tile), 4195.2 (row core), 4235.3 (derivative)
      - ``release-1.3.1.rst``
+   * - testbench: the tile bench's power-up run on release 1.3.1's RTL and on the mended RTL
+     - a166468 (release 1.3.1's RTL), 1341b6b
+     - bench (fails before the drain gate mend, passes after it)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.3.2.rst``
+   * - tile layout 16, top layout 19, derivative layout 7
+     - 5d060b2
+     - final, hand-off views; the tile's clock stage placed the die again and moved its port buffers
+     - +19.8 (tile), +20.1 (row core), +20.4 (derivative)
+     - 0
+     - +12.3 (tile), +10.7 (row core), +13.9 (derivative)
+     - 0
+     - 0
+     - 4543 (tile, flow's report)
+     - ``release-1.3.2.rst``
+   * - tile layout 17, top layout 20, derivative layout 8
+     - f082328
+     - final, hand-off views
+     - +20.0 (tile), +20.2 (row core), +20.5 (derivative)
+     - 0
+     - +12.3 (tile), +12.5 (row core), +12.1 (derivative)
+     - 0
+     - 0
+     - 4550, 75273, 75394 (flow's reports, macros included at the tops)
+     - ``release-1.3.2.rst``
+   * - tile sign-off 18, top sign-off 19, derivative sign-off 6 (``--record``), project scripts
+     - 89428c0 (layouts of f082328)
+     - whole sign-off: SIGNOFF PASS for the tile and the row core, SIGNOFF FAIL for the derivative on its crossing check (a synchronizer's first stage feeding two flops in shift); every project script passed
+     - +27.4 (tile), +20.3 (row core), +22.2 (derivative)
+     - 0
+     - +12.1 (tile), +11.6 (row core), +12.1 (derivative)
+     -
+     - 0
+     - 4524.3 (tile), 4163.4 (row core), 4247.0 (derivative)
+     - ``release-1.3.2.rst``
+   * - top layout 21, derivative layout 9
+     - 344a044
+     - final; the row core's timing held, the derivative missed setup by 18.2 ps in the flow's timer
+     - +24.0 (row core), -18.2 (derivative)
+     - -50.2 (derivative)
+     - +12.3 (row core), +11.3 (derivative)
+     - 0
+     - 0
+     - 75260, 75393 (flow's reports)
+     - ``release-1.3.2.rst``
+   * - derivative layout 10
+     - 2b27e55
+     - final, hand-off views
+     - +20.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 75414 (flow's report)
+     - ``release-1.3.2.rst``
+   * - tile sign-off 19, top sign-off 20, derivative sign-off 7 (``--record``), project scripts
+     - a70f599 (tile layout 17, top layout 21, derivative layout 10)
+     - whole sign-off, SIGNOFF PASS at all three levels; the derivative's flat-timing script failed at SS on the router's extraction (-9.7 ps), every other script passed
+     - +27.4 (tile), +24.1 (row core), +20.6 (derivative)
+     - 0
+     - +12.1 (tile), +11.4 (row core), +13.5 (derivative)
+     -
+     - 0
+     - 4524.3 (tile), 4149.7 (row core), 4266.4 (derivative)
+     - ``release-1.3.2.rst``
+   * - derivative layout 11
+     - working tree after 2b27e55
+     - final; lanes' mask hops and last credit stages held too, logic left behind (-16.0 ps on the router's extraction)
+     - +14.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     -
+     - ``release-1.3.2.rst``
