@@ -23,15 +23,15 @@ flavour. Its placement, tree, routes, pins and views' ports are top layout
 16's, and the figures below that name top layout 16 hold for it, but for
 its hold, power and Vt mix, which the README gives.
 
-Release 1.3.1 mends five faults at the ports in the RTL and builds the tile
-and both tops again from RTL (tile layout 15, top layout 18, derivative
-layout 6; ``runs/release-1.3.1.rst``). The outline, pins, pin sides,
-budgets, floorplans, grids and clock structure are release 1.3's, and so are
-the hand-off views' ports. The committed views are release 1.3.1's. The
+Releases 1.3.1 and 1.3.2 mend faults at the ports in the RTL and build the
+tile and both tops again from RTL (tile layout 17, top layout 21, derivative
+layout 12; ``runs/release-1.3.1.rst``, ``runs/release-1.3.2.rst``). The
+outline, pins, pin sides, budgets, floorplans, grids and clock structure are
+release 1.3's, and so are the hand-off views' ports. The committed views are release 1.3.2's. The
 figures below that name an earlier run were measured on the layouts of that
-run and were not all measured again; the README gives release 1.3.1's
+run and were not all measured again; the README gives release 1.3.2's
 sign-off and script figures, and this document's clock, reset and scan
-figures name release 1.3.1's runs where they changed.
+figures name release 1.3.2's runs where they changed.
 
 Every figure names the run that made it, by its name in the run table
 (``runs/README.rst``). A figure that rests on the memories' typical-only views
@@ -121,8 +121,8 @@ Every budget counts from the mean clock arrival at the tile's registers, as
 the sign-off command counts it, and not from the clock pin. Once the tree is
 built, the constraints name the register nearest that mean as the reference
 of every budget (``u_merge.written_word[3][80]``, as ``make handoff``
-resolves it at SS). In tile sign-off 17 the mean arrival is 184.0 ps after the
-clock pin at SS, 133.7 ps at TT and 104.8 ps at FF.
+resolves it at SS). In tile sign-off 20 the mean arrival is 189.2 ps after the
+clock pin at SS, 137.5 ps at TT and 107.9 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,8 @@ Clock
 The tile has one clock tree from the south clock pin, built with the wire
 resistance of M5, on which it is routed. The targets are 350 ps insertion and
 80 ps skew. Below a BUFx12 root it uses buffers of at most 8 fingers. With
-its clock pin ideal the tile has 206.6 ps insertion and 9.9 ps skew at SS,
-and 117.2 ps and 8.5 ps at FF (clock script, tile layout 15). The mean late
+its clock pin ideal the tile has 211.4 ps insertion and 10.5 ps skew at SS,
+and 121.5 ps and 11.5 ps at FF (clock script, tile layout 17). The mean late
 arrival at its registers, counted from the pin, is 206.0 ps at SS, 148.8 ps at
 TT and 116.3 ps at FF (tile layout 14, each corner in a timer session of its
 own). The top clocks each register file at that arrival behind its tile's
@@ -400,9 +400,9 @@ A balanced trunk runs from ``clk_core`` at the middle of the south edge to
 the eight tile clock pins on M6 and M7, with a buffer at least every 150 um.
 With the tile's 350 ps, the 595 ps that the specification allows from the
 root to any flop left 245 ps to the tile pin. The routed trunk reaches the
-tile pins at 289.1 to 296.2 ps at SS, over that share, but the tile's tree
-takes at most 206.6 ps, so the latest flop sees the clock 504.3 ps after the
-root (top layout 18, clock script).
+tile pins at 284.8 to 294.0 ps at SS, over that share, but the tile's tree
+takes at most 211.4 ps, so the latest flop sees the clock 497.7 ps after the
+root (top layout 21, clock script).
 
 The register files' ``rclk`` and ``wclk`` are disconnected before the tree is
 built and hung on the register tree afterwards, at their tile's mean register
@@ -412,8 +412,8 @@ feed them. ``clk_fab`` has a small tree of its own in the feeder.
 
 The top's registers are balanced to the tiles' mean register arrival at FF,
 where hold binds. The tiles' path is mostly trunk wire and the top's mostly
-cells, so the two meet at FF only. In top layout 18 the top's registers are
-clocked 5.9 ps before the tiles' at FF and 4.3 ps after them at SS, on
+cells, so the two meet at FF only. In top layout 21 the top's registers are
+clocked 15.7 ps before the tiles' at FF and 3.7 ps before them at SS, on
 average over the top's gated and ungated groups (clock script). Because flat timing counts the outputs' budgets
 from the mean over all registers, each stage repairs the core clock's
 outputs against a hold budget tightened by the tiles' lead at FF, as it
@@ -556,17 +556,17 @@ that voltage.
      - Current (mA)
      - Run
    * - tile
-     - 12.11
-     - 17.3
-     - tile sign-off 17
+     - 12.22
+     - 17.5
+     - tile sign-off 20
    * - whole top, as signed off (estimate)
-     - 339.3
-     - 484.6
-     - top sign-off 18
+     - 340.1
+     - 485.8
+     - top sign-off 21
    * - of it, the eight tiles
-     - 96.9
-     - 138.4
-     - tile sign-off 17
+     - 97.7
+     - 139.6
+     - tile sign-off 20
    * - of it, the 34 memories' kit views (estimate)
      - 182.0
      - 260.0
@@ -576,19 +576,19 @@ that voltage.
      - 77.1
      - limits
    * - of it, the top's own cells
-     - 6.4
-     - 9.1
-     - top sign-off 18
+     - 6.3
+     - 9.0
+     - top sign-off 21
    * - whole top, memories at the specification's figures only (estimate)
-     - 157.3
-     - 224.6
+     - 158.1
+     - 225.8
      - the rows above
 
 The breakdown is in ``runs/release-1.2-layout.rst`` (Power), taken on top
 layout 16. At the signed-off figure each VDD pad carries about 11.0 mA on
-average. The routed top drops 1.437% (10.1 mV) on VDD at 339.3 mW, every
-tile counted at its own 12.11 mW (top sign-off 18, estimate). With the tile's
-0.060% that is 1.497%, within the specification's 2%. The figure counts each memory's kit view as well as
+average. The routed top drops 1.439% (10.1 mV) on VDD at 340.1 mW, every
+tile counted at its own 12.22 mW (top sign-off 21, estimate). With the tile's
+0.073% that is 1.512%, within the specification's 2%. The figure counts each memory's kit view as well as
 its specification figure, so the drop is pessimistic (see Known limits).
 
 Reset
@@ -714,7 +714,7 @@ on its chain by its own second stage.
      - 616
      - true
 
-The chains hold 50,984 flops (tile layout 15, top layout 18). After L shift cycles, ``scan_out`` shows the bit
+The chains hold 50,984 flops (tile layout 17, top layout 21). After L shift cycles, ``scan_out`` shows the bit
 that entered ``scan_in`` inverted L times, where L is the chain's length, so
 chains of odd length invert and chains of even length do not. Flop n of a
 chain, counted from ``scan_in``, takes the ``scan_in`` bit inverted n - 1
@@ -732,7 +732,7 @@ edge nearest each chain's first and last flop:
    :header-rows: 1
 
    * - Edge
-     - Ports (top layout 18)
+     - Ports (top layout 21)
    * - south
      - ``scan_in[56, 57, 59:62]``, ``scan_out[56:62]``
    * - north
@@ -751,23 +751,23 @@ The shift mode is defined by these conditions:
 
 ``scan_en`` is timed in shift mode at both levels, from the port through
 each tile's port buffer and trees to every scan enable and clock gate test
-enable. Timed flat on tile layout 15 and top layout 18 (flat-timing script),
-a change at the port reaches the last of them 539.3 ps later at SS and
-321.2 ps later at FF (640.1 ps and 396.3 ps in derivative layout 6). The
-test program must therefore hold ``scan_en`` steady for at least 641 ps,
+enable. Timed flat on tile layout 17 and top layout 21 (flat-timing script),
+a change at the port reaches the last of them 596.5 ps later at SS and
+365.5 ps later at FF (576.2 ps and 408.6 ps in derivative layout 12). The
+test program must therefore hold ``scan_en`` steady for at least 597 ps,
 plus its own skew to the pin, before the capture edge after the last shift
 and before the first shift edge after a capture. In the row core its worst
-setup slack is +7,207.8 ps at SS, against the 2.0 ns budget, and its worst
-hold slack +88.1 ps at SS and +56.9 ps at FF. Its 1,239 loads in the
-``clk_fab`` domain, timed against ``clk_fab``, keep +7,232.4 ps of setup at
-SS and +105.6 ps of hold at FF. Inside the tile alone the tree kept
+setup slack is +7,242.0 ps at SS, against the 2.0 ns budget, and its worst
+hold slack +97.1 ps at SS and +62.7 ps at FF. Its 1,239 loads in the
+``clk_fab`` domain, timed against ``clk_fab``, keep +7,282.8 ps of setup at
+SS and +108.3 ps of hold at FF. Inside the tile alone the tree kept
 +7,647 ps of setup and +125 ps (SS) and +71 ps (FF) of hold on tile layout
 14.
 
 The project's scan shift simulation shifted a walking 1, alternating bits and
 a random word through every chain and found each at its length with its
-inversion, 7 chains on tile layout 15 and 65 chains on top layout 18 and on
-derivative layout 6 with the tiles as routed netlists (895 shift cycles).
+inversion, 7 chains on tile layout 17 and 65 chains on top layout 21 and on
+derivative layout 12 with the tiles as routed netlists (895 shift cycles).
 
 Corners, derates and uncertainty
 --------------------------------
@@ -921,10 +921,11 @@ Earlier releases
 
 Release 1.0's views are those of its tag ``v1.0``, and release 1.1's, which
 carried reverse tone by an ECO on release 1.0's layouts, those of its tag
-``v1.1`` (``handoff/reverse_tone/`` there). Release 1.3.1's views replace
+``v1.1`` (``handoff/reverse_tone/`` there). Release 1.3.2's views replace
 release 1.3's with the same ports, and every functional pin where it was.
 The tile's scan description has six more flops (chains 0 and 3 of 790, the
-others of 791), and the top's own chain ports moved (Scan). Release 1.2's views had replaced those of 1.0 and
+others of 791), the top's own chain ports moved (Scan), and in the top's
+scan descriptions each synchronizer's second stage follows its first. Release 1.2's views had replaced those of 1.0 and
 1.1:
 
 - the tile's LEF keeps release 1.0's outline, pins and pin order; its
@@ -943,11 +944,11 @@ Two-row derivative (``rast_core-2x4``)
 Release 1.3 adds a second layout of the same top, ``rast_core-2x4``, for a
 slot of at most 600 x 240 um. Its netlist, ports, port budgets, modes,
 function and tile are the row core's: the RTL is the same, the tile is
-release 1.2's tile with its views, and every budget and clock target of the
+the same tile with the same views, and every budget and clock target of the
 sections above holds unchanged. The block keeps the cell name ``rast_core``,
 and its views stand in ``handoff/rast_core-2x4/`` under the derivative's
 name. Only its outline, pin placement, clock latencies, chain lengths and
-supply differ, as below (derivative layout 6, derivative sign-off 5 and the
+supply differ, as below (derivative layout 12, derivative sign-off 9 and the
 project's scripts on that layout, unless a section names another run).
 
 Outline and instances
@@ -1038,14 +1039,14 @@ Clock
 
 ``clk_core`` enters at the middle of the east edge and reaches the tiles
 over an H in the collector region, with equal branches to the two tiles of
-each column. At SS the trunk reaches the tile pins at 280.2 to 284.1 ps and
-the means of the top's own gated and ungated groups lie at 449.5 to 477.4 ps
-(468.2 ps over all of them). The latest flop sees the clock 513.8 ps after
-the root, against 595 ps, and the tiles' registers spread 13.9 ps at SS and
-11.3 ps at FF, against 100 ps (clock script). The balance aims the top's
-registers a little after the tiles' at FF (0.4 ps before on the routed
-layout), so at SS they come 26.1 ps after the tiles' on average. The
-register files are clocked within 16.6 ps (SS) and 6.2 ps (FF) of their
+each column. At SS the trunk reaches the tile pins at 281.1 to 283.5 ps and
+the means of the top's own gated and ungated groups lie at 478.7 to 500.0 ps
+(486.0 ps over all of them). The latest flop sees the clock 535.8 ps after
+the root, against 595 ps, and the tiles' registers spread 13.2 ps at SS and
+13.1 ps at FF, against 100 ps (clock script). The balance aims the top's
+registers a little after the tiles' at FF (5.6 ps after on the routed
+layout), so at SS they come 37.8 ps after the tiles' on average. The
+register files are clocked within 22.2 ps (SS) and 8.3 ps (FF) of their
 tile's mean register arrival, in both rows. The views'
 arrival files (``rast_core_*.arrival`` in the build) give these figures per
 corner.
@@ -1058,9 +1059,9 @@ The chains are the row core's in number and clock: 56 tile chains of 790 and
 ``clk_fab`` of 615 and 616 (50,984 flops, 895 shift cycles in the scan
 simulation, 65 of 65 chains passing). The top's chain order differs from the
 row core's, so the scan description in ``handoff/rast_core-2x4/`` is the one
-to use. A change at ``scan_en`` reaches the last scan enable 640.1 ps later
-at SS and 396.3 ps later at FF (flat-timing script, derivative layout 6), so
-the test program must hold ``scan_en`` steady for at least 641 ps around
+to use. A change at ``scan_en`` reaches the last scan enable 576.2 ps later
+at SS and 408.6 ps later at FF (flat-timing script, derivative layout 12), so
+the test program must hold ``scan_en`` steady for at least 577 ps around
 each capture.
 
 Power
@@ -1072,10 +1073,10 @@ tiles' edges, and the bumps of the row core's plan (VDD and VSS each on a
 outline. The VSS pads centred on the south edge feed the part of their M9
 strap that lies in the core, since register-file row B stands at that edge.
 ``signoff/rast_core-2x4.sources.toml`` lists the feed points. As the
-sign-off command counts it, the derivative draws 338.78 mW at TT on the
-normal-tone workload (the tiles 96.9 mW, the macros' kit views and the
-specification's figures most of the rest), and drops 1.440% on VSS and
-1.150% on VDD (estimates, derivative sign-off 5), against the top's 1.6%.
+sign-off command counts it, the derivative draws 339.80 mW at TT on the
+normal-tone workload (the tiles 97.7 mW, the macros' kit views and the
+specification's figures most of the rest), and drops 1.441% on VSS and
+1.151% on VDD (estimates, derivative sign-off 9), against the top's 1.6%.
 
 Views
 ~~~~~
@@ -1129,18 +1130,26 @@ Open items
 mutants that survive the default draws, each with its reason. The README's
 open items are the limits above and these:
 
-- The row core has 24,429 placed cells of its own after routing (top layout
-  18) and the derivative 24,564 (derivative layout 6), against the plan's
-  12,000. Of them 1,306 and 920 are hold buffers, repaired to a 10 ps
-  margin, and 1,138 and 1,280 the router's slew buffers on nets into or over
+- The row core has 24,349 placed cells of its own after routing (top layout
+  21) and the derivative 25,220 (derivative layout 12), against the plan's
+  12,000. Of them 1,066 and 942 are hold buffers, repaired to a 10 ps
+  margin, and 953 and 2,387 the router's slew buffers on nets into or over
   the tiles and macros.
 - The top's registers are balanced to the tiles' at FF (Top, Clock). In the
   derivative the balance aims them 15 ps after the tiles' at FF on the
-  placement's estimate. Routed (derivative layout 6) they come 0.4 ps before
-  the tiles' at FF and 26.1 ps after them at SS on average.
+  placement's estimate. Routed (derivative layout 12) they come 5.6 ps after
+  the tiles' at FF and 37.8 ps after them at SS on average.
 - The memories' clocks hang on hand-hung buffers, and the hold budget of the
   core clock's outputs follows the tiles' lead at FF as each stage measures
   it on its layout (Top, Clock).
 - The timing views, the hand-off SPEF and the flat-timing script read the
-  router's extraction of the final layout, while the hold ECO and sign-off
-  read OpenROAD's (``runs/top-hold-fast.rst``).
+  router's extraction of the final layout, while the hold ECO, the leakage
+  stage and sign-off read OpenROAD's (``runs/top-hold-fast.rst``). On the
+  lanes' long wires the router's extraction reads up to about 30 ps slower:
+  the derivative's flat setup at SS is +7.4 ps against sign-off's +22.0 ps,
+  and the row core's +9.5 ps against +24.1 ps.
+- Each lane's tile side should stand under its tile (plan, Collector). In
+  the row core the placer draws the tile sides toward the join at the
+  middle, lane 0's about 200 um east of its tile's middle, and the gray port's
+  wires carry the router's slew buffers. The derivative holds its tile sides
+  beside their tiles by placement; the row core has no such step yet.
