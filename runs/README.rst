@@ -751,3 +751,43 @@ in the file named in the last column.
      - 0
      -
      - ``release-1.3.2.rst``
+   * - derivative layout 12
+     - 4373533
+     - final, hand-off views
+     - +21.9
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 75428 (flow's report)
+     - ``release-1.3.2.rst``
+   * - derivative sign-off 8 (``--record``), the derivative's project scripts
+     - d5d5cee (derivative layout 12)
+     - whole sign-off, SIGNOFF FAIL on the shared shift-mode FIFO crossing entry alone (moved to the row core in d16c611, after which the check passed); every derivative script passed
+     - +22.0
+     - 0
+     - +11.8
+     -
+     - 0
+     - 4280.7
+     - ``release-1.3.2.rst``
+   * - first release run on a clean clone of 2426880 (stopped after the tile's sign-off)
+     - 2426880
+     - build (layouts equal to the working checkout's, DEF for DEF), tile sign-off with no lock to compare
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.3.2.rst``
+   * - release 1.3.2: tile sign-off 20, top sign-off 21 and derivative sign-off 9 at the release bars on a clean clone
+     - 424041f
+     - build, hand-off views, sign-off of all three configurations (SIGNOFF PASS), every project script
+     - +27.4 (tile), +24.1 (row core), +22.0 (derivative)
+     - 0
+     - +12.1 (tile), +11.4 (row core), +11.8 (derivative)
+     -
+     - 0
+     - 4524.3 (tile), 4149.7 (row core), 4280.7 (derivative)
+     - ``release-1.3.2.rst``

@@ -20,105 +20,115 @@ the gray stream, clock and scan pins are on the south edge. The routed tops
 are in `doc/images/rast_core_routed.png` and
 `doc/images/rast_core-2x4_routed.png`.
 
-**Status: signed off, release 1.3.1.** Release 1.3.1 mends five faults at
-the ports of the tile and the core in the RTL and rebuilds the tile and both
-tops from RTL (`runs/release-1.3.1.rst`). On a clean clone with an empty
-build folder, `make signoff` with the release bars built tile layout 15, top
-layout 18 and derivative layout 6 and gave SIGNOFF PASS for `rast_tile`,
-`rast_core` and `rast_core-2x4`, with every goal met, and every project
-script passed. Its record check found every main figure within 2% of
-`runs/signoff.csv`. The open items below are limits of what was checked,
-and none stands in the way of the verdicts.
+**Status: signed off, release 1.3.2.** Release 1.3.2 opens the tile's drain
+clock gate on the `rst_n` pin, so that the gray port closes on a 2-cycle
+reset from any power-up state, and rebuilds the tile and both tops from RTL
+(`runs/release-1.3.2.rst`). On a clean clone with an empty build folder,
+`make signoff` with the release bars built tile layout 17, top layout 21 and
+derivative layout 12 and gave SIGNOFF PASS for `rast_tile`, `rast_core` and
+`rast_core-2x4`, with every goal met, and every project script passed. Its
+record check found every main figure within 2% of `runs/signoff.csv`. The
+open items below are limits of what was checked, and none stands in the way
+of the verdicts.
 
-**RTL freeze** was declared at commit 0dea1c5 (`runs/rtl-freeze.rst`). Two
+**RTL freeze** was declared at commit 0dea1c5 (`runs/rtl-freeze.rst`). Three
 changes came after it: release 1.1's reverse tone, applied into the sources
-for release 1.2, whose reason is release 1.1's signed-off function, and
-release 1.3.1's five port mends, whose reasons are the faults that its new
-testbench runs show on release 1.3's RTL. The tile's outline for the limits
-is 121.5 x 60.75 um (7,381.1 um2), which release 1.3.1's netlist fills to
-58.96% of its core at the floorplan.
+for release 1.2, whose reason is release 1.1's signed-off function, release
+1.3.1's five port mends and release 1.3.2's drain gate mend, whose reasons
+are the faults that their new testbench runs show on the RTL before them.
+The tile's outline for the limits is 121.5 x 60.75 um (7,381.1 um2), which
+release 1.3.2's netlist fills to 58.96% of its core at the floorplan.
 
 ## Targets
 
 Each figure names the run that made it. The runs and their records are in
 `runs/`. "Estimate" marks a figure that rests on the macros' typical-only
-views. Tile layout 15 and top layout 18 are release 1.3.1's tile and row
+views. Tile layout 17 and top layout 21 are release 1.3.2's tile and row
 core; the derivative's targets are under Two-row derivative.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | tile sign-off 17 (release 1.3.1 run, tile layout 15) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS at the release bars, 32 checks | top sign-off 18 (release 1.3.1 run, top layout 18) |
-| Clock, tile | 1.0 GHz at SS, hold at SS and FF, 5% OCV | setup +27.6 ps, hold +12.2 ps | tile sign-off 17 |
-| Clock, top | as the tile | setup +20.8 ps, hold +33.8 ps at SS and +13.2 ps at FF (estimate) | top sign-off 18 |
-| Throughput | at least 63 pixels per cycle | 64.00 in the workload (normal and reverse tone); 64.00 in the band-rate run | tile sign-off 17, top sign-off 18 (bench workloads); `make bench-more` (band-rate run, RTL) |
-| Tile cells | about 24,000 | 25,299 synthesized, 28,742 placed | tile sign-off 17; `make handoff` on tile layout 15 |
-| Top own cells | about 12,000 | 15,723 synthesized, 24,429 placed | top sign-off 18; `make handoff` on top layout 18 |
-| Placed cells, whole core | about 204,000, corrected to about 275,000 (plan, Sizing) | 254,365 placed without taps | `make handoff` cell counts, tile layout 15 and top layout 18 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks | tile sign-off 20 (release 1.3.2 run, tile layout 17) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS at the release bars, 32 checks | top sign-off 21 (release 1.3.2 run, top layout 21) |
+| Clock, tile | 1.0 GHz at SS, hold at SS and FF, 5% OCV | setup +27.4 ps, hold +12.1 ps | tile sign-off 20 |
+| Clock, top | as the tile | setup +24.1 ps, hold +36.7 ps at SS and +11.4 ps at FF (estimate) | top sign-off 21 |
+| Throughput | at least 63 pixels per cycle | 64.00 in the workload (normal and reverse tone); 64.00 in the band-rate run | tile sign-off 20, top sign-off 21 (bench workloads); `make bench-more` (band-rate run, RTL) |
+| Tile cells | about 24,000 | 25,331 synthesized, 29,150 placed | tile sign-off 20; `make handoff` on tile layout 17 |
+| Top own cells | about 12,000 | 15,723 synthesized, 24,349 placed | top sign-off 21; `make handoff` on top layout 21 |
+| Placed cells, whole core | about 204,000, corrected to about 275,000 (plan, Sizing) | 257,549 placed without taps | `make handoff` cell counts, tile layout 17 and top layout 21 |
 | Evaluators per edge | 2 to 4 | 2 | tile synthesis (983bce3) |
-| Tile utilization | 58% | 58.96% at the floorplan, 64.1% routed | tile layout 15, tile sign-off 17 |
-| SLVT share | at most 25% of cells | tile 0.8%, top 0.0% routed (RVT 65.7% and 85.8%) | tile layout 15, top layout 18 (Vt script) |
-| Tile insertion and skew | 350 ps, 80 ps | 206.6 ps, 9.9 ps at SS | tile layout 15 (clock script) |
-| Root to flop, skew across tiles | 595 ps, 100 ps | 504.3 ps, 16.8 ps at SS | top layout 18 (clock script) |
-| Macro clock alignment | 30 ps from the tile's mean register arrival | 14.2 ps at SS, 5.3 ps at FF | top layout 18 (clock script) |
-| Tile channels | at most 10 um | 5.22 um | top layout 18 (channel script) |
-| Static drop, tile | 0.4% | 0.060% (0.42 mV) | tile sign-off 17 |
-| Static drop, top | 1.6% | 1.437% on VDD (10.1 mV) at 339.3 mW (estimate) | top sign-off 18 |
-| Liberty against the tile's arcs | 5 ps at SS, TT, FF | 0.6, 0.4, 0.4 ps over 1,836 figures | tile layout 15 (flat-timing script) |
-| Liberty against the top's own arcs | 5 ps at SS, TT, FF (as the tile's) | 1.3, 0.7, 0.7 ps over 1,052 figures | top layout 18 (flat-timing script) |
-| Models against flat timing | 10 ps at every boundary endpoint | 1.2 ps at SS, 0.9 ps at FF over 14,392 figures (functional) and 14,408 (shift) | top layout 18 (flat-timing script) |
-| Flat timing | no miss at SS and FF, both modes | setup +2.6 ps, hold +31.8 ps at SS; hold +12.2 ps at FF, on the router's extraction; the `clk_fab` scan enables +105.6 ps of hold at FF | top layout 18 (flat-timing script) |
-| Scan shift | every chain shifts | 7 tile chains and 65 top chains (50,984 flops) pass | tile layout 15, top layout 18 (scan script) |
-| Four-state reset | no control output unknown after reset, every tone register known | pass at the top RTL, the tile RTL and the routed tile | reset simulation (tile layout 15) |
-| Hand-off views | rebuilt from committed files | LEF, Liberty, SDC, scan, supply and cell counts equal to a fresh build, 9 of 9 at each level | tile sign-off 17, top sign-off 18 (rebuilt check) |
-| Own checks seen to fail | a planted fault for each | 4 of 4 at the tile, 5 of 5 at the top | tile sign-off 17, top sign-off 18 (faults check) |
-| Mutants caught | survivors get better tests | tile 90% (95% in control logic), top 93% (90%) | tile sign-off 17, top sign-off 18 (default draws); survivors in `tb/README.rst` |
+| Tile utilization | 58% | 58.96% at the floorplan, 65.1% routed | tile layout 17, tile sign-off 20 |
+| SLVT share | at most 25% of cells | tile 1.3%, top 0.0% routed (RVT 67.4% and 85.1%) | tile layout 17, top layout 21 (Vt script) |
+| Tile insertion and skew | 350 ps, 80 ps | 211.4 ps, 10.5 ps at SS | tile layout 17 (clock script) |
+| Root to flop, skew across tiles | 595 ps, 100 ps | 497.7 ps, 19.4 ps at SS | top layout 21 (clock script) |
+| Macro clock alignment | 30 ps from the tile's mean register arrival | 19.6 ps at SS, 6.2 ps at FF | top layout 21 (clock script) |
+| Tile channels | at most 10 um | 5.22 um | top layout 21 (channel script) |
+| Static drop, tile | 0.4% | 0.073% (0.51 mV) | tile sign-off 20 |
+| Static drop, top | 1.6% | 1.439% on VDD (10.1 mV) at 340.1 mW (estimate) | top sign-off 21 |
+| Liberty against the tile's arcs | 5 ps at SS, TT, FF | 0.5, 0.4, 0.4 ps over 1,836 figures | tile layout 17 (flat-timing script) |
+| Liberty against the top's own arcs | 5 ps at SS, TT, FF (as the tile's) | 1.3, 0.7, 0.7 ps over 1,052 figures | top layout 21 (flat-timing script) |
+| Models against flat timing | 10 ps at every boundary endpoint | 1.0 ps at SS, 0.8 ps at FF over 14,392 figures (functional) and 14,408 (shift) | top layout 21 (flat-timing script) |
+| Flat timing | no miss at SS and FF, both modes | setup +9.5 ps, hold +30.6 ps at SS; hold +12.3 ps at FF, on the router's extraction; the `clk_fab` scan enables +108.3 ps of hold at FF | top layout 21 (flat-timing script) |
+| Scan shift | every chain shifts | 7 tile chains and 65 top chains (50,984 flops) pass | tile layout 17, top layout 21 (scan script) |
+| Four-state reset | no control output unknown after reset, every tone register known | pass at the top RTL, the tile RTL and the routed tile | reset simulation (tile layout 17) |
+| Hand-off views | rebuilt from committed files | LEF, Liberty, SDC, scan, supply and cell counts equal to a fresh build, 9 of 9 at each level | tile sign-off 20, top sign-off 21 (rebuilt check) |
+| Own checks seen to fail | a planted fault for each | 4 of 4 at the tile, 5 of 5 at the top | tile sign-off 20, top sign-off 21 (faults check) |
+| Mutants caught | survivors get better tests | tile 90% (95% in control logic), top 93% (90%) | tile sign-off 20, top sign-off 21 (default draws); survivors in `tb/README.rst` |
 
-The closest margins are the row core's flat setup at SS on the router's
-extraction (+2.6 ps, against +20.8 ps in sign-off), the tops' hold at FF
-(+13.2 ps in the row core and +11.8 ps in the derivative), their static drop
-(1.437% and 1.440% against 1.6%), the tile's hold (+12.2 ps) and the
-derivative's chain turn (+23.9 ps). The worst paths of each class of release
-1.3's layouts, with what limits it, are in `runs/worst-paths.rst`.
+The closest margins are the tops' flat setup at SS on the router's
+extraction (+9.5 ps in the row core and +7.4 ps in the derivative, against
++24.1 ps and +22.0 ps in sign-off), their hold at FF (+11.4 ps and
++11.8 ps), their static drop (1.439% and 1.441% against 1.6%), the tile's
+hold (+12.1 ps) and the tile's power (12.22 mW against the goal of
+12.30 mW). The worst paths of each class of release 1.3's layouts, with
+what limits it, are in `runs/worst-paths.rst`.
 
-## Release 1.3.1
+## Release 1.3.2
 
-Release 1.3.1 mends five faults at the ports, each in the RTL, each with a
-testbench run that fails on release 1.3's RTL and passes on the mended one
-(`runs/release-1.3.1.rst`):
+The tile's gray port valid register clears from the `rst_n` pin, but it sat
+behind the drain's clock gate, whose enable took only the registered reset.
+A power-up state with a beat in that register and an idle drain let the
+beat leave inside and after a 2-cycle reset. The pin now enters the drain
+gate's enable (plan, Clock gating and reset). The tile bench's run
+`+test=power_up` sets that power-up state. It fails on release 1.3.1's RTL,
+with the beat taken on the second and third edges, and passes on release
+1.3.2's (`runs/release-1.3.2.rst`). It runs in `make bench-more` with the
+other tile runs.
 
-- The tile's `chain_in_ready`, `chain_out_valid` and `gray_valid` clear from
-  the `rst_n` pin as well as from the registered reset, so no transfer takes
-  place after the first edge that samples the pin low (interface
-  specification, Tile ports).
-- Two assertions that read `$past` no longer reach back across a reset, so a
-  legal 2-cycle reset fires none.
-- Each record carries its band's buffer, and the next band's first pass
-  issues on the swap grant's own edge, so a band boundary costs no stepper
-  cycle (a band every 192 cycles with bins of 192 spans, against 196).
-- The FIFO's write side clears its pointer only once the read side is seen in
-  reset, so no stale word is read whatever the handshake's crossing delays.
-- The broadcaster sends a band's mask to the collector after its last part,
-  so no beat of a band leaves before its `fab_tlast` (interface
-  specification, Serializer stream).
+The rebuild from RTL showed three faults of the layout flow, each mended in
+this release:
 
-The new runs are `+test=band_rate`, `+test=disabled_split` and
-`+test=fifo_reset` of `rast_tb` and the tile bench `rast_tile_tb`
-(`+test=tile_reset`, `short_reset`, `band_gap`), all in `make bench-more`
-on the RTL (`tb/README.rst`), since the sign-off command takes twelve runs a
-configuration. The goals hold as before: the tile draws 12.11 mW at TT
-(at most 12.30), the row core 339.25 mW and the derivative 338.78 mW as the
-command counts them (at most 343.0, estimates).
+- The router's setup repair behind the clock tree placed the tile again
+  when it found the die crowded, and moved port buffers up to 52 um from
+  their pins. The views' pin capacitance rose to 14.5 fF, and the row core
+  took 908 more slew buffers. The repairs behind the tree now keep the
+  placement (`tools/README.rst`).
+- The derivative's crossing check failed in shift mode on a reset
+  synchronizer's first stage that fed another register along its scan
+  chain. In both tops each synchronizer's second stage now follows its
+  first stage on the chain.
+- The derivative's lane tile sides had been drawn toward the join, up to
+  276 um from their tiles, and one of its layouts missed setup by 18.2 ps.
+  Its placement now holds each lane's tile side, with its mask hop, last
+  credit stage and logic, beside its tile.
 
-**Release run.** On a fresh clone of b41333e with an empty build
-folder, `make signoff SIGNOFF_FLAGS='--release -j 7'` rebuilt all three
-levels and their hand-off views in 62 minutes 43 seconds in all, which came out equal to the committed ones,
-and gave SIGNOFF PASS `rast_tile` (30 checks, tile sign-off 17),
-`rast_core` (32 checks, top sign-off 18) and `rast_core-2x4`
-(32 checks, derivative sign-off 5), and every project script passed
-(`runs/release-1.3.1.rst`). CI (`make ci` through `.ci/run` on a clean clone of b41333e with an empty
-home folder, at a lower priority beside the release run's build) passed 14
-of 14 steps in 14 minutes 19 seconds.
+The shift-mode crossing entry for the FIFO words moved to the row core's
+configuration, since in the derivative's layout the search finds no such
+crossing. The goals hold: the tile draws 12.22 mW at TT (at most 12.30), the
+row core 340.07 mW and the derivative 339.80 mW as the command counts them
+(at most 343.0, estimates), and the derivative places 25,220 cells of its
+own (at most 26,000). The tile places 29,150 cells, 150 over release 1.2's
+goal of 29,000, and the whole core 257,549, under that release's 258,000.
+
+**Release run.** On a fresh clone of 424041f with an empty build folder,
+`make signoff SIGNOFF_FLAGS='--release -j 7'` rebuilt all three levels and
+their hand-off views in 49 minutes 8 seconds in all, which came out equal to
+the committed ones, and gave SIGNOFF PASS `rast_tile` (30 checks, tile
+sign-off 20), `rast_core` (32 checks, top sign-off 21) and `rast_core-2x4`
+(32 checks, derivative sign-off 9), and every project script passed
+(`runs/release-1.3.2.rst`). CI (`make ci` through `.ci/run` on a clean clone
+of 2426880 with an empty home folder, at a lower priority beside a first
+release build) passed 14 of 14 steps in 10 minutes 44 seconds.
 
 ## Two-row derivative
 
@@ -138,31 +148,31 @@ OpenROAD's extraction, the one that sign-off reads
 
 | Target | Specification | `rast_core-2x4` | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 32 checks | derivative sign-off 5 (release 1.3.1 run, derivative layout 6) |
-| Outline | within 600 x 240 um | 555.84 x 239.616 um | floorplan check, derivative layout 6 |
-| Die area | at most 134,000 um2 | 133,188 um2 | derivative sign-off 5 (goal) |
-| Clock | 1.0 GHz at SS, hold at SS and FF | setup +20.8 ps, hold +36.4 ps at SS and +11.8 ps at FF (estimate) | derivative sign-off 5 |
-| Throughput | at least 63 pixels per cycle | 64.00 | derivative sign-off 5 (bench) |
-| Top's own placed cells | at most 26,000 (goal) | 24,564, 254,500 with the tiles | derivative sign-off 5 (goal), `make handoff` |
-| Power as the command counts it | at most 343.0 mW (goal) | 338.78 mW (estimate) | derivative sign-off 5 (goal) |
-| Static drop | 1.6% at the top | 1.440% on VSS, 1.150% on VDD (estimate) | derivative sign-off 5 |
-| SLVT share | at most 25% | 0.0% routed (RVT 86.1%) | derivative layout 6 (Vt script) |
-| Root to flop, skew across tiles | 595 ps, 100 ps | 513.8 ps, 13.9 ps at SS | derivative layout 6 (clock script) |
-| Macro clock alignment | 30 ps, both rows | 16.6 ps at SS, 6.2 ps at FF | derivative layout 6 (clock script) |
-| Channels within rows | at most 10 um | 5.22 um | derivative layout 6 (channel script) |
-| Block pins on track | every pin of every block | 14,606 of 14,606 | derivative layout 6 (floorplan check) |
-| Models against flat timing | 10 ps at every boundary endpoint, R180 tiles included | 1.3 ps at SS, 0.9 ps at FF over 14,392 figures (functional) and 14,408 (shift) | derivative layout 6 (flat-timing script) |
-| Liberty against the top's own arcs | 5 ps at SS, TT, FF | 1.3, 0.8, 0.6 ps over 1,052 figures | derivative layout 6 (flat-timing script) |
-| Flat timing | no miss at SS and FF, both modes | setup +5.1 ps, hold +29.6 ps at SS, +12.0 ps at FF | derivative layout 6 (flat-timing script) |
-| Scan shift | every chain shifts | 65 chains, 50,984 flops, 895 cycles | derivative layout 6 (scan script) |
-| Hand-off views | rebuilt from committed files | 9 of 9 | derivative sign-off 5 (rebuilt check) |
-| Own checks seen to fail | a planted fault for each | 5 of 5 | derivative sign-off 5 (faults check) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 32 checks | derivative sign-off 9 (release 1.3.2 run, derivative layout 12) |
+| Outline | within 600 x 240 um | 555.84 x 239.616 um | floorplan check, derivative layout 12 |
+| Die area | at most 134,000 um2 | 133,188 um2 | derivative sign-off 9 (goal) |
+| Clock | 1.0 GHz at SS, hold at SS and FF | setup +22.0 ps, hold +36.3 ps at SS and +11.8 ps at FF (estimate) | derivative sign-off 9 |
+| Throughput | at least 63 pixels per cycle | 64.00 | derivative sign-off 9 (bench) |
+| Top's own placed cells | at most 26,000 (goal) | 25,220, 258,420 with the tiles | derivative sign-off 9 (goal), `make handoff` |
+| Power as the command counts it | at most 343.0 mW (goal) | 339.80 mW (estimate) | derivative sign-off 9 (goal) |
+| Static drop | 1.6% at the top | 1.441% on VSS, 1.151% on VDD (estimate) | derivative sign-off 9 |
+| SLVT share | at most 25% | 0.0% routed (RVT 86.2%) | derivative layout 12 (Vt script) |
+| Root to flop, skew across tiles | 595 ps, 100 ps | 535.8 ps, 13.2 ps at SS | derivative layout 12 (clock script) |
+| Macro clock alignment | 30 ps, both rows | 22.2 ps at SS, 8.3 ps at FF | derivative layout 12 (clock script) |
+| Channels within rows | at most 10 um | 5.22 um | derivative layout 12 (channel script) |
+| Block pins on track | every pin of every block | 14,606 of 14,606 | derivative layout 12 (floorplan check) |
+| Models against flat timing | 10 ps at every boundary endpoint, R180 tiles included | 0.9 ps at SS, 0.6 ps at FF over 14,392 figures (functional) and 14,408 (shift) | derivative layout 12 (flat-timing script) |
+| Liberty against the top's own arcs | 5 ps at SS, TT, FF | 1.4, 0.9, 0.8 ps over 1,052 figures | derivative layout 12 (flat-timing script) |
+| Flat timing | no miss at SS and FF, both modes | setup +7.4 ps, hold +30.6 ps at SS, +12.2 ps at FF | derivative layout 12 (flat-timing script) |
+| Scan shift | every chain shifts | 65 chains, 50,984 flops, 895 cycles | derivative layout 12 (scan script) |
+| Hand-off views | rebuilt from committed files | 9 of 9 | derivative sign-off 9 (rebuilt check) |
+| Own checks seen to fail | a planted fault for each | 5 of 5 | derivative sign-off 9 (faults check) |
 
 The chain's turn is timed at the top through the tiles' models. Its worst
-path is a data bit from tile 3 to tile 4 (`chain_out_data[99]`) at +23.9 ps
-of setup, the ready net from tile 4 back to tile 3 keeps +99.6 ps, and the
-turn's worst hold is +140.8 ps at FF on `chain_in_valid` (derivative
-sign-off 5). Release 1.3's figures for the same nets were +51.0, +154.9 and
+path is a data bit from tile 3 to tile 4 (`chain_out_data[89]`) at +62.7 ps
+of setup, the ready net from tile 4 back to tile 3 keeps +103.3 ps, and the
+turn's worst hold is +145.9 ps at FF on `chain_in_data[1]` (derivative
+sign-off 9). Release 1.3's figures for the same nets were +51.0, +154.9 and
 +157.8 ps (derivative sign-off 2, `runs/worst-paths.rst`).
 
 ## Release 1.2
@@ -245,6 +255,7 @@ the release bars), as the README of that commit says.
 | 1.2 | 42472b8 | both levels built again from RTL with reverse tone, with power and area recovery (`runs/release-1.2.rst`) | `make signoff` |
 | 1.3 | 45ab4fc (the release run's; the commits after it add records and CI steps) | release 1.2's tile, the row core with the hold ECO on sign-off's extraction, and the two-row derivative (`runs/release-1.3.rst`) | `make signoff` builds the tile and both tops and signs off all three |
 | 1.3.1 | b41333e (the release run's) | the five port mends, with the tile and both tops built again from RTL (`runs/release-1.3.1.rst`) | `make signoff`, as for 1.3 |
+| 1.3.2 | 424041f (the release run's) | the drain gate mend, with the tile and both tops built again from RTL, the repair behind the tree keeping the placement, the synchronizer stitch and the derivative's lane placement (`runs/release-1.3.2.rst`) | `make signoff`, as for 1.3 |
 
 Releases 1.0 to 1.2 also carry the tags `v1.0`, `v1.1` and `v1.2` in the
 repository where they were made.
@@ -256,7 +267,7 @@ Limits of what was checked, and known weaknesses:
 
 - The sign-off command takes twelve testbench runs a configuration: its
   design check refuses more ("fail bench/runs: 16 runs (at most 12)", seen
-  again with version 1.6d in the release 1.3.1 work, though its bench and
+  again with version 1.6d in the work on releases 1.3.1 and 1.3.2, though its bench and
   gate-level checks alone took sixteen). Every top configuration runs the
   twelve that drive traffic, apart from the second core reset draw. That
   draw, the accuracy run (the model against exact areas), the band-rate,
@@ -269,30 +280,32 @@ Limits of what was checked, and known weaknesses:
   could take. The FIFO run delays the reset handshake's crossings in the RTL
   and does not time the layouts' crossings.
 - Eight mutants survive the default draws (tile 13, 14, 18, 102; top 16,
-  28, 93, 104). Each stands in `tb/pending` and `tb/README.rst` with the
+  28, 93, 103). Each stands in `tb/pending` and `tb/README.rst` with the
   test that would catch it, and none has that test yet. The draws with
   `--seed 2` and `--seed 3` were not made again after release 1.0.
 - In scan shift, `scan_en`'s budget counts against `clk_core`. Its 1,239
   loads in the `clk_fab` domain would be crossings that the locked 1 ns
   bound cannot hold, so the shift constraints hold those loads at 1 and the
   sign-off command does not time them. The project's flat-timing script
-  times them against `clk_fab` (+105.6 ps of hold at FF in the row core,
-  +122.2 ps in the derivative). The fabric FIFO's words are listed in shift
-  mode as a crossing taken on its reason, which the command prints as not
-  verified.
+  times them against `clk_fab` (+108.3 ps of hold at FF in the row core,
+  +155.6 ps in the derivative). In the row core the fabric FIFO's words are
+  listed in shift mode as a crossing taken on its reason, which the command
+  prints as not verified; in the derivative's layout the crossing search
+  finds no such crossing, so its configuration lists none.
 - The flat-timing script, the timing views and the hand-off SPEF read the
   router's own extraction of the final layout (`6_final.spef`), while the
   hold ECO and the leakage stage now time on OpenROAD's, as sign-off does.
-  On the router's extraction the row core's flat setup at SS reads +2.6 ps
-  and its hold at FF +12.2 ps, and the derivative's +5.1 ps and +12.0 ps;
-  the models still match flat timing within 1.3 ps, since both read the same
+  On the lanes' long wires the router's extraction reads up to about 30 ps
+  slower than OpenROAD's: the row core's flat setup at SS is +9.5 ps and
+  the derivative's +7.4 ps, against +24.1 ps and +22.0 ps in sign-off. The
+  models still match flat timing within 1.0 ps, since both read the same
   file.
 - The derivative's chain ports stand on the west and east edges, up to
   270 um from their tile pins, and reach them through 300 repeaters laid
   before placement and held against repair. The derivative's clock balance
   aims the top's registers 15 ps after the tiles' at FF on the placement's
-  estimate. Routed, they come 0.4 ps before the tiles' at FF and 26.1 ps
-  after them at SS on average (derivative layout 6, clock script).
+  estimate. Routed, they come 5.6 ps after the tiles' at FF and 37.8 ps
+  after them at SS on average (derivative layout 12, clock script).
 - The derivative's bump plan assumes, as the row core's does, that the
   die's origin lies on the chip's bump grid, and counts the VSS pads centred
   on its south edge. A placement of the block at another phase of the grid
@@ -311,12 +324,21 @@ Limits of what was checked, and known weaknesses:
   specification's figure alone.
 - The sign-off command's DRC runs on sampled windows, and its LVS traces
   metal to pins and extracts no devices, since the kit has no LVS deck.
-- The tops' own cells are 24,429 (row core) and 24,564 (derivative) after
-  routing, against the plan's 12,000; 1,138 and 1,280 of them are the
+- The tops' own cells are 24,349 (row core) and 25,220 (derivative) after
+  routing, against the plan's 12,000; 953 and 2,387 of them are the
   router's slew buffers on nets into or over the tiles and macros.
+- Each lane's tile side should stand under its tile (plan, Collector). The
+  derivative's placement holds it there; in the row core the placer draws
+  the tile sides toward the join at the middle (lane 0's about 200 um east
+  of its tile's middle), and the row core has no such step yet.
+- The tile places 29,150 cells, 150 over release 1.2's goal of 29,000 (its
+  timing repair leaves 1,963 cells where release 1.3.1's left 1,566); no
+  locked limit is touched, and the whole core stays under 258,000.
+- The tile bench's power-up run covers one power-up state, with
+  `gray_ready` held at 1 (`tb/README.rst`, Tile bench).
 - `runs/worst-paths.rst` covers release 1.2's tile and row core and release
-  1.3's derivative, not release 1.3.1's layouts, whose worst figures are in
-  the tables above and in `runs/release-1.3.1.rst`.
+  1.3's derivative, not the later layouts, whose worst figures are in the
+  tables above and in `runs/release-1.3.1.rst` and `runs/release-1.3.2.rst`.
 
 ## Building
 
@@ -345,7 +367,7 @@ OpenROAD, Verilator and ImageMagick's `convert`; and the ASAP7 platform under
 
 - `doc/plan.rst`: the specification, with the formats, the area arithmetic,
   the tile and top, resets, sizing, throughput, release 1.2's goals, the
-  two-row derivative of release 1.3 and release 1.3.1's port mends.
+  two-row derivative of release 1.3.
 - `doc/interface.rst`: what the ports show, fully enough to verify from.
 - `doc/integration.rst`: the hand-off notes: pins, budgets, clock latency,
   reset, scan, power, corners, the views and the known limits.
