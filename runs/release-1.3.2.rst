@@ -67,12 +67,9 @@ pin capacitances:
      - 44, 10.6 fF
      - 0, 1.1 fF
 
-The tile's clock stage log had the cause::
-
-   [INFO DPL-9527] The cells were placed again: wire -2.5%, the fullest tracks at 110% for 111%.
-
-The router's setup repair behind the tree had found the die crowded and
-placed it again from where its cells stood. Between the placement and clock
+The tile's clock stage log had the cause: the router's setup repair behind
+the tree had found the die crowded and placed it again from where its cells
+stood (the log line is in ``tools/README.rst``, Log excerpts). Between the placement and clock
 stages 1,668 cells moved more than 5 um, among them 231 port buffers
 (``output2021``, which drives ``mem_wdata[148]``, from 4 um to 40 um from
 its pin) and the front's clock gate, by 58 um. The placement stage puts the
@@ -129,8 +126,8 @@ crossings`` (10 of 10 items each).
 That build (top layout 21, derivative layout 9) left the row core's timing
 in place but the derivative 18.2 ps short of setup after the leakage stage,
 from 46.7 ps short at global route, where the router's repair stopped
-(``RSZ-9962 The miss is over 4 % of the period, so it was not closed at
-higher prices or in the clock tree``)::
+because the miss was over 4% of the period (``tools/README.rst``, Log
+excerpts)::
 
    287.1 ^ u_tile1/clk_core (rast_tile)
    711.6 ^ u_tile1/gray_valid (rast_tile)
