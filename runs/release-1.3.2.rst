@@ -4,7 +4,7 @@ Release 1.3.2
 Release 1.3.2 mends the tile's gray port at power-up in the RTL and rebuilds
 the tile and both tops from RTL. The function, the port list, the floorplans,
 the constraints and every locked limit are release 1.3.1's. Its layouts are
-tile layout 17, top layout 21 and derivative layout 10.
+tile layout 17, top layout 21 and derivative layout 12.
 
 Fault and its test
 ------------------
@@ -69,8 +69,8 @@ pin capacitances:
 
 The tile's clock stage log had the cause: the router's setup repair behind
 the tree had found the die crowded and placed it again from where its cells
-stood (the log line is in ``tools/README.rst``, Log excerpts). Between the placement and clock
-stages 1,668 cells moved more than 5 um, among them 231 port buffers
+stood (the log line is in ``tools/README.rst``, Log excerpts). Between the
+placement and clock stages 1,668 cells moved more than 5 um, among them 231 port buffers
 (``output2021``, which drives ``mem_wdata[148]``, from 4 um to 40 um from
 its pin) and the front's clock gate, by 58 um. The placement stage puts the
 port buffers at their pins and lifts the memory-port cells out of the chain
