@@ -323,7 +323,9 @@ CI
 
 ``make ci`` through ``.ci/run`` on a clean clone of 2426880 with an empty
 home folder, at a lower priority beside the first release build, passed 14
-of 14 steps in 10 minutes 44 seconds.
+of 14 steps in 10 minutes 44 seconds, and on b6dacdf, whose commits after
+424041f change only records and documents, alone on the machine, in 10
+minutes 37 seconds.
 
 Project scripts
 ---------------

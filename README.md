@@ -128,7 +128,9 @@ sign-off 20), `rast_core` (32 checks, top sign-off 21) and `rast_core-2x4`
 (32 checks, derivative sign-off 9), and every project script passed
 (`runs/release-1.3.2.rst`). CI (`make ci` through `.ci/run` on a clean clone
 of 2426880 with an empty home folder, at a lower priority beside a first
-release build) passed 14 of 14 steps in 10 minutes 44 seconds.
+release build) passed 14 of 14 steps in 10 minutes 44 seconds, and on
+b6dacdf, whose commits after 424041f change only records and documents,
+alone on the machine, in 10 minutes 37 seconds.
 
 ## Two-row derivative
 
