@@ -1465,6 +1465,7 @@ module rast_tb;
   task automatic test_core_reset();
     int id;
     int window_start;
+    logic [7:0] stale_mask;
     // Mid-band reset: the source finishes the band, then sends it again
     for (int band = 0; band < 4; band++) begin
       put_config_band(6, 3);
@@ -1568,6 +1569,22 @@ module rast_tb;
     #0.01;
     if (fab_tvalid !== 1'b1 || fab_tuser !== 1'b1 || fab_tdata[3:0] !== 4'd2)
       fail("stimulus: the mask packet was not offered in the first clk_fab cycle after the core reset");
+    wait_drained(30000);
+
+    // A mask packet after a band's records waits for the next band. A reset before that band loses it, so the
+    // band after the reset has every tile enabled and in normal tone.
+    stale_mask = 8'(pick(0, 254));
+    for (int tile = 0; tile < TILES; tile++)
+      for (int k = 0; k < 2; k++) put_record(tile, stimulus::full_rate_record(tile, 4, 0, 3));
+    put_mask(stale_mask, 8'(pick(0, 255)));
+    void'(send_band());
+    wait_drained(30000);
+    wait_core(pick(0, 50));
+    pulse_core_reset(pick(8, 30));
+    for (int tile = 0; tile < TILES; tile++)
+      put_record(tile, rast_model::make_record(16'(pick(0, 900)), 16'(pick(960, 1600)), 16'(pick(0, 900)),
+                                               16'(pick(960, 1600)), 0, 0));
+    void'(send_band());
     wait_drained(30000);
 
     // A pulse of 8 cycles while the output streams, so that beats are still taken after the pin has risen
