@@ -791,3 +791,23 @@ in the file named in the last column.
      - 0
      - 4524.3 (tile), 4149.7 (row core), 4280.7 (derivative)
      - ``release-1.3.2.rst``
+   * - testbench: ``core_reset`` against the bin loader's pending-mask flag without its reset
+     - fd2ffaf, RTL copy with the fault
+     - bench on the RTL (both seeds fail with the fault, pass without it)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``pending-mask-reset.rst``
+   * - tile sign-off 21, top sign-off 22 and derivative sign-off 10 at the release bars on a clean clone
+     - fd2ffaf (tile layout 17, top layout 21, derivative layout 12, built again)
+     - build, hand-off views, sign-off of all three configurations (SIGNOFF PASS), every project script
+     - +27.4 (tile), +24.1 (row core), +22.0 (derivative)
+     - 0
+     - +12.1 (tile), +11.4 (row core), +11.8 (derivative)
+     -
+     - 0
+     - 4524.3 (tile), 4149.7 (row core), 4280.7 (derivative)
+     - ``pending-mask-reset.rst``

@@ -31,6 +31,14 @@ record check found every main figure within 2% of `runs/signoff.csv`. The
 open items below are limits of what was checked, and none stands in the way
 of the verdicts.
 
+Since release 1.3.2 the testbench's `core_reset` run also resets the core
+while a mask packet waits for the next band, and checks that the band after
+the reset has every tile enabled (`runs/pending-mask-reset.rst`). The same
+`make signoff` on a clean clone of fd2ffaf, which holds that run, built the
+same layouts and gave SIGNOFF PASS at all three levels again (tile sign-off
+21, top sign-off 22, derivative sign-off 10), with every project script
+passing.
+
 **RTL freeze** was declared at commit 0dea1c5 (`runs/rtl-freeze.rst`). Three
 changes came after it: release 1.1's reverse tone, applied into the sources
 for release 1.2, whose reason is release 1.1's signed-off function, release
